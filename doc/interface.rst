@@ -1,0 +1,458 @@
+Interface specification
+=======================
+
+gaylord-ec cancels the echo and near-end crosstalk (NEXT) of four full-duplex
+pairs. Every pair carries 1.25 Mbaud of 5-bit PAM symbols. For each symbol the
+block forms a replica of the pair's own echo (168 taps) and of the NEXT from the
+other three pairs (24 taps each), and subtracts it from the received sample
+before the equalizer sees it. This document gives what can be seen at the ports
+and registers of the two levels, ec_top and ec_pair, to the detail needed to
+verify them. Internal structure is in the design specification.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - meaning
+   * - symbol code ``c``
+     - 5-bit two's complement, -16 to 15
+     - PAM level index
+   * - amplitude ``a``
+     - ``a = 2c + 1``, odd, -31 to 31
+     - the transmitted level, used by every filter and update
+   * - receive sample ``r``
+     - 14-bit two's complement
+     - one receive LSB
+   * - output ``y``
+     - 16-bit two's complement
+     - ``y = sat16(4r - replica)``, so one output LSB is a quarter receive LSB
+   * - replica
+     - 16-bit two's complement, output LSBs
+     - ``sat16((sum_i a_i h_i + 2^19) >>> 20)``
+   * - coefficient ``h``
+     - 32-bit two's complement, 20 fraction bits
+     - output LSBs per unit of amplitude
+   * - error ``e``
+     - 14-bit two's complement, receive LSBs
+     - the equalizer's error, positive when ``y`` is too large
+
+``sat16`` and ``sat32`` clamp to the most negative and most positive value of
+the width. ``>>>`` is an arithmetic shift right, which rounds toward minus
+infinity.
+
+Tap index and regressor
+-----------------------
+
+The 240 taps form one index ``i``. For the pair ``p`` of a partition, echo taps
+``i = 0`` to ``167`` multiply the amplitude of pair ``p`` at delay ``i``. NEXT
+taps ``i = 168 + 24j + k`` (``j = 0`` to ``2``, ``k = 0`` to ``23``) multiply
+the amplitude of pair ``(p + 1 + j) mod 4`` at delay ``k``. Delay 0 is the
+symbol of the current frame.
+
+Frame
+-----
+
+A frame ``n`` is started by the broadcast of symbol vector ``n``. It computes
+
+.. code-block:: none
+
+   replica[n] = sat16((sum_i a_i[n] h_i(n) + 2^19) >>> 20)
+
+where ``a_i[n]`` is the amplitude that tap ``i`` sees in frame ``n`` and
+``h_i(n)`` the coefficient at the start of the frame. When the broadcast carries
+a valid error ``e[n - D]`` and adaptation is on, every coefficient is then
+updated with the amplitude that it saw ``D`` frames earlier:
+
+.. code-block:: none
+
+   delta_i   = (e[n-D] * a_i[n-D] * 256 + (mu > 0 ? 2^(mu-1) : 0)) >>> mu
+   h_i(n+1)  = sat32(h_i(n) + delta_i)
+
+``mu`` is MU_ECHO for ``i < 168`` and MU_NEXT otherwise. ``D`` is 2, 3 or 4.
+A frame that has no valid error, or runs with adaptation off, leaves every
+coefficient unchanged. The D, MU and adapt values of a frame are those held
+when its broadcast arrives.
+
+The replica is zero until the partition has seen 256 frames since its reset or
+its last history restart, and no coefficient is updated until then, because
+its history of symbols is not yet complete.
+
+The frame length is counted from the clock edge that samples ``bc_valid = 1``
+at the ec_pair pin to the edge that writes the last coefficient, and equals
+exactly ``90 + D`` cycles (92 to 94, within the 96-cycle budget). It is the
+same whether or not the frame updates.
+
+ec_pair ports
+-------------
+
+All ports are synchronous to ``clk_dsp`` and registered next to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - function
+   * - clk_dsp
+     - in
+     - 1
+     - partition clock, from its regional gate
+   * - rst_dsp_n
+     - in
+     - 1
+     - asynchronous reset, released through the partition's own synchronizer
+   * - test_mode, scan_en
+     - in
+     - 1 each
+     - test controls, 0 in functional mode
+   * - scan_in, scan_out
+     - in, out
+     - 2 each
+     - scan chains (scan_out is 0 in the RTL)
+   * - bc_valid
+     - in
+     - 1
+     - one-cycle pulse that starts a frame
+   * - bc_sym
+     - in
+     - 20
+     - codes of pairs ``p, p+1, p+2, p+3`` in bits [4:0], [9:5], [14:10], [19:15]
+   * - bc_err, bc_err_ok
+     - in
+     - 14, 1
+     - the error ``e[n-D]`` of this pair, and whether it is valid
+   * - ld_sel, ld_valid, ld_write
+     - in
+     - 1 each
+     - a load-port transfer is taken when ``ld_sel`` and ``ld_valid`` are 1
+   * - ld_addr, ld_wdata
+     - in
+     - 12, 8
+     - byte address and write data
+   * - ld_rvalid, ld_rdata
+     - out
+     - 1, 8
+     - one pulse with the data for each read, in order
+   * - pair_ready
+     - out
+     - 1
+     - out of reset, no frame running and no load pending
+   * - rep_valid, rep_data
+     - out
+     - 1, 16
+     - one pulse with the replica of each frame
+
+A broadcast that arrives while a frame runs is ignored and sets STATUS.overrun.
+The hub never sends one, because frames are at least 104 cycles apart.
+
+Load-port map
+~~~~~~~~~~~~~
+
+One transfer is taken in every cycle in which ``ld_sel`` and ``ld_valid`` are 1.
+A read is answered by ``ld_rvalid`` between 2 and 128 cycles later, in order.
+The hub waits for each answer before it sends the next read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x000 to 0x3BF
+     - COEF
+     - read, write
+     - unknown
+     - byte ``b`` of coefficient ``i`` at ``4i + b``. Bytes 0 to 2 are held;
+       the write of byte 3 stores the word of the address's coefficient.
+   * - 0x400
+     - CTRL
+     - read, write
+     - 0x00
+     - bit 0 adapt. Writing 1 to bit 1 restarts the history count (reads 0).
+   * - 0x401
+     - DELAY
+     - read, write
+     - 0x02
+     - D; a write of a value outside 2 to 4 is ignored
+   * - 0x402
+     - MU_ECHO
+     - read, write
+     - 0x0C
+     - bits [4:0], step shift of the echo taps
+   * - 0x403
+     - MU_NEXT
+     - read, write
+     - 0x0C
+     - bits [4:0], step shift of the NEXT taps
+   * - 0x404
+     - STATUS
+     - read, write 1 to clear
+     - 0x00
+     - bit 0 history complete (read only), bit 1 load dropped, bit 2 overrun
+   * - 0x405
+     - SWEEP_MAX
+     - read; a write clears
+     - 0x00
+     - the largest frame length since reset or since the last write
+
+Other addresses read 0 and ignore writes.
+
+A coefficient write while CTRL.adapt is 1 is dropped and sets STATUS bit 1,
+because the LMS write-back owns the coefficient memory. With adaptation off a
+coefficient write is always stored. If its word is stored during a frame, that
+frame's filter may use the old or the new value (the order is free), and every
+later frame uses the new value.
+
+ec_top ports
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - clock
+   * - clocks and resets
+     - clk_dsp, clk_afe, pclk, rst_dsp_n, rst_afe_n, rst_apb_n
+     -
+   * - data
+     - dsp_sym_valid, dsp_sym_ready, dsp_sym_data[19:0], dsp_out_valid,
+       dsp_out_data[63:0], dsp_err_valid, dsp_err_data[55:0]
+     - clk_dsp
+   * - converter
+     - afe_strobe, afe_rx_data[55:0], afe_tx_data[19:0]
+     - clk_afe
+   * - APB
+     - apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0],
+       apb_prdata[31:0], apb_pready, apb_pslverr, apb_irq
+     - pclk
+   * - test
+     - test_mode, scan_en, scan_in[11:0], scan_out[11:0]
+     - scan clock of each chain
+
+Pair ``q`` occupies bits [5q+4:5q] of a symbol vector, [14q+13:14q] of a
+receive or error vector and [16q+15:16q] of an output vector.
+
+Each reset is asserted asynchronously and released through a synchronizer in its
+own domain. Every port of a domain is idle while that domain's reset is applied:
+``dsp_sym_ready``, ``dsp_out_valid``, ``apb_pready`` and ``apb_irq`` are 0 and
+``afe_tx_data`` is 0.
+
+Scan chains 0 and 1 are the top's clk_dsp flops, chain 2 its clk_afe flops and
+chain 3 its pclk flops. Chains ``4 + 2q`` and ``5 + 2q`` are those of u_pair\ ``q``.
+
+Converter port
+~~~~~~~~~~~~~~
+
+The converter gives one strobe per symbol (every 16 ``clk_afe`` cycles). At the
+``clk_afe`` edge that samples ``afe_strobe = 1`` the hub captures
+``afe_rx_data`` and puts the next transmit vector on ``afe_tx_data``, which then
+holds until the next strobe. After the link starts, the ``k``-th vector captured
+is paired with the ``k``-th vector put out (slot ``k``). The converter and line
+add a bulk delay of 2 symbols, so the echo of slot ``k`` is first seen in
+receive vector ``k + 2`` and taps 0 and 1 are normally near zero.
+
+Link start, slips and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link (both FIFOs and the broadcast) starts and restarts in this order:
+
+#. Both FIFOs and the symbol queue are empty. ``afe_tx_data`` is 0 on every
+   strobe and every receive vector is discarded.
+#. For a quiet time of 512 ``clk_dsp`` cycles, ``dsp_sym_ready`` is 0 and every
+   ``dsp_err_valid`` is dropped. Errors of outputs sent before a restart are
+   therefore never paired with later outputs.
+#. ``dsp_sym_ready`` rises. When 4 vectors have been accepted, symbol vector 0
+   is broadcast (frame 0), and the first strobe that the converter side sees
+   after that starts both FIFOs: it puts out vector 0 and captures receive
+   vector 0.
+#. Each receive vector ``k`` read from the RX FIFO broadcasts vector ``k + 1``
+   and leaves on ``dsp_out`` exactly 5 cycles after the read.
+
+A slip is a strobe that finds the TX FIFO empty or the RX FIFO full. It
+increments SLIP_COUNT, sets LINK_STATUS.slip and starts the sequence above
+again. So does the release of ``rst_dsp_n`` or ``rst_afe_n``: a reset of
+either domain alone resets both sides of both FIFOs by a request and
+acknowledge between the domains, and both leave reset together. A restart
+also writes a history restart into every partition that is up, because its
+symbol history is no longer continuous.
+
+``dsp_sym_ready`` is 0 while the TX FIFO holds 8 vectors, during the quiet
+time, during a reset of either domain, and from the switch to the training
+pattern until the switch back. No vector that was accepted is lost.
+
+Data port
+~~~~~~~~~
+
+A vector is accepted at each ``clk_dsp`` edge with ``dsp_sym_valid`` and
+``dsp_sym_ready`` both 1. ``dsp_out_valid`` is a one-cycle pulse per receive
+vector. For a pair that is up its lane carries ``sat16(4r - replica)``, for a
+pair that is down its lane is 0.
+
+``dsp_err_valid`` is a one-cycle pulse per error vector. Errors return in the
+order of the outputs, one vector per output. The error of output ``m`` is on
+time when it arrives before the read of receive vector ``m + D - 1``, which
+starts frame ``m + D``. At nominal clocks that is at least
+``112 (D - 1) - 12`` cycles after ``dsp_out_valid`` of output ``m`` (100 cycles
+at D = 2). A late error still takes its place in the order, is not used, and
+increments LATE_COUNT. An error that arrives while no output awaits one is
+dropped.
+
+APB registers
+~~~~~~~~~~~~~
+
+The registers are 32 bits wide at word addresses. Every register lives in the
+``clk_dsp`` domain, and the APB side forwards each access by a handshake, so
+``apb_pready`` is 0 for a few cycles of both clocks. While ``rst_dsp_n`` is
+asserted, or the domain has not yet answered after its release, an access
+completes with ``apb_pslverr = 1``, no effect and ``apb_prdata = 0``. Because
+the registers and the partitions' copies are reset together, a read always
+shows the values in use. After every release of ``rst_dsp_n`` the hub writes
+DELAY, STEP and adapt into each partition as soon as its ``pair_ready`` rises,
+before the first broadcast to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - read
+     - 0x45430001
+     -
+   * - 0x004
+     - CAPS
+     - read
+     - see fields
+     - [1:0] trainer column count, [15:8] echo taps (168), [23:16] NEXT taps
+       per pair (24), [31:24] guard taps G (8)
+   * - 0x008
+     - CTRL
+     - read, write
+     - 0
+     - [3:0] pair up, [7:4] adapt, one bit per pair
+   * - 0x00C
+     - DELAY
+     - read, write
+     - 2
+     - [2:0] D; a value outside 2 to 4 completes with pslverr and no effect
+   * - 0x010
+     - STEP
+     - read, write
+     - 0x0C0C
+     - [4:0] MU_ECHO, [12:8] MU_NEXT
+   * - 0x014
+     - LINK_STATUS
+     - read, write 1 to clear
+     - 0
+     - [0] link running (read only), [1] slip
+   * - 0x018
+     - SLIP_COUNT
+     - read; a write clears
+     - 0
+     - [15:0]
+   * - 0x01C
+     - LATE_COUNT
+     - read; a write clears
+     - 0
+     - [15:0] late errors
+   * - 0x020
+     - TRAIN_CTRL
+     - read, write
+     - 0x02000000
+     - [0] start (write 1; reads as busy), [5:4] pair, [25:16] window length,
+       64 to 512
+   * - 0x024
+     - TRAIN_STATUS
+     - read, write 1 to clear
+     - 0
+     - [0] busy (read only), [1] done, [2] refused
+   * - 0x028
+     - TRAIN_CYCLES
+     - read
+     - 0
+     - [15:0] the most ``clk_dsp`` cycles that one capture symbol took in the
+       last training
+   * - 0x02C
+     - TRAIN_PROGRESS
+     - read
+     - 0
+     - [9:0] capture symbols solved so far
+   * - 0x030
+     - SWEEP_CYCLES
+     - read; a write clears in every partition that is up
+     - 0
+     - one byte per pair, SWEEP_MAX of u_pair\ ``q`` in [8q+7:8q]; 0 for a pair
+       that is down
+   * - 0x040
+     - IRQ_ENABLE
+     - read, write
+     - 0
+     - [0] training done, [1] slip
+   * - 0x044
+     - IRQ_STATUS
+     - read, write 1 to clear
+     - 0
+     - as IRQ_ENABLE; ``apb_irq`` is the OR of enabled bits
+   * - 0x050
+     - LD_ADDR
+     - read, write
+     - 0
+     - [11:0] partition byte address, [17:16] pair
+   * - 0x054
+     - LD_DATA
+     - read, write
+     - 0
+     - [7:0] one byte at LD_ADDR of that pair's load port; LD_ADDR then
+       increments
+
+Unmapped addresses read 0 and ignore writes, without an error. A write to
+CTRL, DELAY or STEP while TRAIN_STATUS.busy is 1, and an LD_DATA access to a
+pair that is down, complete with ``apb_pslverr = 1`` and no effect. A write to
+DELAY or STEP takes effect at the next frame of every partition that is up.
+
+Pairs up and down
+~~~~~~~~~~~~~~~~~
+
+Setting a pair's bit in CTRL turns its regional clock gate on at once. When the
+partition's ``pair_ready`` rises, the hub writes its settings and a history
+restart, and broadcasts to it from the next frame on. Its replica is used once
+the partition reports a complete history (256 frames).
+
+Clearing the bit stops broadcasts and loads to that partition at once. The hub
+then waits 4 cycles, longer than the registered round trip, and turns the gate
+off at the first cycle with ``pair_ready = 1``. A frame that was running
+therefore finishes first. An enable that turns on does not wait for
+``pair_ready``. Every regional gate is held on while ``rst_dsp_n`` is asserted
+and for 8 cycles after its release.
+
+Training
+~~~~~~~~
+
+Writing TRAIN_CTRL with bit 0 set starts a training of the named pair, which
+must be up; otherwise TRAIN_STATUS.refused is set. The hub stops accepting
+``dsp_sym``, sends every vector already accepted, and then transmits the
+training pattern on all four pairs: pair ``p`` sends ``s[n]`` and pair
+``p + 1 + j`` sends ``s[n - 176 - 32j]``, where ``s[n]`` is the training
+sequence and ``s[n] = 0`` (code) for ``n < 0``. It captures the receive samples
+of pair ``p`` for ``n = 320`` to ``831``, then switches back to ``dsp_sym``.
+The trainer solves the least-squares problem over the capture, clears the
+partition's adapt bit, loads the 240 coefficients through the load port,
+restores adapt from CTRL and sets TRAIN_STATUS.done.
+
+The training sequence comes from a Fibonacci LFSR with the polynomial
+``x^15 + x^14 + 1``, seeded with all ones, that is stepped 5 times per symbol.
+Each step shifts the state left by one and puts ``bit14 XOR bit13`` into bit 0.
+``s[n]`` is the code in the low 5 bits of the state after the 5 steps of symbol
+``n``.
