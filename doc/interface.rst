@@ -77,9 +77,10 @@ A frame that has no valid error, or runs with adaptation off, leaves every
 coefficient unchanged. The D, MU and adapt values of a frame are those held
 when its broadcast arrives.
 
-The replica is zero until the partition has seen 256 frames since its reset or
-its last history restart, and no coefficient is updated until then, because
-its history of symbols is not yet complete.
+The replica is zero and no coefficient is updated in the first 256 frames
+after the partition's reset or its last history restart (frames 0 to 255),
+because its history of symbols is not yet complete. Frame 256 is the first
+whose replica is used.
 
 The frame length is counted from the clock edge that samples ``bc_valid = 1``
 at the ec_pair pin to the edge that writes the last coefficient, and equals
@@ -204,7 +205,8 @@ The hub waits for each answer before it sends the next read.
 
 Other addresses read 0 and ignore writes.
 
-A coefficient write while CTRL.adapt is 1 is dropped and sets STATUS bit 1,
+A coefficient write (the write of byte 3, which stores the word) while
+CTRL.adapt is 1 is dropped and sets STATUS bit 1,
 because the LMS write-back owns the coefficient memory. With adaptation off a
 coefficient write is always stored. If its word is stored during a frame, that
 frame's filter may use the old or the new value (the order is free), and every
@@ -270,23 +272,31 @@ The link (both FIFOs and the broadcast) starts and restarts in this order:
    ``dsp_err_valid`` is dropped. Errors of outputs sent before a restart are
    therefore never paired with later outputs.
 #. ``dsp_sym_ready`` rises. When 4 vectors have been accepted, symbol vector 0
-   is broadcast (frame 0), and the first strobe that the converter side sees
-   after that starts both FIFOs: it puts out vector 0 and captures receive
-   vector 0.
+   is broadcast (frame 0). The first strobe that the converter side sees at
+   least 112 ``clk_dsp`` cycles later starts both FIFOs: it puts out vector 0
+   and captures receive vector 0. The wait keeps frame 1 from starting inside
+   frame 0.
 #. Each receive vector ``k`` read from the RX FIFO broadcasts vector ``k + 1``
    and leaves on ``dsp_out`` exactly 5 cycles after the read.
 
-A slip is a strobe that finds the TX FIFO empty or the RX FIFO full. It
-increments SLIP_COUNT, sets LINK_STATUS.slip and starts the sequence above
-again. So does the release of ``rst_dsp_n`` or ``rst_afe_n``: a reset of
+A slip is a strobe that finds the TX FIFO empty or the RX FIFO full, or a
+broadcast that is due before its vector has been accepted. It increments
+SLIP_COUNT, sets LINK_STATUS.slip and starts the sequence above again. Every
+vector that was accepted and not yet sent is then discarded. So does the release of ``rst_dsp_n`` or ``rst_afe_n``: a reset of
 either domain alone resets both sides of both FIFOs by a request and
 acknowledge between the domains, and both leave reset together. A restart
 also writes a history restart into every partition that is up, because its
-symbol history is no longer continuous.
+symbol history is no longer continuous. The release of ``rst_dsp_n`` counts
+as a slip like any other, so after power-up SLIP_COUNT reads 1 and
+LINK_STATUS.slip is set until software clears them. ``dsp_sym_ready`` falls
+at most 4 ``clk_dsp`` cycles after ``rst_afe_n`` is asserted, because the
+reset reaches the ``clk_dsp`` side through a synchronizer, and the vectors
+accepted in those cycles are discarded with the rest.
 
 ``dsp_sym_ready`` is 0 while the TX FIFO holds 8 vectors, during the quiet
 time, during a reset of either domain, and from the switch to the training
-pattern until the switch back. No vector that was accepted is lost.
+pattern until the switch back. Apart from a slip or a reset, no vector that
+was accepted is lost.
 
 Data port
 ~~~~~~~~~
@@ -303,7 +313,9 @@ starts frame ``m + D``. At nominal clocks that is at least
 ``112 (D - 1) - 12`` cycles after ``dsp_out_valid`` of output ``m`` (100 cycles
 at D = 2). A late error still takes its place in the order, is not used, and
 increments LATE_COUNT. An error that arrives while no output awaits one is
-dropped.
+dropped. The equalizer must return every error within 400 cycles of its
+output, so that no error of an output sent before a restart arrives after the
+quiet time.
 
 APB registers
 ~~~~~~~~~~~~~
@@ -417,7 +429,8 @@ before the first broadcast to it.
      - [7:0] one byte at LD_ADDR of that pair's load port; LD_ADDR then
        increments
 
-Unmapped addresses read 0 and ignore writes, without an error. A write to
+Unmapped addresses read 0 and ignore writes, without an error. An access in
+flight when ``rst_apb_n`` is asserted may or may not take effect. A write to
 CTRL, DELAY or STEP while TRAIN_STATUS.busy is 1, and an LD_DATA access to a
 pair that is down, complete with ``apb_pslverr = 1`` and no effect. A write to
 DELAY or STEP takes effect at the next frame of every partition that is up.
@@ -425,9 +438,11 @@ DELAY or STEP takes effect at the next frame of every partition that is up.
 Pairs up and down
 ~~~~~~~~~~~~~~~~~
 
-Setting a pair's bit in CTRL turns its regional clock gate on at once. When the
-partition's ``pair_ready`` rises, the hub writes its settings and a history
-restart, and broadcasts to it from the next frame on. Its replica is used once
+Setting a pair's bit in CTRL turns its regional clock gate on at once. Once
+the gate has been on for 4 cycles and the partition's ``pair_ready`` is 1,
+the hub writes its settings and a history restart, and broadcasts to it from
+the next frame on. The hub does not wait for a rise of ``pair_ready``,
+because a partition whose gate was turned off while idle still shows 1. Its replica is used once
 the partition reports a complete history (256 frames).
 
 Clearing the bit stops broadcasts and loads to that partition at once. The hub
@@ -446,10 +461,14 @@ must be up; otherwise TRAIN_STATUS.refused is set. The hub stops accepting
 training pattern on all four pairs: pair ``p`` sends ``s[n]`` and pair
 ``p + 1 + j`` sends ``s[n - 176 - 32j]``, where ``s[n]`` is the training
 sequence and ``s[n] = 0`` (code) for ``n < 0``. It captures the receive samples
-of pair ``p`` for ``n = 320`` to ``831``, then switches back to ``dsp_sym``.
+of pair ``p`` for ``n = 320`` to ``831`` and switches back to ``dsp_sym`` once
+the vector of ``n = 831`` has been sent.
 The trainer solves the least-squares problem over the capture, clears the
 partition's adapt bit, loads the 240 coefficients through the load port,
-restores adapt from CTRL and sets TRAIN_STATUS.done.
+restores adapt from CTRL and sets TRAIN_STATUS.done. A TRAIN_CTRL start
+while a training runs is ignored and sets TRAIN_STATUS.refused. A slip or a
+reset of ``rst_afe_n`` during the pattern or the capture ends the training:
+no coefficient is loaded and TRAIN_STATUS.refused is set.
 
 The training sequence comes from a Fibonacci LFSR with the polynomial
 ``x^15 + x^14 + 1``, seeded with all ones, that is stepped 5 times per symbol.
