@@ -1,0 +1,200 @@
+Design review
+=============
+
+This table keeps every fault that was shown in the plan, each with the case
+that makes it fail, the fix now in the plan or the interface, and the test or
+run that must cover it. Rows R1 to R10 are faults of the first plan. Rows S1 to
+S5 were found later in the link start, gate control, error pairing, training
+switch and register reset, and their fixes are in the *Interface
+specification*. A row stays open until its test or run has landed and passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 26 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - R1
+     - Frames started on symbol acceptance run F symbols ahead of the receive
+       stream. With F = 3 the newest error that exists at frame n is
+       e[n-4], so D = 1 to 3 never adapt and D = 4 needs an equalizer faster
+       than one symbol. With F = 4 no D works, and LMS never adapts without
+       any sign of it.
+     - high
+     - Frame n starts on the read of receive sample n-1, and the hub queues
+       accepted symbols until their broadcast. D is 2 to 4, the error deadline
+       is stated in the interface, and LATE_COUNT counts late errors.
+     - Testbench runs at D = 2 and D = 4 with the equalizer model answering at
+       its deadline, showing the coefficients move and the residual fall. A run
+       with late errors shows LATE_COUNT rise and no update.
+     - open
+   * - R2
+     - In sustained traffic the full TX FIFO holds ``dsp_sym_ready``, so the
+       port interval is always about 112 cycles and FIGURE sweep_cycles could
+       never show the frame length.
+     - medium
+     - ec_pair counts from ``bc_valid`` to its last coefficient write and keeps
+       the largest count in SWEEP_MAX, which the hub gathers in SWEEP_CYCLES.
+     - The sustained workload reads every partition's figure, prints FIGURE
+       sweep_cycles and checks it against 90 + D.
+     - open
+   * - R3
+     - With the delayed copies packed back to back, echo delay 168 shares its
+       regressor with NEXT delay 0 of pair p+1. A response tail is then solved
+       into another pair's coefficients (a 10% tail at delay 24 puts 0.1 of the
+       peak into coefficient 192) and is left uncancelled in data mode.
+     - high
+     - G = 8 guard taps follow every segment but the last (order 240 + 3G),
+       the bulk delay of 2 is fixed, and only the 240 real taps are loaded.
+     - The trainer model, on the model channel with tails past 168 and 24
+       taps, shows the loaded taps within its stated bound. The testbench's
+       training run compares the loaded coefficients with the model's.
+     - open
+   * - R4
+     - rst_afe_n alone returns the TX read pointer to 0 against a write pointer
+       of 43. The dsp side sees 11 entries in an 8-deep FIFO and overwrites
+       unread ones, the converter resends stale symbols, the RX side reads 8
+       stale vectors, and no slip is flagged. rst_dsp_n alone does the same and
+       leaves errors paired one symbol off.
+     - high
+     - A reset of either domain resets both sides of both FIFOs by request and
+       acknowledge. Ready and valid stay 0 until both sides are out, the event
+       counts as a slip, and stray errors are dropped.
+     - Testbench runs that assert each reset alone in mid-traffic and access
+       the port in the first cycle after release, checking the slip flag, that
+       no stale data appears, and that ready and valid stay 0 throughout.
+     - open
+   * - R5
+     - A partition whose gate is off during rst_dsp_n stays in reset until the
+       gate opens, so a load in the first two cycles after bring-up is lost. A
+       gate closed at step 40 of a frame freezes half-written coefficients and
+       leaves the replicas one symbol late for good.
+     - medium-high
+     - Enables change only while the partition is idle, every gate is held on
+       during reset and for 8 cycles after, and ``pair_ready`` tells the hub
+       when it may send.
+     - Testbench runs that take a pair down in mid-frame and bring it up with
+       a load in the first possible cycle, and assert rst_dsp_n while a pair is
+       down.
+     - open
+   * - R6
+     - One 64-bit word carries two entries, so a vector pass takes at least 121
+       cycles at any column count. An in-place schedule of about 3,500 cycles
+       meets 4,000 at two columns but not 2,667 at three, and ping-pong copies
+       need about 1,096 words of 1,024.
+     - medium
+     - Passes are fused and each vector gets its own SRAM where it can. The
+       trainer model counts the cycles at 1, 2 and 3 columns, and a count that
+       misses its scaled limit is not chosen.
+     - The trainer model's cycle table per column count. The training run
+       prints FIGURE train_cycles and train_columns against the locked target.
+     - open
+   * - R7
+     - The reset synchronizer inside ec_pair is on a scan chain. In shift,
+       every 0 that passes its second stage asserts the partition's reset and
+       clears the chain, so the scan shift simulation fails.
+     - medium
+     - The synchronizer wrapper selects the raw reset port while test_mode is
+       1, that port is held inactive in shift, and the constraints carry the
+       matching case analysis.
+     - The scan shift simulation through every chain of both levels.
+     - open
+   * - R8
+     - Partitions of 940 um leave 70 um across the tall arm and 90 um under
+       u_pair1. With a 32-bit load port each partition has 139 nets, and the
+       two channels next to the hub need 47% to 48% of the pins on one edge at
+       80% track use, with no room for repeaters.
+     - high
+     - The load port is 8 bits (91 nets per partition), the margins are at
+       least 30 um on the left and 40 um at the bottom, and the pin split keeps
+       both channels under 60% of their tracks.
+     - Global route of ec_top with no overflow, with its congestion map and
+       layout picture in the run record.
+     - open
+   * - R9
+     - Padding the trunks to equal delay passes the +/- 0.2 ns at the gates
+       straight to the flops. Gates at 1.8 and 2.2 ns with a partition tree
+       spread of 0.3 ns give 0.70 ns of skew, and a 4.6 ns mean gives a latest
+       flop of about 5.2 ns with the late derate.
+     - high
+     - Each trunk is trimmed to its own gate's latency within 0.05 ns, the
+       ec_pair tree skew is at most 0.3 ns, and the mean insertion delay is
+       about 4.45 ns.
+     - The clock report across both levels at the slow corner with derates:
+       insertion delay, skew, trunk latency per gate and enable slack.
+     - open
+   * - R10
+     - The L with a 40% notch leaves the top 1.27 mm2 beside its SRAMs, which
+       is 28.7% utilization for 17,000 cells, and 52% would need a notch of
+       27.5%. Scan insertion after sizing raises ec_pair from 52% to about 57%.
+     - medium
+     - Outlines are sized from the netlist after scan insertion. The top's
+       cells are fenced into a hub sized for 52%, and both figures are
+       reported with the reason.
+     - The floorplan check in CI reports the utilization of ec_pair, of the
+       hub and of the whole free area of the L.
+     - open
+   * - S1
+     - A slip was flagged but never realigned. After two underflows in a row
+       the receive count runs two slots ahead of the transmit count, every tap
+       is off by two symbols for good, and frames are broadcast for receive
+       vectors that have no transmitted symbol.
+     - high
+     - Every slip or reset flushes both FIFOs and the symbol queue and is
+       followed by the quiet time. The hub then prefills 4 vectors, broadcasts
+       frame 0, and starts both FIFOs on one strobe.
+     - Testbench runs that force repeated underflows and overflows, checking
+       SLIP_COUNT, the restart order, and that the outputs match the model
+       from the 256th frame after each restart.
+     - open
+   * - S2
+     - The hub turned a gate off on the partition's idle report. A report
+       registered before the last broadcast still reads idle when the frame
+       has started, so the gate closes in mid-frame. ``pair_ready`` then stays
+       0 behind a stopped clock, and a gate that waits for idle to turn on
+       stays off for good.
+     - medium-high
+     - The hub stops broadcasts and loads, waits 4 cycles (longer than the
+       registered round trip), and then requires ``pair_ready``. Turning a
+       gate on does not wait.
+     - A testbench run that clears a pair's bit in the cycle after a broadcast
+       and sets it again, checking that the frame ends before the gate closes
+       and that the pair comes back up.
+     - open
+   * - S3
+     - An error in flight across a restart is paired with the first output of
+       the new link, so every later error is applied one symbol off and LMS
+       drifts instead of converging.
+     - medium-high
+     - After every restart a quiet time of 512 clk_dsp cycles drops every
+       error and makes no output.
+     - A testbench run that restarts the link with errors outstanding and
+       checks that the coefficients after the restart match the model's.
+     - open
+   * - S4
+     - A vector accepted after the switch to the training pattern has no
+       converter slot to go to. It is lost or overwritten, and the symbol
+       stream seen by the far end has a gap.
+     - medium
+     - ``dsp_sym_ready`` is 0 from the switch to the training pattern until
+       the switch back, and every vector accepted before the switch is sent
+       first.
+     - A testbench run that holds ``dsp_sym_valid`` at 1 across a training and
+       checks that every accepted vector leaves on ``afe_tx_data`` in order.
+     - open
+   * - S5
+     - rst_dsp_n alone resets the partitions to their default D, step sizes
+       and adapt, while APB registers in another domain still show the old
+       values, so a read no longer shows the settings in use.
+     - medium
+     - Every register lives in the clk_dsp domain and resets with it. The hub
+       writes the settings into a partition after each reset and each time the
+       pair comes up, once ``pair_ready`` is 1 and before the first broadcast.
+     - A testbench run that writes other settings, asserts rst_dsp_n alone,
+       and checks that APB and the partitions' registers read their reset
+       values, with an access in the first cycle after release.
+     - open

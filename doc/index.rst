@@ -1,0 +1,14 @@
+gaylord-ec
+==========
+
+gaylord-ec is the echo and NEXT canceller of a four-pair DSL transceiver in
+IHP SG13G2 at 140 MHz. Read the interface specification for what the ports and
+registers do, and the design specification for how the design does it.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   specification
+   trainer
+   design_review
