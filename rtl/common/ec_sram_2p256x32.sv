@@ -36,7 +36,10 @@ module ec_sram_2p256x32 (
     .B_ADDR      (b_addr),
     .B_DIN       (b_wdata),
     .B_DLY       (1'b1),
+    // Port B only writes
+    /* verilator lint_off PINCONNECTEMPTY */
     .B_DOUT      (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (1'b0),
     .B_BIST_EN   (1'b0),
