@@ -210,7 +210,11 @@ CTRL.adapt is 1 is dropped and sets STATUS bit 1,
 because the LMS write-back owns the coefficient memory. With adaptation off a
 coefficient write is always stored. If its word is stored during a frame, that
 frame's filter may use the old or the new value (the order is free), and every
-later frame uses the new value.
+later frame uses the new value. A writer that clears CTRL.adapt must wait for
+``pair_ready = 1`` before it writes coefficients, because the words written
+while an updating frame still runs are queued, and the partition holds no
+more than 17 of them in time for the next frame. A coefficient read during a
+frame may return the value before or after that frame's update.
 
 ec_top ports
 ------------
