@@ -142,10 +142,12 @@ three lane accumulators.
 History
 ~~~~~~~
 
-The history SRAM holds four rings of 64 words, one ring per pair in the
-rotated order. A word packs six consecutive symbols of one pair (30 bits), so
-a ring holds 384 symbols, more than the 172 that the longest lane reaches at
-D = 4. The newest, partly filled word of each ring lives in a staging register
+The history SRAM holds one ring per pair in the rotated order. A word packs
+six consecutive symbols of one pair (30 bits). The own pair's ring has 32 words
+(192 symbols, more than the 172 that the longest lane reaches at D = 4), and
+the rings of the other three pairs have 64 words each, although their lane
+reaches only delay 27. The other 32 words hold coefficient words that the load
+port queues while an updating frame owns the coefficient SRAMs' write ports. The newest, partly filled word of each ring lives in a staging register
 that takes the broadcast symbol and is written through port B once per frame.
 The streamer reads port A one word at a time and feeds each lane one symbol per
 cycle through a window of two words. Three lanes consume three words in six
