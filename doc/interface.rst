@@ -387,8 +387,9 @@ before the first broadcast to it.
      - TRAIN_CTRL
      - read, write
      - 0x02000000
-     - [0] start (write 1; reads as busy), [5:4] pair, [25:16] window length,
-       64 to 512
+     - [0] start (write 1; reads as busy), [5:4] pair, [25:16] window length
+       (0 and values over 512 give 512, 1 to 63 give 64; use 320 or more,
+       because windows near the order of 264 give inaccurate coefficients)
    * - 0x024
      - TRAIN_STATUS
      - read, write 1 to clear

@@ -38,10 +38,11 @@ the symbol broadcast, the gate control and the APB registers.
      - 69,000
      - 20
 
-The trainer's column count TRAIN_COLUMNS (1 to 3, default 2) is the one sizing
-parameter. It is chosen after the first synthesis to bring ec_top nearest
+The trainer's column count TRAIN_COLUMNS (1 to 3) is the one sizing
+parameter. It was chosen after the first synthesis to bring ec_top nearest
 17,000 cells, among the counts whose schedule meets the cycle limit in the
-trainer chapter.
+trainer chapter. That is one column, and the trainer chapter gives the
+counts.
 
 Clocks, resets and modes
 ------------------------

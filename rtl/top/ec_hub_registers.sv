@@ -1,7 +1,7 @@
 // Control and status registers
 
 module ec_hub_registers #(
-  parameter int TRAIN_COLUMNS = 2
+  parameter int TRAIN_COLUMNS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

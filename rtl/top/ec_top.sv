@@ -1,7 +1,7 @@
 // Echo and NEXT canceller top
 
 module ec_top #(
-  parameter int TRAIN_COLUMNS = 2
+  parameter int TRAIN_COLUMNS = 1
 ) (
   input  logic        clk_dsp,
   input  logic        clk_afe,
