@@ -5,6 +5,7 @@ module ec_hub_registers #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        apb_side_rst_n,
 
   input  logic        access_toggle,
   input  logic        access_write,
@@ -207,6 +208,16 @@ module ec_hub_registers #(
       port_data <= 32'd0;
       ld_address <= 12'd0;
       ld_pair <= 2'd0;
+    end else if (!apb_side_rst_n) begin
+      // Drop the access in flight and hold the answer toggle at the APB
+      // side's reset value. An access that starts right after the APB reset
+      // is then taken as new once this side is released.
+      if (state != ALIGN) begin
+        state <= IDLE;
+      end
+      answer_toggle <= 1'b0;
+      port_request_valid <= 4'd0;
+      port_waiting <= 4'd0;
     end else begin
       case (state)
         ALIGN: begin

@@ -45,6 +45,7 @@ module ec_top #(
   logic dsp_rst_n;
   logic afe_rst_n;
   logic apb_rst_n;
+  logic apb_side_rst_n;
 
   // Link between the domains
   logic         link_request;
@@ -175,6 +176,15 @@ module ec_top #(
     .rst_out_n (apb_rst_n)
   );
 
+  // Tell the register side when the APB side is in reset, so that the two
+  // ends of the access handshake restart from the same toggle value
+  ec_reset_sync u_reset_apb_seen (
+    .clk       (clk_dsp),
+    .rst_in_n  (rst_apb_n),
+    .test_mode (test_mode),
+    .rst_out_n (apb_side_rst_n)
+  );
+
   // Converter side
   ec_hub_converter u_converter (
     .clk_afe          (clk_afe),
@@ -286,6 +296,7 @@ module ec_top #(
   ) u_registers (
     .clk                 (clk_dsp),
     .rst_n               (dsp_rst_n),
+    .apb_side_rst_n      (apb_side_rst_n),
     .access_toggle       (access_toggle),
     .access_write        (access_write),
     .access_address      (access_address),
