@@ -1,0 +1,80 @@
+{
+  "top": "ec_pair",
+  "files": [
+    "rtl/common/ec_clock_gate.sv",
+    "rtl/common/ec_reset_sync.sv",
+    "rtl/common/ec_sram_1p256x64.sv",
+    "rtl/common/ec_sram_2p256x32.sv",
+    "rtl/common/ec_sync_bit.sv",
+    "rtl/common/ec_train_sequence.sv",
+    "rtl/pair/ec_pair.sv",
+    "rtl/pair/ec_pair_frame_control.sv",
+    "rtl/pair/ec_pair_history.sv",
+    "rtl/pair/ec_pair_lane.sv",
+    "rtl/pair/ec_pair_load_port.sv",
+    "rtl/pair/ec_pair_replica.sv",
+    "rtl/pair/ec_pair_stream.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_dsp",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    }
+  ],
+  "reset": {
+    "port": "rst_dsp_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "ec_top_tb",
+    "files": [
+      "rtl/trainer/ec_trainer.sv",
+      "rtl/trainer/ec_trainer_column.sv",
+      "rtl/trainer/ec_trainer_divider.sv",
+      "rtl/trainer/ec_trainer_mac.sv",
+      "rtl/trainer/ec_trainer_regressor.sv",
+      "rtl/top/ec_hub_apb.sv",
+      "rtl/top/ec_hub_converter.sv",
+      "rtl/top/ec_hub_error.sv",
+      "rtl/top/ec_hub_gates.sv",
+      "rtl/top/ec_hub_link.sv",
+      "rtl/top/ec_hub_port.sv",
+      "rtl/top/ec_hub_receive.sv",
+      "rtl/top/ec_hub_registers.sv",
+      "rtl/top/ec_hub_train.sv",
+      "rtl/top/ec_top.sv",
+      "tb/ec_bench_pkg.sv",
+      "tb/ec_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_pair0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ec_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/ec_pair/config.mk",
+    "sdc": [
+      "constraints/ec_pair_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sweep_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,34 @@
+include = "signoff/ec_pair.limits.toml"
+design = "designs/ec_pair.json"
+
+[files]
+synth = "build/ec_pair/synth/ec_pair.v"
+def = "build/ec_pair/ec_pair_final.def"
+gds = "build/ec_pair/ec_pair.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ec_pair_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ec_pair_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Partition ports, registered at both ends
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.6]
+driver = "sg13g2_buf_2"
+load_ff = 15
+against = "mean"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
