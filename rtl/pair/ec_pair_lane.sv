@@ -231,8 +231,10 @@ module ec_pair_lane #(
   end
 
   // Check that the load port keeps clear of the write-back and of reads
-  assert property (@(posedge clk) !(load_write && tag_write[1] && frame_update));
-  assert property (@(posedge clk) !(load_write && frame_read_next && frame_addr_next == load_addr));
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) !(load_write && tag_write[1] && frame_update));
+  assert property (@(posedge clk) disable iff (!rst_n) !(load_write && frame_read_next && frame_addr_next == load_addr));
+  /* verilator lint_on SYNCASYNCNET */
 
   // Drive port A
   always_ff @(posedge clk or negedge rst_n) begin

@@ -28,6 +28,7 @@ module ec_hub_link (
 
   output logic         link_live,
   output logic         link_running,
+  output logic         receive_flush,
   output logic         restart_event,
   output logic [11:0]  write_count,
   output logic [11:0]  read_count,
@@ -79,6 +80,7 @@ module ec_hub_link (
   logic       first_frame;
   logic       ready_next;
   logic       restart;
+  logic       converter_restart;
 
   // Synchronize the converter side
   ec_sync_bit u_sync_acknowledge (
@@ -201,6 +203,19 @@ module ec_hub_link (
       end
     end
   end
+
+  // Flush the receive path only after a converter-side restart, because a
+  // converter reset clears the RX FIFO before the restart is seen here. A
+  // starved read holds a vector of its own slot, so its output still leaves.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      converter_restart <= 1'b1;
+    end else if (restart) begin
+      converter_restart <= restart_seen;
+    end
+  end
+
+  assign receive_flush = !link_live && converter_restart;
 
   // Count every restart as a slip once both sides have left reset
   assign restart_event = (state == RELEASE) && (state_next == QUIET);

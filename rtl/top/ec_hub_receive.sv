@@ -45,7 +45,7 @@ module ec_hub_receive (
   end
 
   // Register the sample as 4r, then the difference, then across the hub, then
-  // out. Vectors in flight are dropped when the link leaves the live state.
+  // out. Vectors in flight are dropped while flush is asserted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;

@@ -62,6 +62,7 @@ module ec_top #(
   // Link state and frames
   logic        link_live;
   logic        link_running;
+  logic        receive_flush;
   logic        restart_event;
   logic [11:0] write_count;
   logic [11:0] read_count;
@@ -227,6 +228,7 @@ module ec_top #(
     .rx_read_gray     (rx_read_gray),
     .link_live        (link_live),
     .link_running     (link_running),
+    .receive_flush    (receive_flush),
     .restart_event    (restart_event),
     .write_count      (write_count),
     .read_count       (read_count),
@@ -256,7 +258,7 @@ module ec_top #(
   ec_hub_receive u_receive (
     .clk           (clk_dsp),
     .rst_n         (dsp_rst_n),
-    .flush         (!link_live),
+    .flush         (receive_flush),
     .rx_read       (rx_read),
     .rx_valid      (rx_valid),
     .rx_data       (rx_data),
