@@ -286,7 +286,11 @@ The link (both FIFOs and the broadcast) starts and restarts in this order:
 A slip is a strobe that finds the TX FIFO empty or the RX FIFO full, or a
 broadcast that is due before its vector has been accepted. It increments
 SLIP_COUNT, sets LINK_STATUS.slip and starts the sequence above again. Every
-vector that was accepted and not yet sent is then discarded. So does the release of ``rst_dsp_n`` or ``rst_afe_n``: a reset of
+vector that was accepted and not yet sent is then discarded. A vector missing
+at its broadcast is seen one symbol before the strobe that would find the TX
+FIFO empty, so the quiet time of such a slip can start up to 112 cycles
+before that strobe. The receive vector whose read found the vector missing
+still leaves on ``dsp_out``, and no frame is started for the missing vector. So does the release of ``rst_dsp_n`` or ``rst_afe_n``: a reset of
 either domain alone resets both sides of both FIFOs by a request and
 acknowledge between the domains, and both leave reset together. A restart
 also writes a history restart into every partition that is up, because its
