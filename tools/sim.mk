@@ -1,0 +1,101 @@
+# Simulator commands for the scan shift and reset checks
+
+SIM_EXE ?= poppy
+SIM_THREADS ?= 2
+SIM_TIMEOUT ?= 1200
+SIM_DIR = $(BUILD)/dft
+SIM_RUN = timeout $(SIM_TIMEOUT) $(SIM_EXE) sim --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# Kit models
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS = $(SRAM_DIR)/verilog/$(PAIR_SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(SRAM_DIR)/verilog/$(TOP_SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+NETLIST_MODELS = $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v $(SRAM_MODELS)
+
+# Netlists with stitched chains
+# An empty SCAN_TOP_PARTITION leaves the partitions as black boxes, whose
+# chains are then checked by connection only.
+SCAN_PAIR_NETLIST ?= $(PAIR_DIR)/ec_pair_placed.v
+SCAN_TOP_NETLIST ?= $(TOP_DIR)/ec_top_placed.v
+SCAN_TOP_PARTITION ?= $(SCAN_PAIR_NETLIST)
+SCAN_LIBERTY ?= $(STD_TYP_LIB)
+
+.PHONY: scan-sim-ec_pair scan-sim-ec_top scan-sim-faults xcheck xcheck-ec_pair xcheck-ec_top xcheck-netlist \
+	xcheck-faults
+
+# Arguments: log, testbench name.
+# A run passes only on a clean exit and the testbench's own PASS line.
+sim_verdict = status=$$?; grep -v -e "warning" -e "^ *Time:" $(1) | grep -E "^($(2)|ERROR)"; \
+	test $$status -eq 0 && grep -q "^$(2): PASS" $(1) || { echo "$(2): FAIL, see $(1)"; false; }
+
+# Trace the chains and shift through them
+# Arguments: design, netlists, chain plan, clock ports, folder.
+scan_sim = rm -rf $(5) && mkdir -p $(5) && \
+	{ $(PYTHON) $(REPO)/scripts/scan_chains.py --top $(1) $(foreach netlist,$(2),--netlist $(netlist)) \
+	    --liberty $(SCAN_LIBERTY) --plan $(3) $(foreach clock,$(4),--clock $(clock)) --out $(5) \
+	    > $(5)/trace.log 2>&1; status=$$?; cat $(5)/trace.log; test $$status -eq 0; } && \
+	printf '%s\n' -DFUNCTIONAL +incdir+$(5) $(addprefix -v ,$(NETLIST_MODELS)) $(2) $(5)/stubs.v \
+	    $(REPO)/tests/scan/scan_shift_tb.sv > $(5)/files.f && \
+	{ $(SIM_RUN) -f $(5)/files.f --top scan_tb -nospecify --timescale 1ns/10ps > $(5)/sim.log 2>&1; \
+	    $(call sim_verdict,$(5)/sim.log,scan_tb); }
+
+scan-sim-ec_pair:
+	@echo "scan-sim: ec_pair from $(SCAN_PAIR_NETLIST)"
+	@$(call scan_sim,ec_pair,$(SCAN_PAIR_NETLIST),$(REPO)/tests/cases/ec_pair.chains,clk_dsp,$(SIM_DIR)/scan_ec_pair)
+
+scan-sim-ec_top:
+	@echo "scan-sim: ec_top from $(SCAN_TOP_NETLIST) $(or $(SCAN_TOP_PARTITION),with the partitions as black boxes)"
+	@$(call scan_sim,ec_top,$(SCAN_TOP_NETLIST) $(SCAN_TOP_PARTITION),$(REPO)/tests/cases/ec_top.chains,clk_dsp clk_afe pclk,$(SIM_DIR)/scan_ec_top)
+
+# Faulty copies of the ec_pair netlist, each of which must fail
+# The first has one chain link cut, which the trace must find. The second
+# lets the reset synchronizer act in test mode, which only the shift shows.
+scan-sim-faults:
+	mkdir -p $(SIM_DIR)/faults
+	@echo "scan-sim-faults: one chain link cut"
+	$(PYTHON) $(REPO)/tests/scan/break_netlist.py $(SCAN_PAIR_NETLIST) $(SIM_DIR)/faults/cut_link.v --cut-link 500
+	@! ( $(call scan_sim,ec_pair,$(SIM_DIR)/faults/cut_link.v,$(REPO)/tests/cases/ec_pair.chains,clk_dsp,$(SIM_DIR)/faults/cut_link) )
+	grep -q "scan: FAIL chain" $(SIM_DIR)/faults/cut_link/trace.log
+	@echo "scan-sim-faults: reset synchronizer active in test mode"
+	$(PYTHON) $(REPO)/tests/scan/break_netlist.py $(SCAN_PAIR_NETLIST) $(SIM_DIR)/faults/no_reset_bypass.v --no-reset-bypass
+	@! ( $(call scan_sim,ec_pair,$(SIM_DIR)/faults/no_reset_bypass.v,$(REPO)/tests/cases/ec_pair.chains,clk_dsp,$(SIM_DIR)/faults/no_reset_bypass) )
+	grep -q "scan: trace PASS" $(SIM_DIR)/faults/no_reset_bypass/trace.log
+	grep -q "scan_tb: FAIL" $(SIM_DIR)/faults/no_reset_bypass/sim.log
+	@echo "scan-sim-faults: both faults found"
+
+# Four-state reset runs
+# Arguments: design, sources and models, testbench, folder, options.
+reset_sim = mkdir -p $(4) && \
+	printf '%s\n' -DFUNCTIONAL $(2) $(REPO)/tests/reset_x/$(3).sv > $(4)/$(1).f && \
+	{ $(SIM_RUN) -f $(4)/$(1).f --top $(3) --timescale 1ns/1ps $(5) > $(4)/$(1).log 2>&1; \
+	    $(call sim_verdict,$(4)/$(1).log,$(3)); }
+
+RESET_MODELS = $(addprefix -v ,$(SRAM_MODELS)) $(REPO)/tests/reset_x/sg13g2_slgcp_1.sv
+PAIR_RESET_SOURCES = $(abspath $(PAIR_RTL)) $(RESET_MODELS)
+TOP_RESET_SOURCES = $(abspath $(TOP_RTL)) $(RESET_MODELS)
+
+xcheck: xcheck-ec_pair xcheck-ec_top
+
+xcheck-ec_pair:
+	@echo "xcheck: ec_pair at RTL"
+	@$(call reset_sim,ec_pair,$(PAIR_RESET_SOURCES),ec_pair_reset_tb,$(SIM_DIR)/xcheck)
+
+xcheck-ec_top:
+	@echo "xcheck: ec_top at RTL"
+	@$(call reset_sim,ec_top,$(TOP_RESET_SOURCES),ec_top_reset_tb,$(SIM_DIR)/xcheck)
+
+# The same runs on the netlists with stitched chains
+# Unlike the RTL, these see scan_out driven by the last flop of each chain.
+xcheck-netlist:
+	@echo "xcheck: ec_pair from $(SCAN_PAIR_NETLIST)"
+	@$(call reset_sim,ec_pair,$(addprefix -v ,$(NETLIST_MODELS)) $(SCAN_PAIR_NETLIST),ec_pair_reset_tb,$(SIM_DIR)/xcheck_netlist,-nospecify)
+	@echo "xcheck: ec_top from $(SCAN_TOP_NETLIST) $(SCAN_PAIR_NETLIST)"
+	@$(call reset_sim,ec_top,$(addprefix -v ,$(NETLIST_MODELS)) $(SCAN_TOP_NETLIST) $(SCAN_PAIR_NETLIST),ec_top_reset_tb,$(SIM_DIR)/xcheck_netlist,-nospecify)
+
+# Withhold the resets, which must leave outputs unknown
+xcheck-faults:
+	@! ( $(call reset_sim,ec_pair,$(PAIR_RESET_SOURCES),ec_pair_reset_tb,$(SIM_DIR)/faults,+no_reset) )
+	grep -q "is unknown" $(SIM_DIR)/faults/ec_pair.log
+	@! ( $(call reset_sim,ec_top,$(TOP_RESET_SOURCES),ec_top_reset_tb,$(SIM_DIR)/faults,+no_reset) )
+	grep -q "is unknown" $(SIM_DIR)/faults/ec_top.log
+	@echo "xcheck-faults: both runs failed on unknown outputs"
