@@ -20,7 +20,6 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Partition ports, registered at both ends
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_ns = [0.0, 4.6]
 output_ns = [0.0, 4.6]
 driver = "sg13g2_buf_2"

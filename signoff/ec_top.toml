@@ -27,6 +27,14 @@ lef = "build/ec_pair/abstract/ec_pair.lef"
 gds = "build/ec_pair/ec_pair.gds"
 lib = { slow = "build/ec_pair/abstract/ec_pair_slow.lib", typical = "build/ec_pair/abstract/ec_pair_typ.lib", fast = "build/ec_pair/abstract/ec_pair_fast.lib" }
 
+# Ports that no locked entry names (scan, resets, test controls)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

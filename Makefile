@@ -1,0 +1,113 @@
+# gaylord-ec build
+
+BUILD_DIR ?= build
+THREADS ?= 5
+REPO := $(abspath .)
+BUILD := $(abspath $(BUILD_DIR))
+PYTHON ?= python3
+
+# Kit views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STD_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+STD_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STD_TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+STD_FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+PAIR_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+PAIR_SRAM_LEF := $(SRAM_DIR)/lef/$(PAIR_SRAM).lef
+TOP_SRAM_LEF := $(SRAM_DIR)/lef/$(TOP_SRAM).lef
+PAIR_SRAM_SLOW := $(SRAM_DIR)/lib/$(PAIR_SRAM)_slow_1p08V_125C.lib
+PAIR_SRAM_TYP := $(SRAM_DIR)/lib/$(PAIR_SRAM)_typ_1p20V_25C.lib
+PAIR_SRAM_FAST := $(SRAM_DIR)/lib/$(PAIR_SRAM)_fast_1p32V_m55C.lib
+
+# Cells that synthesis leaves alone
+# Scan flops are placed by the scan swap after the floorplan, clock gates
+# only where the RTL instantiates them, and sg13g2_dfrbp_2 is barred by the
+# platform.
+DONT_USE_CELLS := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# Sources
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+PAIR_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/pair/*.sv))
+TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/trainer/*.sv rtl/top/*.sv rtl/pair/*.sv))
+
+# Build folders
+PAIR_DIR := $(BUILD)/ec_pair
+TOP_DIR := $(BUILD)/ec_top
+PAIR_NETLIST := $(PAIR_DIR)/synth/ec_pair.v
+TOP_NETLIST := $(TOP_DIR)/synth/ec_top.v
+PAIR_FLOORPLAN := $(PAIR_DIR)/floorplan
+PAIR_PLACED_DEF := $(PAIR_DIR)/ec_pair_placed.def
+PAIR_ABSTRACT := $(PAIR_DIR)/abstract
+
+.PHONY: all ci synth-ec_pair synth-ec_top floorplan-ec_pair place-ec_pair cts-ec_pair timing-ec_pair \
+	abstract-ec_pair picture-ec_pair check-floorplan early-ec_pair
+
+all: place-ec_pair abstract-ec_pair synth-ec_top
+
+ci: place-ec_pair check-floorplan early-ec_pair
+
+synth-ec_pair: $(PAIR_NETLIST)
+
+synth-ec_top: $(TOP_NETLIST)
+
+# ec_pair outline and SRAM column from the synthesized netlist
+$(PAIR_FLOORPLAN)/ec_pair_floorplan.mk: $(PAIR_NETLIST) flow/floorplan/ec_pair_floorplan.py
+	mkdir -p $(PAIR_FLOORPLAN)
+	openroad -python -exit -no_splash flow/floorplan/ec_pair_floorplan.py \
+	    --netlist $(PAIR_NETLIST) \
+	    --lef $(TECH_LEF) --lef $(STD_LEF) --lef $(PAIR_SRAM_LEF) \
+	    --lib $(STD_SLOW_LIB) --lib $(PAIR_SRAM_SLOW) \
+	    --make-out $@ --tcl-out $(PAIR_FLOORPLAN)/ec_pair_floorplan.tcl \
+	    > $(PAIR_FLOORPLAN)/ec_pair_floorplan.log 2>&1 || (tail -20 $(PAIR_FLOORPLAN)/ec_pair_floorplan.log; exit 1)
+	grep "^floorplan:" $(PAIR_FLOORPLAN)/ec_pair_floorplan.log
+
+floorplan-ec_pair: $(PAIR_FLOORPLAN)/ec_pair_floorplan.mk
+	$(call pair_layout,floorplan)
+
+place-ec_pair: $(PAIR_FLOORPLAN)/ec_pair_floorplan.mk
+	$(call pair_layout,place)
+	$(call layout_def,$(PAIR_RESULTS)/3_place.odb,$(PAIR_PLACED_DEF),$(PAIR_DIR)/ec_pair_placed.v)
+	$(MAKE) --no-print-directory picture-ec_pair
+
+cts-ec_pair: place-ec_pair
+	$(call pair_layout,cts)
+
+# Layout picture
+picture-ec_pair:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(STD_LEF) $(PAIR_SRAM_LEF)" \
+	    PICTURE_DEF=$(PAIR_PLACED_DEF) PICTURE_OUT=$(PAIR_DIR)/ec_pair_placed.png \
+	    openroad -exit -no_splash flow/common/picture.tcl > $(PAIR_DIR)/picture.log 2>&1 \
+	    || (tail -20 $(PAIR_DIR)/picture.log; exit 1)
+
+# Placed timing of ec_pair at the slow corner in both modes
+timing-ec_pair:
+	mkdir -p $(PAIR_DIR)/timing
+	$(call layout_timing,$(PAIR_RESULTS)/3_place.odb,$(STD_SLOW_LIB) $(PAIR_SRAM_SLOW),$(REPO)/constraints/ec_pair_func.sdc,$(PAIR_DIR)/timing/func_slow)
+	$(call layout_timing,$(PAIR_RESULTS)/3_place.odb,$(STD_SLOW_LIB) $(PAIR_SRAM_SLOW),$(REPO)/constraints/ec_pair_shift.sdc,$(PAIR_DIR)/timing/shift_slow)
+
+# ec_pair abstract
+# Each corner's timing view is written in a session of its own, from a copy
+# of the constraints without set_driving_cell, which would put the slow
+# library's driver into every arc.
+abstract-ec_pair:
+	mkdir -p $(PAIR_ABSTRACT)
+	grep -v set_driving_cell constraints/ec_pair.sdc > $(PAIR_ABSTRACT)/ec_pair_abstract.sdc
+	$(call layout_abstract,$(PAIR_RESULTS)/3_place.odb,slow,$(STD_SLOW_LIB) $(PAIR_SRAM_SLOW),$(PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_ABSTRACT))
+	$(call layout_abstract,$(PAIR_RESULTS)/3_place.odb,typ,$(STD_TYP_LIB) $(PAIR_SRAM_TYP),$(PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_ABSTRACT))
+	$(call layout_abstract,$(PAIR_RESULTS)/3_place.odb,fast,$(STD_FAST_LIB) $(PAIR_SRAM_FAST),$(PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_ABSTRACT))
+	ls $(PAIR_ABSTRACT)/ec_pair.lef $(PAIR_ABSTRACT)/ec_pair_slow.lib $(PAIR_ABSTRACT)/ec_pair_typ.lib $(PAIR_ABSTRACT)/ec_pair_fast.lib
+
+# Placed design against the floorplan and scan targets
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --level ec_pair --def $(PAIR_PLACED_DEF) \
+	    --config flow/ec_pair/config.mk --lef $(TECH_LEF) --lef $(STD_LEF) --lef $(PAIR_SRAM_LEF)
+
+# Early sign-off of the placed partition
+early-ec_pair:
+	signoff run signoff/ec_pair.toml --early $(PAIR_PLACED_DEF) --out $(BUILD)/early_pair
+
+include tools/tools.mk
+-include flow/ec_top/ec_top.mk

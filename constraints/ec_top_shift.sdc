@@ -1,0 +1,4 @@
+# ec_top shift mode
+
+set sdc_mode shift
+source [file join [file dirname [info script]] ec_top.sdc]
