@@ -77,8 +77,15 @@ module ec_pair_history #(
     end else if (accept) begin
       frame_word <= position_word;
       frame_slot <= position_slot;
+      // Select the slot through constant part-selects. Yosys turns a
+      // variable part-select write into a shift by a negative amount,
+      // which Verilator simulates wrongly in the netlist.
       for (int ring = 0; ring < 4; ring++) begin
-        staging[ring][5*position_slot +: 5] <= symbols[5*ring +: 5];
+        for (int slot = 0; slot < 6; slot++) begin
+          if (position_slot == 3'(slot)) begin
+            staging[ring][5*slot +: 5] <= symbols[5*ring +: 5];
+          end
+        end
       end
       if (position_slot == 3'd5) begin
         position_slot <= '0;

@@ -139,8 +139,13 @@ module ec_pair_load_port #(
     end else begin
       history_restart <= 1'b0;
       if (take_write) begin
-        if (coef_hit && coef_byte != 2'd3) begin
-          byte_staging[8*coef_byte +: 8] <= wdata;
+        // Select the byte through constant part-selects. Yosys turns a
+        // variable part-select write into a shift by a negative amount,
+        // which Verilator simulates wrongly in the netlist.
+        for (int index = 0; index < 3; index++) begin
+          if (coef_hit && coef_byte == 2'(index)) begin
+            byte_staging[8*index +: 8] <= wdata;
+          end
         end
         case (addr)
           ADDR_CTRL: begin

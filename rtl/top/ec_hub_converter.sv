@@ -198,7 +198,12 @@ module ec_hub_converter (
     if (!rst_afe_n) begin
       rx_storage <= '0;
     end else if (transfer) begin
-      rx_storage[56 * rx_write_pointer[2:0] +: 56] <= afe_rx_data;
+      // Select the entry through constant part-selects, as on the transmit side
+      for (int entry = 0; entry < 8; entry++) begin
+        if (rx_write_pointer[2:0] == 3'(entry)) begin
+          rx_storage[56 * entry +: 56] <= afe_rx_data;
+        end
+      end
     end
   end
 

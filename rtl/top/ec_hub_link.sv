@@ -296,7 +296,14 @@ module ec_hub_link (
     if (!rst_n) begin
       tx_storage <= '0;
     end else if (tx_write) begin
-      tx_storage[20 * tx_write_pointer[2:0] +: 20] <= tx_word;
+      // Select the entry through constant part-selects. A write through a
+      // variable part-select is read by synthesis as a shift by a negative
+      // amount, which the simulator gets wrong in the netlist.
+      for (int entry = 0; entry < 8; entry++) begin
+        if (tx_write_pointer[2:0] == 3'(entry)) begin
+          tx_storage[20 * entry +: 20] <= tx_word;
+        end
+      end
     end
   end
 

@@ -95,14 +95,14 @@ module ec_hub_train (
     );
   end
 
+  // Route each sequence to its lane through constant part-selects
   always_comb begin
+    pattern_data = '0;
     for (int k = 0; k < 4; k++) begin
-      logic [1:0] lane;
-      lane = train_pair + 2'(k);
-      if (lane_on[k]) begin
-        pattern_data[5 * lane +: 5] = code[k];
-      end else begin
-        pattern_data[5 * lane +: 5] = 5'd0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_on[k] && (train_pair + 2'(k) == 2'(lane))) begin
+          pattern_data[5 * lane +: 5] = code[k];
+        end
       end
     end
   end
