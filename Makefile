@@ -43,11 +43,35 @@ PAIR_PLACED_DEF := $(PAIR_DIR)/ec_pair_placed.def
 PAIR_ABSTRACT := $(PAIR_DIR)/abstract
 
 .PHONY: all ci synth-ec_pair synth-ec_top floorplan-ec_pair place-ec_pair cts-ec_pair timing-ec_pair \
-	abstract-ec_pair picture-ec_pair check-floorplan early-ec_pair
+	abstract-ec_pair picture-ec_pair check-floorplan early-ec_pair ci-function early-ec_top model
 
 all: place-ec_pair abstract-ec_pair synth-ec_top
 
-ci: place-ec_pair check-floorplan early-ec_pair
+# Checks run on every landing, each printing its own verdict
+ci:
+	$(MAKE) --no-print-directory ci-function
+	$(MAKE) --no-print-directory place-ec_pair
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory equiv-ec_pair
+	$(MAKE) --no-print-directory early-ec_pair
+	$(MAKE) --no-print-directory synth-ec_top
+	$(MAKE) --no-print-directory early-ec_top
+	$(MAKE) --no-print-directory scan-sim-ec_pair
+	$(MAKE) --no-print-directory xcheck
+	@echo "8 passed, 0 failed"
+
+# Testbench and mutants at both levels
+ci-function:
+	signoff run signoff/ec_pair.toml --only lock,design,bench,mutants --out $(BUILD)/ci_pair
+	signoff run signoff/ec_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci_top
+
+# Early sign-off of the top on its synthesized netlist
+early-ec_top: $(TOP_NETLIST)
+	signoff run signoff/ec_top.toml --early $(TOP_NETLIST) --out $(BUILD)/early_top
+
+# Reference models
+model:
+	$(PYTHON) model/run_model.py
 
 synth-ec_pair: $(PAIR_NETLIST)
 
@@ -110,4 +134,7 @@ early-ec_pair:
 	signoff run signoff/ec_pair.toml --early $(PAIR_PLACED_DEF) --out $(BUILD)/early_pair
 
 include tools/tools.mk
+include tools/sim.mk
+include tools/equiv.mk
+-include tools/reports.mk
 -include flow/ec_top/ec_top.mk

@@ -1,0 +1,54 @@
+# ec_top layout settings
+
+EC_TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+EC_TOP_ROOT := $(abspath $(EC_TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME = ec_top
+export DESIGN_NICKNAME = ec_top
+export PLATFORM = ihp-sg13g2
+
+# Inputs
+# The netlist comes from synthesis with ec_pair as a black box, and the
+# partition's views from the ec_pair flow.
+export EC_TOP_NETLIST ?= $(EC_TOP_ROOT)/build/ec_top/synth/ec_top.v
+export EC_TOP_SDC ?= $(EC_TOP_ROOT)/constraints/ec_top.sdc
+export EC_PAIR_LEF ?= $(EC_TOP_ROOT)/build/ec_pair/abstract/ec_pair.lef
+export EC_PAIR_LIB_SLOW ?= $(EC_TOP_ROOT)/build/ec_pair/abstract/ec_pair_slow.lib
+export EC_PAIR_LIB_FAST ?= $(EC_TOP_ROOT)/build/ec_pair/abstract/ec_pair_fast.lib
+export EC_PAIR_LIB_TYP ?= $(EC_TOP_ROOT)/build/ec_pair/abstract/ec_pair_typ.lib
+export EC_TOP_GENERATED ?= $(EC_TOP_ROOT)/build/ec_top/floorplan
+
+export SYNTH_NETLIST_FILES = $(EC_TOP_NETLIST)
+export SDC_FILE = $(EC_TOP_SDC)
+
+TRAINER_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+TRAINER_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(TRAINER_SRAM_DIR)/lef/$(TRAINER_SRAM).lef $(EC_PAIR_LEF)
+export ADDITIONAL_SLOW_LIBS = $(TRAINER_SRAM_DIR)/lib/$(TRAINER_SRAM)_slow_1p08V_125C.lib $(EC_PAIR_LIB_SLOW)
+export ADDITIONAL_FAST_LIBS = $(TRAINER_SRAM_DIR)/lib/$(TRAINER_SRAM)_fast_1p32V_m55C.lib $(EC_PAIR_LIB_FAST)
+export ADDITIONAL_TYP_LIBS = $(TRAINER_SRAM_DIR)/lib/$(TRAINER_SRAM)_typ_1p20V_25C.lib $(EC_PAIR_LIB_TYP)
+export CORNERS = slow fast
+
+# Floorplan
+# The outline is derived from the partition and the netlist by the floorplan
+# generator, which writes the die and core boxes and the placement steps.
+-include $(EC_TOP_GENERATED)/ec_top_outline.mk
+export POST_FLOORPLAN_TCL = $(EC_TOP_FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL = $(EC_TOP_FLOW_DIR)/tapcell.tcl
+export MAKE_TRACKS = $(EC_TOP_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(EC_TOP_FLOW_DIR)/routing_layers.tcl
+export PDN_TCL = $(EC_TOP_FLOW_DIR)/pdn.tcl
+export MACRO_PLACE_HALO = 5 5
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+# Port buffers are added by the placement hook, so that they join the hub.
+export PRE_GLOBAL_PLACE_TCL = $(EC_TOP_FLOW_DIR)/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(EC_TOP_FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(EC_TOP_FLOW_DIR)/detail_place.tcl
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,95 @@
+# ec_top layout targets
+
+EC_TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+EC_TOP_ROOT := $(abspath $(EC_TOP_FLOW_DIR)/../..)
+EC_TOP_CONFIG := $(EC_TOP_FLOW_DIR)/config.mk
+EC_TOP_THREADS ?= 3
+EC_TOP_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+EC_TOP_SRAM_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+# Inputs and folders
+# The root Makefile names the netlist and the partition's abstract. These
+# defaults serve when this file is used alone.
+EC_TOP_BUILD ?= $(or $(TOP_DIR),$(EC_TOP_ROOT)/build/ec_top)
+EC_TOP_WORK ?= $(EC_TOP_BUILD)/orfs
+export EC_TOP_NETLIST ?= $(or $(TOP_NETLIST),$(EC_TOP_BUILD)/synth/ec_top.v)
+export EC_TOP_SDC ?= $(EC_TOP_ROOT)/constraints/ec_top.sdc
+EC_PAIR_ABSTRACT ?= $(or $(PAIR_ABSTRACT),$(EC_TOP_ROOT)/build/ec_pair/abstract)
+export EC_PAIR_LEF ?= $(EC_PAIR_ABSTRACT)/ec_pair.lef
+export EC_PAIR_LIB_SLOW ?= $(EC_PAIR_ABSTRACT)/ec_pair_slow.lib
+export EC_PAIR_LIB_TYP ?= $(EC_PAIR_ABSTRACT)/ec_pair_typ.lib
+export EC_PAIR_LIB_FAST ?= $(EC_PAIR_ABSTRACT)/ec_pair_fast.lib
+export EC_TOP_GENERATED ?= $(EC_TOP_BUILD)/floorplan
+
+EC_TOP_RESULTS = $(EC_TOP_WORK)/results/ihp-sg13g2/ec_top/base
+EC_TOP_REPORTS = $(EC_TOP_WORK)/reports/ihp-sg13g2/ec_top/base
+EC_TOP_LEFS = $(EC_TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(EC_TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(EC_TOP_SRAM_LEF) $(EC_PAIR_LEF)
+
+# PNR_EXE names the layout tool and is set with the other tools.
+EC_TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(EC_TOP_CONFIG) WORK_HOME=$(EC_TOP_WORK) \
+  NUM_CORES=$(EC_TOP_THREADS) $(if $(PNR_EXE),OPENROAD_EXE=$(PNR_EXE))
+
+EC_TOP_STEPS = $(EC_TOP_GENERATED)/ec_top_floorplan.tcl
+EC_TOP_HUB_UTILIZATION ?= 0.52
+EC_TOP_SRAM_STACK ?= right
+
+.PHONY: floorplan-ec_top place-ec_top route-estimate-ec_top channels-ec_top picture-ec_top
+
+# Derive the outline
+$(EC_TOP_STEPS): $(EC_TOP_ROOT)/flow/floorplan/ec_top_floorplan.py $(EC_TOP_NETLIST) $(EC_PAIR_LEF)
+	mkdir -p $(EC_TOP_GENERATED)
+	openroad -python -no_splash -threads $(EC_TOP_THREADS) -exit \
+	  $(EC_TOP_ROOT)/flow/floorplan/ec_top_floorplan.py \
+	  $(foreach lef,$(EC_TOP_LEFS),--lef $(lef)) \
+	  --netlist $(EC_TOP_NETLIST) \
+	  --utilization $(EC_TOP_HUB_UTILIZATION) \
+	  --stack $(EC_TOP_SRAM_STACK) \
+	  --tcl $@ \
+	  --clock-tcl $(EC_TOP_GENERATED)/ec_top_clock.tcl \
+	  --make $(EC_TOP_GENERATED)/ec_top_outline.mk \
+	  --report $(EC_TOP_GENERATED)/ec_top_outline.txt
+
+# Floorplan, macros, pins, fence and grid
+floorplan-ec_top: $(EC_TOP_STEPS)
+	mkdir -p $(EC_TOP_RESULTS)
+	cp -p $(EC_TOP_NETLIST) $(EC_TOP_RESULTS)/1_2_yosys.v
+	cp -p $(EC_TOP_SDC) $(EC_TOP_RESULTS)/1_2_yosys.sdc
+	$(EC_TOP_FLOW) do-1_synth do-floorplan
+
+$(EC_TOP_RESULTS)/2_floorplan.odb:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) floorplan-ec_top
+
+# Global and detailed placement
+place-ec_top: $(EC_TOP_RESULTS)/2_floorplan.odb
+	$(EC_TOP_FLOW) do-place
+
+$(EC_TOP_RESULTS)/3_place.odb:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place-ec_top
+
+# Global route of the placed top
+route-estimate-ec_top: $(EC_TOP_RESULTS)/3_place.odb
+	$(EC_TOP_FLOW) run RUN_SCRIPT=$(EC_TOP_FLOW_DIR)/route_estimate.tcl \
+	  RUN_LOG_NAME_STEM=3_route_estimate
+
+# Track use in the channels next to the hub
+channels-ec_top:
+	openroad -python -no_splash -threads $(EC_TOP_THREADS) -exit \
+	  $(EC_TOP_FLOW_DIR)/channel_usage.py \
+	  $(foreach lef,$(EC_TOP_LEFS),--lef $(lef)) \
+	  --def $(EC_TOP_RESULTS)/3_route_estimate.def \
+	  --guide $(EC_TOP_RESULTS)/ec_top_route.guide \
+	  --report $(EC_TOP_REPORTS)/ec_top_channels.txt
+
+# Pictures of the placed top and of its congestion
+picture-ec_top:
+	QT_QPA_PLATFORM=offscreen EC_TOP_PICTURE_LEFS="$(EC_TOP_LEFS)" \
+	  EC_TOP_PICTURE_DEF=$(EC_TOP_RESULTS)/3_place.def \
+	  EC_TOP_PICTURE_PNG=$(EC_TOP_BUILD)/ec_top_placed.png \
+	  openroad -gui -no_splash -threads $(EC_TOP_THREADS) $(EC_TOP_FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen EC_TOP_PICTURE_LEFS="$(EC_TOP_LEFS)" \
+	  EC_TOP_PICTURE_DEF=$(EC_TOP_RESULTS)/3_route_estimate.def \
+	  EC_TOP_PICTURE_MARKERS=$(EC_TOP_REPORTS)/ec_top_congestion.rpt \
+	  EC_TOP_PICTURE_PNG=$(EC_TOP_BUILD)/ec_top_congestion.png \
+	  openroad -gui -no_splash -threads $(EC_TOP_THREADS) $(EC_TOP_FLOW_DIR)/picture.tcl
