@@ -3,10 +3,8 @@
   "files": [
     "rtl/common/ec_clock_gate.sv",
     "rtl/common/ec_reset_sync.sv",
-    "rtl/common/ec_sram_1p256x64.sv",
     "rtl/common/ec_sram_2p256x32.sv",
     "rtl/common/ec_sync_bit.sv",
-    "rtl/common/ec_train_sequence.sv",
     "rtl/pair/ec_pair.sv",
     "rtl/pair/ec_pair_frame_control.sv",
     "rtl/pair/ec_pair_history.sv",
@@ -31,6 +29,8 @@
   "bench": {
     "top": "ec_top_tb",
     "files": [
+      "rtl/common/ec_sram_1p256x64.sv",
+      "rtl/common/ec_train_sequence.sv",
       "rtl/trainer/ec_trainer.sv",
       "rtl/trainer/ec_trainer_column.sv",
       "rtl/trainer/ec_trainer_divider.sv",

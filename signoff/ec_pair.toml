@@ -17,6 +17,10 @@ sdc = ["constraints/ec_pair_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# In the testbench's trainer, around the partition under test
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # Partition ports, registered at both ends
 [[timing.port]]
 name = "*"
