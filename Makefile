@@ -43,7 +43,7 @@ PAIR_PLACED_DEF := $(PAIR_DIR)/ec_pair_placed.def
 PAIR_ABSTRACT := $(PAIR_DIR)/abstract
 
 .PHONY: all ci synth-ec_pair synth-ec_top floorplan-ec_pair place-ec_pair cts-ec_pair timing-ec_pair \
-	abstract-ec_pair picture-ec_pair check-floorplan early-ec_pair ci-function early-ec_top model
+	route-ec_pair final-ec_pair abstract-ec_pair picture-ec_pair check-floorplan early-ec_pair ci-function early-ec_top model
 
 all: place-ec_pair abstract-ec_pair synth-ec_top
 
@@ -99,6 +99,15 @@ place-ec_pair: $(PAIR_FLOORPLAN)/ec_pair_floorplan.mk
 cts-ec_pair: place-ec_pair
 	$(call pair_layout,cts)
 
+route-ec_pair: cts-ec_pair
+	$(call pair_layout,route)
+
+# Routed, filled and streamed ec_pair
+final-ec_pair: route-ec_pair
+	$(call pair_layout,finish)
+	$(call layout_def,$(PAIR_RESULTS)/6_final.odb,$(PAIR_DIR)/ec_pair_final.def,$(PAIR_DIR)/ec_pair_final.v)
+	cp $(PAIR_RESULTS)/6_final.gds $(PAIR_DIR)/ec_pair.gds
+
 # Layout picture
 picture-ec_pair:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(STD_LEF) $(PAIR_SRAM_LEF)" \
@@ -116,12 +125,14 @@ timing-ec_pair:
 # Each corner's timing view is written in a session of its own, from a copy
 # of the constraints without set_driving_cell, which would put the slow
 # library's driver into every arc.
+abstract-ec_pair: export ABSTRACT_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 abstract-ec_pair:
 	mkdir -p $(PAIR_ABSTRACT)
+	test -f $(PAIR_RESULTS)/6_final.odb || $(MAKE) --no-print-directory final-ec_pair
 	grep -v set_driving_cell constraints/ec_pair.sdc > $(PAIR_ABSTRACT)/ec_pair_abstract.sdc
-	$(call layout_abstract,$(PAIR_RESULTS)/3_place.odb,slow,$(STD_SLOW_LIB) $(PAIR_SRAM_SLOW),$(PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_ABSTRACT))
-	$(call layout_abstract,$(PAIR_RESULTS)/3_place.odb,typ,$(STD_TYP_LIB) $(PAIR_SRAM_TYP),$(PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_ABSTRACT))
-	$(call layout_abstract,$(PAIR_RESULTS)/3_place.odb,fast,$(STD_FAST_LIB) $(PAIR_SRAM_FAST),$(PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_ABSTRACT))
+	$(call layout_abstract,$(PAIR_RESULTS)/6_final.odb,slow,$(STD_SLOW_LIB) $(PAIR_SRAM_SLOW),$(PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_ABSTRACT))
+	$(call layout_abstract,$(PAIR_RESULTS)/6_final.odb,typ,$(STD_TYP_LIB) $(PAIR_SRAM_TYP),$(PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_ABSTRACT))
+	$(call layout_abstract,$(PAIR_RESULTS)/6_final.odb,fast,$(STD_FAST_LIB) $(PAIR_SRAM_FAST),$(PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_ABSTRACT))
 	ls $(PAIR_ABSTRACT)/ec_pair.lef $(PAIR_ABSTRACT)/ec_pair_slow.lib $(PAIR_ABSTRACT)/ec_pair_typ.lib $(PAIR_ABSTRACT)/ec_pair_fast.lib
 
 # Placed design against the floorplan and scan targets

@@ -3,7 +3,7 @@
 set corner $::env(ABSTRACT_CORNER)
 set out $::env(ABSTRACT_OUT)
 
-# Load the placed partition
+# Load the partition
 read_db $::env(ABSTRACT_DB)
 foreach lib $::env(ABSTRACT_LIBS) {
     read_liberty $lib
@@ -11,7 +11,16 @@ foreach lib $::env(ABSTRACT_LIBS) {
 set design [[ord::get_db_block] getName]
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+
+# Take the wires from extraction once the partition is routed
+if {[info exists ::env(ABSTRACT_RCX_RULES)]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(ABSTRACT_RCX_RULES)
+    puts "abstract: extracted parasitics of the routed partition"
+} else {
+    estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
 
 # Write the timing view
 # The source latency is left out, because the top's tree drives the clock pin.

@@ -48,6 +48,10 @@ export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Filler without decap cells
+# Decap cells next to some cells break rule M1.b of the kit's deck.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
 # Repair
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
