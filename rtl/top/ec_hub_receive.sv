@@ -85,8 +85,11 @@ module ec_hub_receive (
   assign output_load = cross_valid;
 
   // Check the latency from the FIFO read to the port outside a restart
+  // The check waits until reset has been released for five cycles, because
+  // the read history before then is undefined.
   always_ff @(posedge clk) begin
-    if (!$past(flush, 1) && !$past(flush, 2) && !$past(flush, 3) && !$past(flush, 4) && !$past(flush, 5)) begin
+    if (rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5) &&
+        !$past(flush, 1) && !$past(flush, 2) && !$past(flush, 3) && !$past(flush, 4) && !$past(flush, 5)) begin
       assert (dsp_out_valid == $past(rx_read, 5))
         else $error("dsp_out_valid is not the receive read of 5 cycles earlier");
     end
