@@ -21,6 +21,16 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Reset synchronizer
+# In shift the wrapper selects the raw reset port, which is held inactive,
+# so the entry covers the functional mode.
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "the partition's reset is asserted asynchronously and released through its own two-stage synchronizer"
+
 # Partition ports, registered at both ends
 [[timing.port]]
 name = "*"

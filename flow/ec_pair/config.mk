@@ -53,6 +53,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Repair
+# The flow's estimate before extraction left an output at 329 fF against
+# the library's 300 fF, so capacitance and slew are repaired with a margin.
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
