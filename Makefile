@@ -135,6 +135,9 @@ abstract-ec_pair:
 	$(call layout_abstract,$(PAIR_RESULTS)/6_final.odb,fast,$(STD_FAST_LIB) $(PAIR_SRAM_FAST),$(PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_ABSTRACT))
 	ls $(PAIR_ABSTRACT)/ec_pair.lef $(PAIR_ABSTRACT)/ec_pair_slow.lib $(PAIR_ABSTRACT)/ec_pair_typ.lib $(PAIR_ABSTRACT)/ec_pair_fast.lib
 
+$(PAIR_ABSTRACT)/ec_pair.lef $(PAIR_ABSTRACT)/ec_pair_slow.lib:
+	$(MAKE) --no-print-directory abstract-ec_pair
+
 # Placed design against the floorplan and scan targets
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level ec_pair --def $(PAIR_PLACED_DEF) \

@@ -106,9 +106,13 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[3]}]
 
 # Free test controls in layout
 if {$sdc_mode eq "layout"} {
-    # scan_en is timed like a clk_dsp input so that it gets a buffer tree.
-    set_input_delay {*}$dsp_outside -max 3.2 [get_ports scan_en]
-    set_input_delay {*}$dsp_outside -min 0.0 [get_ports scan_en]
+    # scan_en reaches the registers of all three clocks. It is bound to one
+    # clk_dsp cycle from the pin, so that it gets a buffer tree, because it
+    # changes only while the clocks are stopped.
+    set_input_delay 0.0 -clock clk_dsp [get_ports scan_en]
+    set_max_delay $dsp_period -ignore_clock_latency -from [get_ports scan_en]
+    # Drop the hold check of scan_en for the same reason.
+    set_false_path -hold -from [get_ports scan_en]
     set_input_delay 0.0 -clock clk_dsp [get_ports test_mode]
     # Bound test_mode to one clk_dsp cycle: it changes only while the clocks are stopped.
     set_max_delay $dsp_period -ignore_clock_latency -from [get_ports test_mode]

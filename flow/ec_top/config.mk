@@ -24,6 +24,8 @@ export SDC_FILE = $(EC_TOP_SDC)
 TRAINER_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 TRAINER_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export ADDITIONAL_LEFS = $(TRAINER_SRAM_DIR)/lef/$(TRAINER_SRAM).lef $(EC_PAIR_LEF)
+export EC_PAIR_GDS ?= $(EC_TOP_ROOT)/build/ec_pair/ec_pair.gds
+export ADDITIONAL_GDS = $(TRAINER_SRAM_DIR)/gds/$(TRAINER_SRAM).gds $(EC_PAIR_GDS)
 export ADDITIONAL_SLOW_LIBS = $(TRAINER_SRAM_DIR)/lib/$(TRAINER_SRAM)_slow_1p08V_125C.lib $(EC_PAIR_LIB_SLOW)
 export ADDITIONAL_FAST_LIBS = $(TRAINER_SRAM_DIR)/lib/$(TRAINER_SRAM)_fast_1p32V_m55C.lib $(EC_PAIR_LIB_FAST)
 export ADDITIONAL_TYP_LIBS = $(TRAINER_SRAM_DIR)/lib/$(TRAINER_SRAM)_typ_1p20V_25C.lib $(EC_PAIR_LIB_TYP)
@@ -52,3 +54,25 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The hook builds the pre-gate trunk, the trees below the trainer's gate,
+# the ungated tap and the other clocks, and pads the trees to the
+# partitions' latency. The flow's own step then keeps that tree. Timing
+# repair waits for the post hook, which reads the constraints again with the
+# tree built.
+export PRE_CTS_TCL = $(EC_TOP_FLOW_DIR)/cts.tcl
+export CTS_ARGS = -keep_tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(EC_TOP_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
+
+# Routing
+# Repair after global routing would add buffers that join no group, ahead
+# of the flow's own legalization, so it is left to the tree's hook.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(EC_TOP_FLOW_DIR)/partition_antennas.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -52,21 +52,30 @@ $(EC_TOP_STEPS): $(EC_TOP_ROOT)/flow/floorplan/ec_top_floorplan.py $(EC_TOP_NETL
 	  --report $(EC_TOP_GENERATED)/ec_top_outline.txt
 
 # Floorplan, macros, pins, fence and grid
-floorplan-ec_top: $(EC_TOP_STEPS)
+# Each stage's database depends on the one before and on its own hooks, so
+# a change of a hook redoes the flow from that stage.
+EC_TOP_HOOKS = $(EC_TOP_FLOW_DIR)
+EC_TOP_FLOORPLAN_HOOKS = $(EC_TOP_STEPS) $(EC_TOP_CONFIG) $(EC_TOP_SDC) $(EC_PAIR_LIB_SLOW) \
+  $(addprefix $(EC_TOP_HOOKS)/,floorplan.tcl tapcell.tcl sram_registers.tcl tracks.tcl pdn.tcl clock_trunks.tcl clock_trunk_trim.tcl) \
+  $(EC_TOP_ROOT)/flow/ec_pair/scan_swap.tcl
+EC_TOP_PLACE_HOOKS = $(addprefix $(EC_TOP_HOOKS)/,global_place.tcl scan_stitch.tcl detail_place.tcl hub_cells.tcl)
+EC_TOP_CTS_HOOKS = $(addprefix $(EC_TOP_HOOKS)/,cts.tcl clock_tree.tcl clock_cells.tcl clock_balance.tcl post_cts.tcl)
+EC_TOP_ROUTE_HOOKS = $(addprefix $(EC_TOP_HOOKS)/,partition_antennas.tcl routing_layers.tcl)
+
+$(EC_TOP_RESULTS)/2_floorplan.odb: $(EC_TOP_FLOORPLAN_HOOKS)
 	mkdir -p $(EC_TOP_RESULTS)
-	cp -p $(EC_TOP_NETLIST) $(EC_TOP_RESULTS)/1_2_yosys.v
-	cp -p $(EC_TOP_SDC) $(EC_TOP_RESULTS)/1_2_yosys.sdc
+	rm -f $(EC_TOP_RESULTS)/[2-6]_*
+	cp $(EC_TOP_NETLIST) $(EC_TOP_RESULTS)/1_2_yosys.v
+	cp $(EC_TOP_SDC) $(EC_TOP_RESULTS)/1_2_yosys.sdc
 	$(EC_TOP_FLOW) do-1_synth do-floorplan
 
-$(EC_TOP_RESULTS)/2_floorplan.odb:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) floorplan-ec_top
-
 # Global and detailed placement
-place-ec_top: $(EC_TOP_RESULTS)/2_floorplan.odb
+$(EC_TOP_RESULTS)/3_place.odb: $(EC_TOP_RESULTS)/2_floorplan.odb $(EC_TOP_PLACE_HOOKS)
 	$(EC_TOP_FLOW) do-place
 
-$(EC_TOP_RESULTS)/3_place.odb:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place-ec_top
+floorplan-ec_top: $(EC_TOP_RESULTS)/2_floorplan.odb
+
+place-ec_top: $(EC_TOP_RESULTS)/3_place.odb
 
 # Global route of the placed top
 route-estimate-ec_top: $(EC_TOP_RESULTS)/3_place.odb
@@ -93,3 +102,29 @@ picture-ec_top:
 	  EC_TOP_PICTURE_MARKERS=$(EC_TOP_REPORTS)/ec_top_congestion.rpt \
 	  EC_TOP_PICTURE_PNG=$(EC_TOP_BUILD)/ec_top_congestion.png \
 	  openroad -gui -no_splash -threads $(EC_TOP_THREADS) $(EC_TOP_FLOW_DIR)/picture.tcl
+
+.PHONY: cts-ec_top grt-ec_top route-ec_top final-ec_top
+
+# Clock tree, global and detailed routing
+$(EC_TOP_RESULTS)/4_cts.odb: $(EC_TOP_RESULTS)/3_place.odb $(EC_TOP_CTS_HOOKS)
+	$(EC_TOP_FLOW) do-cts
+
+$(EC_TOP_RESULTS)/5_1_grt.odb: $(EC_TOP_RESULTS)/4_cts.odb $(EC_TOP_ROUTE_HOOKS)
+	$(EC_TOP_FLOW) do-grt
+
+$(EC_TOP_RESULTS)/5_route.odb: $(EC_TOP_RESULTS)/5_1_grt.odb
+	$(EC_TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Filled and streamed top, with its DEF for sign-off
+$(EC_TOP_BUILD)/ec_top_final.def: $(EC_TOP_RESULTS)/5_route.odb
+	$(EC_TOP_FLOW) do-finish do-gds
+	$(call layout_def,$(EC_TOP_RESULTS)/6_final.odb,$(EC_TOP_BUILD)/ec_top_final.def,$(EC_TOP_BUILD)/ec_top_final.v)
+	cp $(EC_TOP_RESULTS)/6_final.gds $(EC_TOP_BUILD)/ec_top.gds
+
+cts-ec_top: $(EC_TOP_RESULTS)/4_cts.odb
+
+grt-ec_top: $(EC_TOP_RESULTS)/5_1_grt.odb
+
+route-ec_top: $(EC_TOP_RESULTS)/5_route.odb
+
+final-ec_top: $(EC_TOP_BUILD)/ec_top_final.def

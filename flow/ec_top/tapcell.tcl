@@ -37,5 +37,8 @@ if {![file exists $steps]} {
 }
 source $steps
 
+# Fix the SRAM read registers at their pins
+source [file join [file dirname [info script]] sram_registers.tcl]
+
 # Build the post-gate clock trunks
 source [file join [file dirname [info script]] clock_trunks.tcl]

@@ -1,0 +1,17 @@
+# ec_top clock tree
+
+# Build the pre-gate trunk and the ungated registers' tap
+source [file join [file dirname [info script]] clock_tree.tcl]
+
+# Build the trees below the gates, the taps and the other clocks' ports
+# The partitions' trunks are already built and trimmed, so only these nets
+# get a tree. The leaves drive 8 registers at most, the library's fanout
+# limit.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 \
+  -clk_nets {clk_dsp_free clk_dsp_trainer clk_afe pclk}
+source [file join [file dirname [info script]] hub_cells.tcl]
+hub_adopt
+
+# Pad the ungated and trainer trees to the partitions' latency
+source [file join [file dirname [info script]] clock_balance.tcl]
+hub_adopt
