@@ -27,6 +27,78 @@ lef = "build/ec_pair/abstract/ec_pair.lef"
 gds = "build/ec_pair/ec_pair.gds"
 lib = { slow = "build/ec_pair/abstract/ec_pair_slow.lib", typical = "build/ec_pair/abstract/ec_pair_typ.lib", fast = "build/ec_pair/abstract/ec_pair_fast.lib" }
 
+# Write-data and address bits that no register reads
+# Registers are word-aligned, penable carries nothing that psel does not,
+# and no register field sits at write-data bits 13 to 15 or 26 to 31.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the interface specification maps no register field to these bits, registers are word-aligned, and the access starts in the APB setup phase"
+
+# Synchronizers
+# Each toggle, Gray pointer and link handshake bit enters a two-stage
+# ec_sync_bit in the receiving domain.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.access_toggle", "u_converter.link_acknowledge", "u_converter.link_restart", "u_converter.rx_write_gray", "u_converter.tx_read_gray", "u_link.link_go", "u_link.link_request", "u_link.rx_read_gray", "u_link.tx_write_gray", "u_registers.answer_toggle", "u_registers.interrupt", "u_registers.registers_alive"]
+reason = "toggles, Gray-coded FIFO pointers and the reset handshake of the converter link, each into its own two-stage synchronizer"
+
+# Held data under a synchronized toggle or pointer
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.access_write", "u_apb.access_wdata", "u_apb.access_address"]
+to = ["u_registers.captured_write", "u_registers.captured_wdata", "u_registers.captured_address"]
+reason = "the APB request is held until its toggle has crossed, and captured on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.answer_error", "u_registers.answer_data"]
+to = ["u_apb.apb_pslverr", "u_apb.apb_prdata"]
+reason = "the register answer is held until its toggle has crossed, and captured on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_converter.rx_storage"]
+to = ["u_link.rx_data"]
+reason = "an RX FIFO word is read only after the synchronized Gray write pointer shows it written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.tx_storage"]
+to = ["u_converter.afe_tx_data"]
+reason = "a TX FIFO word is read only after the synchronized Gray write pointer shows it written"
+
+# Resets
+# Each domain's reset is released through its own synchronizer. In shift
+# the wrappers select the raw reset ports, which are held inactive.
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n"]
+to = ["u_reset_dsp.stage1", "u_reset_dsp.stage2"]
+modes = ["func"]
+reason = "rst_dsp_n is asserted asynchronously and released through the hub's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_apb_n"]
+to = ["u_reset_apb.stage1", "u_reset_apb.stage2", "u_reset_apb_seen.stage1", "u_reset_apb_seen.stage2"]
+modes = ["func"]
+reason = "rst_apb_n is released through a synchronizer in pclk and, to start the FIFO reset handshake, through one in clk_dsp"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_afe_n"]
+to = ["u_reset_afe.stage1", "u_reset_afe.stage2"]
+modes = ["func"]
+reason = "rst_afe_n is asserted asynchronously and released through the converter side's two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n"]
+to = ["u_pair*.rst_dsp_n"]
+modes = ["func"]
+reason = "each ec_pair releases rst_dsp_n through its own two-stage synchronizer, which its own sign-off checks as a reset crossing"
+
 # Ports that no locked entry names (scan, resets, test controls)
 [[timing.port]]
 name = "*"

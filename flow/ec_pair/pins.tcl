@@ -22,16 +22,19 @@ proc port_names {patterns} {
 }
 
 # Left edge, lower half
-# The broadcast enters next to the corner and the replica leaves above it.
+# Only the broadcast enters here. The upper partitions' left-edge pins face
+# the 40 um channel between them, so the replica leaves through the bottom
+# edge, which faces the hub, to keep that channel's track use down.
 set left_end [expr {floor($height / 2.0)}]
-set_io_pin_constraint -region left:10-[expr {$left_end * 0.7}] -group -order \
+set_io_pin_constraint -region left:10-$left_end -group -order \
     -pin_names [port_names {bc_valid bc_sym* bc_err* bc_err_ok}]
-set_io_pin_constraint -region left:[expr {$left_end * 0.7}]-$left_end -group -order \
-    -pin_names [port_names {rep_valid rep_data*}]
 
 # Bottom edge, left 200 um
-# Clock, reset and test come first from the corner, then the load port.
-set_io_pin_constraint -region bottom:10-60 -group -order \
+# Clock, reset and test come first from the corner, then the load port and
+# the replica.
+set_io_pin_constraint -region bottom:10-50 -group -order \
     -pin_names [port_names {clk_dsp rst_dsp_n test_mode scan_en scan_in* scan_out*}]
-set_io_pin_constraint -region bottom:60-200 -group -order \
+set_io_pin_constraint -region bottom:50-140 -group -order \
     -pin_names [port_names {ld_sel ld_valid ld_write ld_addr* ld_wdata* ld_rvalid ld_rdata* pair_ready}]
+set_io_pin_constraint -region bottom:140-200 -group -order \
+    -pin_names [port_names {rep_valid rep_data*}]

@@ -71,8 +71,7 @@ export CAP_MARGIN = 15
 export SLEW_MARGIN = 15
 
 # Routing
-# Repair after global routing would add buffers that join no group, ahead
-# of the flow's own legalization, so it is left to the tree's hook.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing fixes the SRAM input slews and the setup and
+# hold that the routed wires move. Its buffers join their driver's group.
 export PRE_GLOBAL_ROUTE_TCL = $(EC_TOP_FLOW_DIR)/partition_antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -117,7 +117,16 @@ foreach {source chains} $chain_plan {
     if {$in_port eq "NULL"} {
       error "scan chains: no port scan_in\[$chain\]"
     }
-    set previous [$in_port getNet]
+    # Buffer the port beside its pin, inside the hub
+    set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+    set in_net [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$in_buffer findITerm A] connect [$in_port getNet]
+    [$in_buffer findITerm X] connect $in_net
+    set pin_box [[lindex [$in_port getBPins] 0] getBBox]
+    $in_buffer setLocation [expr {[$hub xMin] + 2000}] [$pin_box yMin]
+    $in_buffer setPlacementStatus PLACED
+    $hub_group addInst $in_buffer
+    set previous $in_net
     foreach member $members {
       set inst [lindex $member 3]
       set scan_input [$inst findITerm SCD]
