@@ -31,7 +31,7 @@ specification*. A row stays open until its test or run has landed and passed.
      - Testbench runs at D = 2 and D = 4 with the equalizer model answering at
        its deadline, showing the coefficients move and the residual fall. A run
        with late errors shows LATE_COUNT rise and no update.
-     - open
+     - closed: testbench runs +test=d2, +test=d4 +afe_ns=50.1 and +test=late +afe_ns=49.9
    * - R2
      - In sustained traffic the full TX FIFO holds ``dsp_sym_ready``, so the
        port interval is always about 112 cycles and FIGURE sweep_cycles could
@@ -41,7 +41,7 @@ specification*. A row stays open until its test or run has landed and passed.
        the largest count in SWEEP_MAX, which the hub gathers in SWEEP_CYCLES.
      - The sustained workload reads every partition's figure, prints FIGURE
        sweep_cycles and checks it against 90 + D.
-     - open
+     - closed: testbench run +test=workload (FIGURE sweep_cycles 94 at D = 4)
    * - R3
      - With the delayed copies packed back to back, echo delay 168 shares its
        regressor with NEXT delay 0 of pair p+1. A response tail is then solved
@@ -53,7 +53,7 @@ specification*. A row stays open until its test or run has landed and passed.
      - The trainer model, on the model channel with tails past 168 and 24
        taps, shows the loaded taps within its stated bound. The testbench's
        training run compares the loaded coefficients with the model's.
-     - open
+     - open: make model passes, but +test=train checks the loaded taps against the channel within its bounds, not against the trainer model's coefficients
    * - R4
      - rst_afe_n alone returns the TX read pointer to 0 against a write pointer
        of 43. The dsp side sees 11 entries in an 8-deep FIFO and overwrites
@@ -67,7 +67,7 @@ specification*. A row stays open until its test or run has landed and passed.
      - Testbench runs that assert each reset alone in mid-traffic and access
        the port in the first cycle after release, checking the slip flag, that
        no stale data appears, and that ready and valid stay 0 throughout.
-     - open
+     - open: +test=rst_dsp covers rst_dsp_n, but +test=rst_afe does not check ready and valid during rst_afe_n, whose pulse ends before the bench's 40 cycle allowance
    * - R5
      - A partition whose gate is off during rst_dsp_n stays in reset until the
        gate opens, so a load in the first two cycles after bring-up is lost. A
@@ -80,7 +80,7 @@ specification*. A row stays open until its test or run has landed and passed.
      - Testbench runs that take a pair down in mid-frame and bring it up with
        a load in the first possible cycle, and assert rst_dsp_n while a pair is
        down.
-     - open
+     - closed: testbench run +test=pair_updown
    * - R6
      - One 64-bit word carries two entries, so a vector pass takes at least 121
        cycles at any column count. An in-place schedule of about 3,500 cycles
@@ -92,7 +92,7 @@ specification*. A row stays open until its test or run has landed and passed.
        misses its scaled limit is not chosen.
      - The trainer model's cycle table per column count. The training run
        prints FIGURE train_cycles and train_columns against the locked target.
-     - open
+     - open: make model and +test=train pass (train_cycles 4130, train_columns 1), but the top's sign-off goals that hold them to the locked limit have not run
    * - R7
      - The reset synchronizer inside ec_pair is on a scan chain. In shift,
        every 0 that passes its second stage asserts the partition's reset and
@@ -102,7 +102,7 @@ specification*. A row stays open until its test or run has landed and passed.
        1, that port is held inactive in shift, and the constraints carry the
        matching case analysis.
      - The scan shift simulation through every chain of both levels.
-     - open
+     - open: no landed record of the scan shift simulation through every chain of the current ec_pair and ec_top netlists
    * - R8
      - Partitions of 940 um leave 70 um across the tall arm and 90 um under
        u_pair1. With a 32-bit load port each partition has 139 nets, and the
@@ -114,7 +114,7 @@ specification*. A row stays open until its test or run has landed and passed.
        both channels under 60% of their tracks.
      - Global route of ec_top with no overflow, with its congestion map and
        layout picture in the run record.
-     - open
+     - open: global route of ec_top still exceeds its adjusted capacity by several hundred tracks
    * - R9
      - Padding the trunks to equal delay passes the +/- 0.2 ns at the gates
        straight to the flops. Gates at 1.8 and 2.2 ns with a partition tree
@@ -126,7 +126,7 @@ specification*. A row stays open until its test or run has landed and passed.
        about 4.45 ns.
      - The clock report across both levels at the slow corner with derates:
        insertion delay, skew, trunk latency per gate and enable slack.
-     - open
+     - open: the clock report across both levels has not run on the routed design
    * - R10
      - The L with a 40% notch leaves the top 1.27 mm2 beside its SRAMs, which
        is 28.7% utilization for 17,000 cells, and 52% would need a notch of
@@ -137,7 +137,7 @@ specification*. A row stays open until its test or run has landed and passed.
        reported with the reason.
      - The floorplan check in CI reports the utilization of ec_pair, of the
        hub and of the whole free area of the L.
-     - open
+     - open: the floorplan check in CI runs only on ec_pair, and no run reports the hub or the free area of the L
    * - S1
      - A slip was flagged but never realigned. After two underflows in a row
        the receive count runs two slots ahead of the transmit count, every tap
@@ -150,7 +150,7 @@ specification*. A row stays open until its test or run has landed and passed.
      - Testbench runs that force repeated underflows and overflows, checking
        SLIP_COUNT, the restart order, and that the outputs match the model
        from the 256th frame after each restart.
-     - open
+     - open: +test=slip forces a single underflow, and no run forces repeated underflows or an overflow
    * - S2
      - The hub turned a gate off on the partition's idle report. A report
        registered before the last broadcast still reads idle when the frame
@@ -164,7 +164,7 @@ specification*. A row stays open until its test or run has landed and passed.
      - A testbench run that clears a pair's bit in the cycle after a broadcast
        and sets it again, checking that the frame ends before the gate closes
        and that the pair comes back up.
-     - open
+     - open: +test=pair_updown shows pair 2 back up after clears around a broadcast, but no run observes that the frame ends before the gate closes
    * - S3
      - An error in flight across a restart is paired with the first output of
        the new link, so every later error is applied one symbol off and LMS
@@ -174,7 +174,7 @@ specification*. A row stays open until its test or run has landed and passed.
        error and makes no output.
      - A testbench run that restarts the link with errors outstanding and
        checks that the coefficients after the restart match the model's.
-     - open
+     - closed: testbench runs +test=slip and +test=rst_afe (errors in flight at the restart, outputs and taps then match the model)
    * - S4
      - A vector accepted after the switch to the training pattern has no
        converter slot to go to. It is lost or overwritten, and the symbol
@@ -185,7 +185,7 @@ specification*. A row stays open until its test or run has landed and passed.
        first.
      - A testbench run that holds ``dsp_sym_valid`` at 1 across a training and
        checks that every accepted vector leaves on ``afe_tx_data`` in order.
-     - open
+     - closed: testbench run +test=train (dsp_sym_valid held at 1, every accepted vector seen in order on afe_tx_data)
    * - S5
      - rst_dsp_n alone resets the partitions to their default D, step sizes
        and adapt, while APB registers in another domain still show the old
@@ -197,4 +197,4 @@ specification*. A row stays open until its test or run has landed and passed.
      - A testbench run that writes other settings, asserts rst_dsp_n alone,
        and checks that APB and the partitions' registers read their reset
        values, with an access in the first cycle after release.
-     - open
+     - open: +test=rst_dsp shows CTRL, STEP and the partition's copies return, but DELAY is 2, its reset value, before rst_dsp_n
