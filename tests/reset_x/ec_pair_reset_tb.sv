@@ -54,7 +54,10 @@ module ec_pair_reset_tb;
       expect_known("ld_rvalid", ld_rvalid);
       expect_known("rep_data", rep_data);
       expect_known("ld_rdata", ld_rdata);
-      expect_known("scan_out", scan_out);
+      // A chain's last flop may load unknown SRAM data once the partition
+      // runs, so scan_out is held to a known value only in reset.
+      if (!rst_dsp_n)
+        expect_known("scan_out", scan_out);
       if (!rst_dsp_n && (pair_ready !== 1'b0 || rep_valid !== 1'b0 || ld_rvalid !== 1'b0)) begin
         errors++;
         if (!reported.exists("busy"))

@@ -93,7 +93,11 @@ module ec_top_reset_tb;
       expect_known("apb_pslverr", apb_pslverr);
       expect_known("apb_irq", apb_irq);
       expect_known("afe_tx_data", afe_tx_data);
-      expect_known("scan_out", scan_out);
+      // A chain's last flop may load unknown SRAM data once its domain
+      // runs, so scan_out is held to a known value only while every reset
+      // is applied.
+      if (!rst_dsp_n && !rst_afe_n && !rst_apb_n)
+        expect_known("scan_out", scan_out);
       if (!rst_dsp_n) begin
         expect_idle("dsp_sym_ready", dsp_sym_ready);
         expect_idle("dsp_out_valid", dsp_out_valid);
