@@ -6,6 +6,11 @@ REPO := $(abspath .)
 BUILD := $(abspath $(BUILD_DIR))
 PYTHON ?= python3
 
+# Installed flow and kit
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 # Kit views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -42,7 +47,7 @@ PAIR_FLOORPLAN := $(PAIR_DIR)/floorplan
 PAIR_PLACED_DEF := $(PAIR_DIR)/ec_pair_placed.def
 PAIR_ABSTRACT := $(PAIR_DIR)/abstract
 
-.PHONY: all ci synth-ec_pair synth-ec_top floorplan-ec_pair place-ec_pair cts-ec_pair timing-ec_pair \
+.PHONY: all ci signoff synth-ec_pair synth-ec_top floorplan-ec_pair place-ec_pair cts-ec_pair timing-ec_pair \
 	route-ec_pair final-ec_pair abstract-ec_pair picture-ec_pair check-floorplan early-ec_pair ci-function early-ec_top model
 
 all: place-ec_pair abstract-ec_pair synth-ec_top
@@ -59,6 +64,26 @@ ci:
 	$(MAKE) --no-print-directory scan-sim-ec_pair
 	$(MAKE) --no-print-directory xcheck
 	@echo "8 passed, 0 failed"
+
+# Full build and sign-off of both levels
+# Every step runs, and the target fails at the end if any of them failed.
+FINAL_PAIR_NETLIST = $(PAIR_DIR)/ec_pair_final.v
+FINAL_TOP_NETLIST = $(TOP_DIR)/ec_top_final.v
+signoff:
+	$(MAKE) --no-print-directory final-ec_pair
+	$(MAKE) --no-print-directory abstract-ec_pair
+	$(MAKE) --no-print-directory final-ec_top
+	status=0; \
+	signoff run signoff/ec_pair.toml || status=1; \
+	signoff run signoff/ec_top.toml || status=1; \
+	$(MAKE) --no-print-directory scan-sim-ec_pair SCAN_PAIR_NETLIST=$(FINAL_PAIR_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory scan-sim-ec_top SCAN_PAIR_NETLIST=$(FINAL_PAIR_NETLIST) \
+	    SCAN_TOP_NETLIST=$(FINAL_TOP_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory xcheck xcheck-netlist SCAN_PAIR_NETLIST=$(FINAL_PAIR_NETLIST) \
+	    SCAN_TOP_NETLIST=$(FINAL_TOP_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory clock-report flat-timing idle-power || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
 
 # Testbench and mutants at both levels
 ci-function:

@@ -55,6 +55,12 @@ if {$sdc_mode eq "func"} {
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
+# Transition limit
+# The trainer SRAMs' inputs allow 0.595 ns at the slow corner, and the
+# repair after routing left long wires to them at up to 1.4 ns, so every
+# net is held to that limit.
+set_max_transition 0.59 [current_design]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -126,9 +132,11 @@ if {$sdc_mode eq "layout"} {
 set_input_delay 0.0 -clock clk_dsp [get_ports rst_dsp_n]
 set_input_delay 0.0 -clock clk_afe [get_ports rst_afe_n]
 set_input_delay 0.0 -clock pclk [get_ports rst_apb_n]
-# Bound each reset to one cycle of its domain instead of timing it to the clock.
+# Bound rst_dsp_n to one clk_dsp cycle instead of timing it to the clock.
 set_max_delay $dsp_period -ignore_clock_latency -from [get_ports rst_dsp_n]
+# Bound rst_afe_n to one clk_afe cycle for the same reason.
 set_max_delay $afe_period -ignore_clock_latency -from [get_ports rst_afe_n]
+# Bound rst_apb_n to one pclk cycle for the same reason.
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports rst_apb_n]
 # Reset assertion has no hold relation to any clock.
 set_false_path -hold -from [get_ports {rst_dsp_n rst_afe_n rst_apb_n}]

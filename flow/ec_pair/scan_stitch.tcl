@@ -60,22 +60,57 @@ proc first_stage {inst} {
     return [string match *stage1* [$inst getName]]
 }
 
+# Tell whether a flop's reset pin is tied off
+# A flop without a reset in the RTL gets a tie cell on RESET_B, possibly
+# behind buffers, and holds an unknown value after reset.
+proc tied_reset {inst} {
+    set term [$inst findITerm RESET_B]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        return 1
+    }
+    set net [$term getNet]
+    while {1} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 1
+        }
+        if {![string match sg13g2_buf* $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# A chain may end only on a flop that reset sets and that samples no raw input
+proc chain_end {inst} {
+    return [expr {![first_stage $inst] && ![tied_reset $inst]}]
+}
+
 # Split into chains of nearly equal length and stitch each
 set size [expr {($total + $chain_count - 1) / $chain_count}]
 set buffer_master [$db findMaster sg13g2_buf_1]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lrange $ordered [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
 
-    # Keep the chain from ending on a synchronizer's first stage
+    # End the chain on a flop that reset sets
     # The scan output would otherwise read a register that samples a raw
-    # asynchronous input.
-    if {[first_stage [lindex $members end 3]]} {
+    # asynchronous input, or one that holds an unknown value after reset.
+    if {![chain_end [lindex $members end 3]]} {
         set index [expr {[llength $members] - 2}]
-        while {$index >= 0 && [first_stage [lindex $members $index 3]]} {
+        while {$index >= 0 && ![chain_end [lindex $members $index 3]]} {
             incr index -1
         }
         if {$index < 0} {
-            error "scan_stitch: chain $chain holds only first stages"
+            error "scan_stitch: chain $chain has no flop that may end it"
         }
         set moved [lindex $members $index]
         set members [concat [lreplace $members $index $index] [list $moved]]

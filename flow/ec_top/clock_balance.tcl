@@ -122,6 +122,15 @@ foreach sink $trainer_sinks {
   set best_net [[$buffer findITerm A] getNet]
   set best_error 1e9
   foreach net $tree_nets {
+    set loads 0
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= 8 && $net ne [[$buffer findITerm A] getNet]} {
+      continue
+    }
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement

@@ -103,7 +103,7 @@ picture-ec_top:
 	  EC_TOP_PICTURE_PNG=$(EC_TOP_BUILD)/ec_top_congestion.png \
 	  openroad -gui -no_splash -threads $(EC_TOP_THREADS) $(EC_TOP_FLOW_DIR)/picture.tcl
 
-.PHONY: cts-ec_top grt-ec_top route-ec_top final-ec_top
+.PHONY: cts-ec_top grt-ec_top route-ec_top eco-ec_top final-ec_top
 
 # Clock tree, global and detailed routing
 $(EC_TOP_RESULTS)/4_cts.odb: $(EC_TOP_RESULTS)/3_place.odb $(EC_TOP_CTS_HOOKS)
@@ -115,16 +115,40 @@ $(EC_TOP_RESULTS)/5_1_grt.odb: $(EC_TOP_RESULTS)/4_cts.odb $(EC_TOP_ROUTE_HOOKS)
 $(EC_TOP_RESULTS)/5_route.odb: $(EC_TOP_RESULTS)/5_1_grt.odb
 	$(EC_TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Filled and streamed top, with its DEF for sign-off
-$(EC_TOP_BUILD)/ec_top_final.def: $(EC_TOP_RESULTS)/5_route.odb
-	$(EC_TOP_FLOW) do-finish do-gds
-	$(call layout_def,$(EC_TOP_RESULTS)/6_final.odb,$(EC_TOP_BUILD)/ec_top_final.def,$(EC_TOP_BUILD)/ec_top_final.v)
-	cp $(EC_TOP_RESULTS)/6_final.gds $(EC_TOP_BUILD)/ec_top.gds
+# Filled top
+$(EC_TOP_RESULTS)/6_final.odb: $(EC_TOP_RESULTS)/5_route.odb
+	$(EC_TOP_FLOW) do-finish
+
+# Timing ECO on the routed top
+# The misses that routing leaves are repaired on the filled database with
+# extracted wires, and only the nets that it touches are routed again. The
+# result is the fill step of a variant, from which the flow writes the final
+# reports and the GDS.
+EC_TOP_ECO_RESULTS = $(EC_TOP_WORK)/results/ihp-sg13g2/ec_top/eco
+EC_TOP_LIB_DIR = $(EC_TOP_PLATFORM_DIR)/lib
+EC_TOP_SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+$(EC_TOP_ECO_RESULTS)/6_1_fill.odb: $(EC_TOP_RESULTS)/6_final.odb $(EC_TOP_HOOKS)/eco.tcl
+	mkdir -p $(EC_TOP_ECO_RESULTS)
+	ECO_DB=$(EC_TOP_RESULTS)/6_final.odb ECO_OUT=$@ ECO_OUT_SDC=$(EC_TOP_ECO_RESULTS)/6_1_fill.sdc \
+	  ECO_SLOW_LIBS="$(EC_TOP_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(EC_TOP_SRAM_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(EC_PAIR_LIB_SLOW)" \
+	  ECO_FAST_LIBS="$(EC_TOP_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(EC_TOP_SRAM_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib $(EC_PAIR_LIB_FAST)" \
+	  ECO_RCX_RULES=$(EC_TOP_PLATFORM_DIR)/rcx_patterns.rules FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  $(PNR_RUN) $(EC_TOP_HOOKS)/eco.tcl > $(EC_TOP_ECO_RESULTS)/eco.log 2>&1 \
+	  || (tail -30 $(EC_TOP_ECO_RESULTS)/eco.log; exit 1)
+	grep -A1 "^eco:\|worst slack" $(EC_TOP_ECO_RESULTS)/eco.log
+
+# Streamed top, with its DEF for sign-off
+$(EC_TOP_BUILD)/ec_top_final.def: $(EC_TOP_ECO_RESULTS)/6_1_fill.odb
+	$(EC_TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	$(call layout_def,$(EC_TOP_ECO_RESULTS)/6_final.odb,$(EC_TOP_BUILD)/ec_top_final.def,$(EC_TOP_BUILD)/ec_top_final.v)
+	cp $(EC_TOP_ECO_RESULTS)/6_final.gds $(EC_TOP_BUILD)/ec_top.gds
 
 cts-ec_top: $(EC_TOP_RESULTS)/4_cts.odb
 
 grt-ec_top: $(EC_TOP_RESULTS)/5_1_grt.odb
 
 route-ec_top: $(EC_TOP_RESULTS)/5_route.odb
+
+eco-ec_top: $(EC_TOP_ECO_RESULTS)/6_1_fill.odb
 
 final-ec_top: $(EC_TOP_BUILD)/ec_top_final.def
