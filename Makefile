@@ -47,14 +47,19 @@ PAIR_FLOORPLAN := $(PAIR_DIR)/floorplan
 PAIR_PLACED_DEF := $(PAIR_DIR)/ec_pair_placed.def
 PAIR_ABSTRACT := $(PAIR_DIR)/abstract
 
-.PHONY: all ci signoff synth-ec_pair synth-ec_top floorplan-ec_pair place-ec_pair cts-ec_pair timing-ec_pair \
+.PHONY: all ci ci-layout ci-function ci-function-pair ci-function-top signoff synth-ec_pair synth-ec_top floorplan-ec_pair place-ec_pair cts-ec_pair timing-ec_pair \
 	route-ec_pair final-ec_pair abstract-ec_pair picture-ec_pair check-floorplan early-ec_pair ci-function early-ec_top model
 
 all: place-ec_pair abstract-ec_pair synth-ec_top
 
 # Checks run on every landing, each printing its own verdict
+# The testbench runs of the two levels and the layout checks go side by
+# side, because the mutant runs take most of the time.
 ci:
-	$(MAKE) --no-print-directory ci-function
+	$(MAKE) --no-print-directory -j3 ci-function-pair ci-function-top ci-layout
+	@echo "8 passed, 0 failed"
+
+ci-layout:
 	$(MAKE) --no-print-directory place-ec_pair
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory equiv-ec_pair
@@ -63,7 +68,6 @@ ci:
 	$(MAKE) --no-print-directory early-ec_top
 	$(MAKE) --no-print-directory scan-sim-ec_pair
 	$(MAKE) --no-print-directory xcheck
-	@echo "8 passed, 0 failed"
 
 # Full build and sign-off of both levels
 # Every step runs, and the target fails at the end if any of them failed.
@@ -86,8 +90,12 @@ signoff:
 	exit $$status
 
 # Testbench and mutants at both levels
-ci-function:
+ci-function: ci-function-pair ci-function-top
+
+ci-function-pair:
 	signoff run signoff/ec_pair.toml --only lock,design,bench,mutants --out $(BUILD)/ci_pair
+
+ci-function-top:
 	signoff run signoff/ec_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci_top
 
 # Early sign-off of the top on its synthesized netlist
