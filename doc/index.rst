@@ -11,4 +11,5 @@ registers do, and the design specification for how the design does it.
    interface
    specification
    trainer
+   floorplan
    design_review
