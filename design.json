@@ -80,9 +80,7 @@
       "+test=d2",
       "+test=d4 +afe_ns=50.1",
       "+test=late +afe_ns=49.9",
-      "+test=rst_dsp",
-      "+test=rst_afe",
-      "+test=rst_apb",
+      "+test=resets",
       "+test=pair_updown",
       "+test=slip",
       "+test=regs"

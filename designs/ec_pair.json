@@ -54,7 +54,8 @@
     "seconds": 40,
     "instance": "dut.u_pair0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=slip"
     ]
   },
   "spec": "doc/specification.rst",

@@ -67,7 +67,7 @@ specification*. A row stays open until its test or run has landed and passed.
      - Testbench runs that assert each reset alone in mid-traffic and access
        the port in the first cycle after release, checking the slip flag, that
        no stale data appears, and that ready and valid stay 0 throughout.
-     - open: +test=rst_dsp covers rst_dsp_n, but +test=rst_afe does not check ready and valid during rst_afe_n, whose pulse ends before the bench's 40 cycle allowance
+     - open: +test=resets covers rst_dsp_n, but its rst_afe_n part does not check ready and valid during rst_afe_n, whose pulse ends before the bench's 40 cycle allowance
    * - R5
      - A partition whose gate is off during rst_dsp_n stays in reset until the
        gate opens, so a load in the first two cycles after bring-up is lost. A
@@ -174,7 +174,7 @@ specification*. A row stays open until its test or run has landed and passed.
        error and makes no output.
      - A testbench run that restarts the link with errors outstanding and
        checks that the coefficients after the restart match the model's.
-     - closed: testbench runs +test=slip and +test=rst_afe (errors in flight at the restart, outputs and taps then match the model)
+     - closed: testbench runs +test=slip and +test=resets (errors in flight at the restart, outputs and taps then match the model)
    * - S4
      - A vector accepted after the switch to the training pattern has no
        converter slot to go to. It is lost or overwritten, and the symbol
@@ -197,4 +197,4 @@ specification*. A row stays open until its test or run has landed and passed.
      - A testbench run that writes other settings, asserts rst_dsp_n alone,
        and checks that APB and the partitions' registers read their reset
        values, with an access in the first cycle after release.
-     - open: +test=rst_dsp shows CTRL, STEP and the partition's copies return, but DELAY is 2, its reset value, before rst_dsp_n
+     - open: +test=resets shows CTRL, STEP and the partition's copies return, but DELAY is 2, its reset value, before rst_dsp_n

@@ -240,6 +240,7 @@ module ec_pair (
   ) u_lane0 (
     .clk         (clk_dsp),
     .rst_n       (rst_n),
+    .rst_async_n (rst_dsp_n),
     .start       (frame_start),
     .delay       (frame_delay),
     .mu          (frame_mu_echo),
@@ -265,6 +266,7 @@ module ec_pair (
   ) u_lane1 (
     .clk         (clk_dsp),
     .rst_n       (rst_n),
+    .rst_async_n (rst_dsp_n),
     .start       (frame_start),
     .delay       (frame_delay),
     .mu          (frame_mu_echo),
@@ -290,6 +292,7 @@ module ec_pair (
   ) u_lane2 (
     .clk         (clk_dsp),
     .rst_n       (rst_n),
+    .rst_async_n (rst_dsp_n),
     .start       (frame_start),
     .delay       (frame_delay),
     .mu          (frame_mu_next),

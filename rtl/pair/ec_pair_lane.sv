@@ -6,6 +6,7 @@ module ec_pair_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_async_n,
   input  logic        start,
   input  logic [2:0]  delay,
   input  logic [4:0]  mu,
@@ -231,9 +232,13 @@ module ec_pair_lane #(
   end
 
   // Check that the load port keeps clear of the write-back and of reads
+  // The raw reset also disables the checks, because the synchronized one
+  // is unknown until the first clock edge in reset.
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) !(load_write && tag_write[1] && frame_update));
-  assert property (@(posedge clk) disable iff (!rst_n) !(load_write && frame_read_next && frame_addr_next == load_addr));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_async_n)
+    !(load_write && tag_write[1] && frame_update));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_async_n)
+    !(load_write && frame_read_next && frame_addr_next == load_addr));
   /* verilator lint_on SYNCASYNCNET */
 
   // Drive port A
