@@ -1,11 +1,11 @@
 # Flat timing across both levels
 
 set missing {}
-proc input_file {name {optional 0}} {
+proc input_file {name} {
     global missing
     set path [expr {[info exists ::env($name)] ? [string trim $::env($name)] : ""}]
     if {$path ne "" && [file exists $path]} { return $path }
-    if {!$optional} { lappend missing "$name ([expr {$path eq "" ? "unset" : $path}])" }
+    lappend missing "$name ([expr {$path eq "" ? "unset" : $path}])"
     return ""
 }
 
@@ -22,8 +22,8 @@ if {![llength $libraries]} { lappend missing "REPORT_LIBS (empty)" }
 set pair_netlist [input_file REPORT_PAIR_NETLIST]
 set top_netlist [input_file REPORT_TOP_NETLIST]
 set constraints [input_file REPORT_SDC]
-set pair_spef [input_file REPORT_PAIR_SPEF 1]
-set top_spef [input_file REPORT_TOP_SPEF 1]
+set pair_spef [input_file REPORT_PAIR_SPEF]
+set top_spef [input_file REPORT_TOP_SPEF]
 set copies [expr {[info exists ::env(REPORT_COPIES)] ? $::env(REPORT_COPIES) : "u_pair0 u_pair1 u_pair2 u_pair3"}]
 set summary [expr {[info exists ::env(FLAT_SUMMARY)] ? $::env(FLAT_SUMMARY) : ""}]
 if {[llength $missing]} {
@@ -46,45 +46,47 @@ if {[llength $linked] != [llength $copies]} {
 }
 
 # Read parasitics
-if {$pair_spef ne "" && $top_spef ne ""} {
-    puts "flat_timing: reading parasitics $top_spef"
-    read_spef $top_spef
-    foreach copy $copies {
-        puts "flat_timing: reading parasitics $pair_spef for $copy"
-        read_spef -path $copy $pair_spef
+puts "flat_timing: reading parasitics $top_spef"
+read_spef $top_spef
+foreach copy $copies {
+    puts "flat_timing: reading parasitics $pair_spef for $copy"
+    read_spef -path $copy $pair_spef
+}
+
+# Check the annotation
+# A driver with loads but no extracted wire means that a SPEF does not
+# belong to the netlist. Drivers without loads have no wire and are left out.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set unannotated {}
+foreach line [split [sta::redirect_string_end] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    set loads 1
+    if {[llength $pin] == 1 && [$pin net] ne "NULL"} {
+        set loads 0
+        set pins [[$pin net] connected_pin_iterator]
+        while {[$pins has_next]} {
+            set other [$pins next]
+            if {[$other is_leaf] && ![$other is_driver]} { incr loads }
+        }
+        $pins finish
     }
-    set basis "extracted parasitics"
-} else {
-    puts "flat_timing: no parasitics given, wires are not counted (estimate)"
-    set basis "estimate, no parasitics"
+    if {$loads} { lappend unannotated $name }
+}
+if {[llength $unannotated]} {
+    puts "flat_timing: FAIL [llength $unannotated] loaded drivers have no parasitics, first [lrange $unannotated 0 4]"
+    exit 1
 }
 
 # Apply the mode
-# The mode is set by the case analysis in its own constraints file. A built
-# tree is propagated, and the constraints are read again so that the port
-# budgets follow its mean arrival.
+# The mode is set by the case analysis in its own constraints file. The tree
+# is built, so the port budgets follow its mean arrival.
 set sdc_mode $mode
-set clock_tree_built 0
+set clock_tree_built 1
 source $constraints
-set tree_fanout 0
-foreach pin [all_registers -clock_pins] {
-    set net [$pin net]
-    if {$net eq "NULL" || $net eq ""} continue
-    set name [get_full_name $net]
-    if {[info exists counted($name)]} continue
-    set counted($name) 1
-    set tree_fanout [expr {max($tree_fanout, [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])}]
-}
-# A clock net with more sinks than this has no tree yet.
-if {$tree_fanout <= 32} {
-    set clock_tree_built 1
-    source $constraints
-    set_propagated_clock [all_clocks]
-    puts "flat_timing: clock tree built, clocks propagated"
-} else {
-    puts "flat_timing: no clock tree (a clock net drives $tree_fanout sinks), clocks ideal (estimate)"
-    append basis ", ideal clocks"
-}
+set_propagated_clock [all_clocks]
 
 # Report slack
 proc slack_figures {delay} {
@@ -99,8 +101,8 @@ report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -digits 3
 
-set line [format "flat_timing %s %s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f (%s)" \
-    $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $basis]
+set line [format "flat_timing %s %s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f (extracted parasitics)" \
+    $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
 puts ""
 puts $line
 if {$summary ne ""} {

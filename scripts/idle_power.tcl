@@ -1,11 +1,11 @@
 # Idle power against full load
 
 set missing {}
-proc input_file {name {optional 0}} {
+proc input_file {name} {
     global missing
     set path [expr {[info exists ::env($name)] ? [string trim $::env($name)] : ""}]
     if {$path ne "" && [file exists $path]} { return $path }
-    if {!$optional} { lappend missing "$name ([expr {$path eq "" ? "unset" : $path}])" }
+    lappend missing "$name ([expr {$path eq "" ? "unset" : $path}])"
     return ""
 }
 
@@ -18,13 +18,11 @@ if {![llength $libraries]} { lappend missing "REPORT_LIBS (empty)" }
 set pair_netlist [input_file REPORT_PAIR_NETLIST]
 set top_netlist [input_file REPORT_TOP_NETLIST]
 set constraints [input_file REPORT_SDC]
-set pair_spef [input_file REPORT_PAIR_SPEF 1]
-set top_spef [input_file REPORT_TOP_SPEF 1]
-set activity_file [input_file POWER_ACTIVITY 1]
+set pair_spef [input_file REPORT_PAIR_SPEF]
+set top_spef [input_file REPORT_TOP_SPEF]
+set activity_file [input_file POWER_ACTIVITY]
 set activity_scope [expr {[info exists ::env(POWER_SCOPE)] ? $::env(POWER_SCOPE) : "ec_top_tb/dut"}]
-set default_activity [expr {[info exists ::env(POWER_DEFAULT_ACTIVITY)] ? $::env(POWER_DEFAULT_ACTIVITY) : 0.1}]
 set copies [expr {[info exists ::env(REPORT_COPIES)] ? $::env(REPORT_COPIES) : "u_pair0 u_pair1 u_pair2 u_pair3"}]
-set gate_pattern [expr {[info exists ::env(REPORT_GATES)] ? $::env(REPORT_GATES) : "u_gates.*"}]
 set power_case [expr {[info exists ::env(POWER_CASE)] ? $::env(POWER_CASE) : ""}]
 if {$power_case ni {full idle}} { lappend missing "POWER_CASE (full or idle, got '$power_case')" }
 set summary_dir [expr {[info exists ::env(POWER_OUT)] ? $::env(POWER_OUT) : ""}]
@@ -34,153 +32,219 @@ if {[llength $missing]} {
     exit 1
 }
 set ratio_limit 0.15
+set gate_pattern {u_gates.gen_gate\[*\].u_gate.u_cell}
+set gate_cell sg13g2_slgcp_1
+set gate_count [expr {[llength $copies] + 1}]
 
 # Read the design
+puts "idle_power: $power_case case, reading $pair_netlist and $top_netlist"
 foreach library $libraries { read_liberty $library }
 read_verilog $pair_netlist
 read_verilog $top_netlist
 link_design ec_top
-if {$pair_spef ne "" && $top_spef ne ""} {
-    read_spef $top_spef
-    foreach copy $copies { read_spef -path $copy $pair_spef }
-    set basis "extracted parasitics"
-} else {
-    puts "idle_power: no parasitics given, only pin loads are counted (estimate)"
-    set basis "estimate, no parasitics"
+set linked [lmap copy $copies { expr {[llength [get_cells -quiet $copy/*]] ? $copy : [continue]} }]
+if {[llength $linked] != [llength $copies]} {
+    puts "idle_power: FAIL only {$linked} of {$copies} are linked to a netlist"
+    exit 1
 }
+
+# Read parasitics
+read_spef $top_spef
+foreach copy $copies { read_spef -path $copy $pair_spef }
+
+# Check the annotation
+# A driver with loads but no extracted wire means that a SPEF does not
+# belong to the netlist. Drivers without loads have no wire and are left out.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set unannotated {}
+foreach line [split [sta::redirect_string_end] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    set loads 1
+    if {[llength $pin] == 1 && [$pin net] ne "NULL"} {
+        set loads 0
+        set pins [[$pin net] connected_pin_iterator]
+        while {[$pins has_next]} {
+            set other [$pins next]
+            if {[$other is_leaf] && ![$other is_driver]} { incr loads }
+        }
+        $pins finish
+    }
+    if {$loads} { lappend unannotated $name }
+}
+if {[llength $unannotated]} {
+    puts "idle_power: FAIL [llength $unannotated] loaded drivers have no parasitics, first [lrange $unannotated 0 4]"
+    exit 1
+}
+
+# Apply the functional mode
 set sdc_mode func
-set clock_tree_built 0
+set clock_tree_built 1
 source $constraints
+set_propagated_clock [all_clocks]
 
-# Trace clock sources
-# Walk from a clock net back through buffers and inverters to a port, a clock
-# gate or another driver. Results are kept per net, because a net without a
-# tree can have thousands of sinks.
-array set net_root {}
-proc clock_root {pin} {
-    global net_root
-    set net [$pin net]
-    if {$net eq "NULL" || $net eq ""} { return [list open [get_full_name $pin] 0 0] }
-    set key [get_full_name $net]
-    if {[info exists net_root($key)]} { return $net_root($key) }
+# Find the regional gates
+proc plain_name {name} { string map {\\ ""} $name }
+set gates [lmap cell [get_cells *] {
+    if {[get_property $cell ref_name] ne $gate_cell || ![string match $gate_pattern [plain_name [get_full_name $cell]]]} continue
+    set cell
+}]
+if {[llength $gates] != $gate_count} {
+    puts "idle_power: FAIL found [llength $gates] regional gates under $gate_pattern, expected $gate_count"
+    exit 1
+}
 
-    set driver ""
-    set loads 0
+# Map register clock pins
+# Taken before the gates are stopped, since a register without a clock
+# drops out of this list.
+array set clock_pins {}
+foreach pin [all_registers -clock_pins] { lappend clock_pins([$pin instance]) $pin }
+
+proc net_pins {net} {
+    if {$net eq "NULL" || $net eq ""} { return {} }
+    set found {}
     set pins [$net connected_pin_iterator]
     while {[$pins has_next]} {
         set other [$pins next]
-        if {[$other is_top_level_port]} {
-            if {[get_property $other direction] eq "input"} { set driver $other }
-        } elseif {[$other is_leaf]} {
-            if {[$other is_driver]} { set driver $other } else { incr loads }
-        }
+        if {[$other is_leaf] || [$other is_top_level_port]} { lappend found $other }
     }
     $pins finish
-
-    if {$driver eq ""} {
-        set result [list open $key 0 $loads]
-    } elseif {[$driver is_top_level_port]} {
-        set result [list port [get_full_name $driver] 0 $loads]
-    } else {
-        set cell [$driver instance]
-        set master [get_lib_cells -of_objects $cell]
-        set name [get_full_name $cell]
-        if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
-            set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
-            lassign [clock_root $input] kind root depth fanout
-            set result [list $kind $root [expr {$depth + 1}] [expr {max($fanout, $loads)}]]
-        } elseif {[string match "sg13g2_*lgcp*" [get_property $cell ref_name]]} {
-            set result [list gate $name 0 $loads]
-        } else {
-            set result [list other $name 0 $loads]
-        }
-    }
-    set net_root($key) $result
-    return $result
+    return $found
 }
 
-proc is_regional_gate {name} {
-    global gate_pattern
-    expr {[string first / $name] < 0 && [string match $gate_pattern $name]}
-}
-
-proc level_of {name} {
-    set slash [string first / $name]
-    if {$slash < 0} { return ec_top }
-    string range $name 0 $slash-1
-}
-
-# Sort registers by gate
-set gated_pins {}
-set gates {}
-foreach pin [all_registers -clock clk_dsp -clock_pins] {
-    lassign [clock_root $pin] kind root
-    if {$kind eq "gate" && [is_regional_gate $root]} {
-        lappend gated_pins $pin
-        if {$root ni $gates} { lappend gates $root }
-    }
-}
-if {![llength $gates]} {
-    puts "idle_power: FAIL no regional gate found under $gate_pattern"
-    exit 1
-}
-puts "idle_power: [llength $gated_pins] clk_dsp registers and SRAM clock pins behind [llength $gates] regional gates"
-
-# Set full load activity
-if {$activity_file ne ""} {
-    puts "idle_power: full load activity from $activity_file"
-    if {[string match *.saif $activity_file]} {
-        read_saif -scope $activity_scope $activity_file
-    } else {
-        read_vcd -scope $activity_scope $activity_file
-    }
-    set activity_basis "workload activity"
-} else {
-    puts "idle_power: no workload activity given, $default_activity toggles per cycle on every input (estimate)"
-    set_power_activity -global -activity $default_activity
-    set activity_basis "default activity $default_activity"
-}
-
-proc power_groups {} {
-    sta::redirect_string_begin
-    report_power
-    set text [sta::redirect_string_end]
-    set groups {}
-    foreach line [split $text \n] {
-        if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> group total]} {
-            dict set groups $group $total
-        }
-    }
-    return $groups
-}
+proc outputs_of {cell} { get_pins -of_objects $cell -filter "direction == output" }
 
 # Stop the gated clocks
 # Each case runs in a session of its own, because the power analysis gives
 # every pin of a clock network its clock's activity and crashed when a gate's
 # clock arc was disabled after a first report. For the idle case the arc is
-# disabled before any report, and the gate outputs, the clock pins behind
-# them and the outputs of those registers and SRAMs are held still. Ungated
-# logic keeps the full load activity, which overstates idle power.
+# disabled before any report.
+array set still {}
 if {$power_case eq "idle"} {
-    set still {}
-    foreach gate $gates {
-        set_disable_timing -from CLK -to GCLK [get_cells $gate]
-        lappend still [get_pins $gate/GCLK]
+    foreach gate $gates { set_disable_timing -from CLK -to GCLK $gate }
+
+    # Walk forward from the gate outputs, tie cells and constant ports. A
+    # register or SRAM is still once all its clock pins are, any other cell
+    # once all its connected inputs are. The rest keeps the full load
+    # activity, which overstates idle power.
+    set queue [lmap gate $gates { get_pins -of_objects $gate -filter "name == GCLK" }]
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"] { lappend queue {*}[outputs_of $cell] }
+    foreach net [get_nets {test_mode scan_en}] {
+        foreach pin [net_pins $net] {
+            if {[$pin is_top_level_port]} { lappend queue $pin }
+        }
     }
-    foreach pin $gated_pins {
-        lappend still $pin
-        foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] { lappend still $output }
+    array set waiting {}
+    set stopped 0
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+        set driver [lindex $queue $index]
+        if {[info exists still($driver)]} continue
+        set still($driver) 1
+        foreach pin [net_pins [$driver net]] {
+            if {[$pin is_top_level_port] || [$pin is_driver]} continue
+            set cell [$pin instance]
+            if {[info exists clock_pins($cell)]} {
+                if {$pin ni $clock_pins($cell)} continue
+                if {![info exists waiting($cell)]} { set waiting($cell) [llength $clock_pins($cell)] }
+                if {[incr waiting($cell) -1] == 0} {
+                    incr stopped
+                    lappend queue {*}[outputs_of $cell]
+                }
+                continue
+            }
+            if {![info exists waiting($cell)]} {
+                set waiting($cell) [llength [lmap input [get_pins -of_objects $cell -filter "direction == input"] {
+                    set net [$input net]
+                    expr {$net eq "NULL" || $net eq "" ? [continue] : $input}
+                }]]
+            }
+            if {[incr waiting($cell) -1] == 0} { lappend queue {*}[outputs_of $cell] }
+        }
     }
-    set_power_activity -pins $still -activity 0 -duty 0
+    puts "idle_power: $stopped registers and SRAMs and [array size still] drivers held still behind [llength $gates] stopped gates"
 }
 
+# Read the workload activity
+# The activity file lists nets by scope. Each net's toggle density and duty
+# are put on its driver, from which the timer carries them to the loads.
+# Drivers held still get no toggles.
+array set net_by_name {}
+array set annotated_pin {}
+foreach net [get_nets -hierarchical *] { set net_by_name([plain_name [get_full_name $net]]) $net }
+set in [open $activity_file]
+set scopes {}
+set duration ""
+set timescale 1.0
+set annotated 0
+set unknown 0
+while {[gets $in line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^\(TIMESCALE\s+([0-9.]+)\s*(\w+)\)} $line -> number unit]} {
+        set timescale [expr {$number * [dict get {fs 1e-6 ps 1e-3 ns 1.0 us 1e3 ms 1e6 s 1e9} $unit]}]
+    } elseif {[regexp {^\(DURATION\s+([0-9.]+)\)} $line -> value]} {
+        set duration $value
+    } elseif {[regexp {^\(INSTANCE\s+(\S+)$} $line -> name]} {
+        lappend scopes [plain_name $name]
+    } elseif {$line eq "(NET"} {
+        lappend scopes NET
+    } elseif {$line eq ")"} {
+        set scopes [lrange $scopes 0 end-1]
+    } elseif {[lindex $scopes end] eq "NET" && [regexp {^\((\S+)\s.*\(T1\s+(\d+)\).*\(TC\s+(\d+)\)} $line -> name high toggles]} {
+        set path [join [lrange $scopes 0 end-1] /]
+        if {![string match $activity_scope* $path]} continue
+        set path [string trimleft [string range $path [string length $activity_scope] end] /]
+        set name [plain_name [expr {$path eq "" ? $name : "$path/$name"}]]
+        if {![info exists net_by_name($name)]} {
+            incr unknown
+            continue
+        }
+        set span [expr {$duration * $timescale}]
+        foreach pin [net_pins $net_by_name($name)] {
+            if {[$pin is_top_level_port]} {
+                if {[get_property $pin direction] ne "input"} continue
+                set target [list -input_ports [get_ports [get_full_name $pin]]]
+            } elseif {[$pin is_driver]} {
+                set target [list -pins $pin]
+            } else {
+                continue
+            }
+            set density [expr {[info exists still($pin)] ? 0.0 : $toggles / $span}]
+            set_power_activity {*}$target -density $density -duty [expr {double($high) * $timescale / $span}]
+            set annotated_pin($pin) 1
+            incr annotated
+        }
+    }
+}
+close $in
+if {$duration eq "" || !$annotated} {
+    puts "idle_power: FAIL no net of $activity_file under $activity_scope matches the design"
+    exit 1
+}
+foreach pin [array names still] {
+    if {![info exists annotated_pin($pin)] && ![$pin is_top_level_port]} { set_power_activity -pins $pin -density 0.0 -duty 0.0 }
+}
+puts [format "idle_power: workload activity over %.1f us on %d drivers, %d nets of the file not in the design" \
+    [expr {$duration * $timescale / 1e3}] [array size annotated_pin] $unknown]
+report_activity_annotation
+
 # Measure power
-set groups [power_groups]
+sta::redirect_string_begin
+report_power -digits 6
+set text [sta::redirect_string_end]
+puts $text
+set groups {}
+foreach line [split $text \n] {
+    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> group total]} {
+        dict set groups $group $total
+    }
+}
 if {![dict exists $groups Total] || ![dict exists $groups Macro]} {
     puts "idle_power: FAIL power report could not be read"
     exit 1
 }
-set cells [expr {[dict get $groups Total] - [dict get $groups Macro]}]
+set cells [expr {[dict get $groups Total] - [dict get $groups Macro] - [dict get $groups Pad]}]
 set line [format "%s cells %.6e sram %.6e" $power_case $cells [dict get $groups Macro]]
 set out [open $summary_dir/power_$power_case.txt w]
 puts $out $line
@@ -209,6 +273,6 @@ puts [format "%-26s %14.3f %14.3f" "four-pair full load" [expr {1e3 * $full_cell
 puts [format "%-26s %14.3f %14.3f" "all pairs down" [expr {1e3 * $idle_cells}] [expr {1e3 * [dict get $groups Macro]}]]
 puts ""
 set status [expr {$ratio <= $ratio_limit ? "PASS" : "FAIL"}]
-puts [format "idle_power: ratio %.1f%% (limit %.0f%%) %s (%s, %s, gated clocks set still)" \
-    [expr {100 * $ratio}] [expr {100 * $ratio_limit}] $status $basis $activity_basis]
+puts [format "idle_power: ratio %.1f%% (limit %.0f%%) %s (slow corner, extracted parasitics, workload activity, gated clocks stopped)" \
+    [expr {100 * $ratio}] [expr {100 * $ratio_limit}] $status]
 exit [expr {$status eq "PASS" ? 0 : 1}]
