@@ -93,10 +93,10 @@ signoff:
 ci-function: ci-function-pair ci-function-top
 
 ci-function-pair:
-	signoff run signoff/ec_pair.toml --only lock,design,bench,mutants --out $(BUILD)/ci_pair
+	signoff run signoff/ec_pair.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_pair
 
 ci-function-top:
-	signoff run signoff/ec_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci_top
+	signoff run signoff/ec_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_top
 
 # Early sign-off of the top on its synthesized netlist
 early-ec_top: $(TOP_NETLIST)

@@ -79,11 +79,17 @@ set_output_delay {*}$dsp_outside -min 0.0 [get_ports {dsp_sym_ready dsp_out_vali
 
 # Converter port, clk_afe
 # Counted from the clk_afe pin, because the converter launches and captures
-# on its own clock.
-set_input_delay -clock clk_afe -max 18.0 [get_ports {afe_strobe afe_rx_data*}]
-set_input_delay -clock clk_afe -min 0.0 [get_ports {afe_strobe afe_rx_data*}]
-set_output_delay -clock clk_afe -max 18.0 [get_ports afe_tx_data*]
-set_output_delay -clock clk_afe -min 0.0 [get_ports afe_tx_data*]
+# on its own clock. In shift the tester drives the port, which counts from
+# the mean clock arrival like every other port.
+if {$sdc_mode eq "shift"} {
+    set afe_outside [at_mean_arrival clk_afe]
+} else {
+    set afe_outside [list -clock clk_afe]
+}
+set_input_delay {*}$afe_outside -max 18.0 [get_ports {afe_strobe afe_rx_data*}]
+set_input_delay {*}$afe_outside -min 0.0 [get_ports {afe_strobe afe_rx_data*}]
+set_output_delay {*}$afe_outside -max 18.0 [get_ports afe_tx_data*]
+set_output_delay {*}$afe_outside -min 0.0 [get_ports afe_tx_data*]
 
 # APB, pclk
 set apb_outside [at_mean_arrival pclk]
@@ -101,10 +107,17 @@ set_input_delay {*}$dsp_outside -max 3.2 $dsp_chains
 set_input_delay {*}$dsp_outside -min 0.0 $dsp_chains
 set_output_delay {*}$dsp_outside -max 3.2 $dsp_chain_outputs
 set_output_delay {*}$dsp_outside -min 0.0 $dsp_chain_outputs
-set_input_delay -clock clk_afe -max 18.0 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_afe -min 0.0 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_afe -max 18.0 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_afe -min 0.0 [get_ports {scan_out[2]}]
+# The clk_afe chain's ports count from the mean arrival in the sign-off
+# modes, as the tester drives them, and from the pin in layout.
+if {$sdc_mode eq "layout"} {
+    set afe_chain [list -clock clk_afe]
+} else {
+    set afe_chain [at_mean_arrival clk_afe]
+}
+set_input_delay {*}$afe_chain -max 18.0 [get_ports {scan_in[2]}]
+set_input_delay {*}$afe_chain -min 0.0 [get_ports {scan_in[2]}]
+set_output_delay {*}$afe_chain -max 18.0 [get_ports {scan_out[2]}]
+set_output_delay {*}$afe_chain -min 0.0 [get_ports {scan_out[2]}]
 set_input_delay {*}$apb_outside -max 10.0 [get_ports {scan_in[3]}]
 set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[3]}]
 set_output_delay {*}$apb_outside -max 10.0 [get_ports {scan_out[3]}]

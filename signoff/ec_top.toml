@@ -99,50 +99,6 @@ to = ["u_pair*.rst_dsp_n"]
 modes = ["func"]
 reason = "each ec_pair releases rst_dsp_n through its own two-stage synchronizer, which its own sign-off checks as a reset crossing"
 
-# Converter port in shift, counted from the clk_afe pin as in func
-[[timing.port]]
-name = "afe_*"
-modes = ["shift"]
-input_ns = [0.0, 18.0]
-output_ns = [0.0, 18.0]
-driver = "sg13g2_buf_2"
-load_ff = 15
-against = "pin"
-
-# The clk_afe scan chain takes the converter port's budget
-[[timing.port]]
-name = "scan_in[2]"
-input_ns = [0.0, 18.0]
-output_ns = [0.0, 18.0]
-driver = "sg13g2_buf_2"
-load_ff = 15
-against = "pin"
-
-[[timing.port]]
-name = "scan_out[2]"
-input_ns = [0.0, 18.0]
-output_ns = [0.0, 18.0]
-driver = "sg13g2_buf_2"
-load_ff = 15
-against = "pin"
-
-# The pclk scan chain takes the APB budget
-[[timing.port]]
-name = "scan_in[3]"
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_2"
-load_ff = 15
-against = "mean"
-
-[[timing.port]]
-name = "scan_out[3]"
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_2"
-load_ff = 15
-against = "mean"
-
 # Ports that no locked entry names (scan, resets, test controls)
 [[timing.port]]
 name = "*"

@@ -14,8 +14,11 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # Take the wires from extraction once the partition is routed
 if {[info exists ::env(ABSTRACT_RCX_RULES)]} {
+    # The timer sees extracted wires only once they are read back as SPEF.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(ABSTRACT_RCX_RULES)
+    write_spef $out/${design}_$corner.spef
+    read_spef $out/${design}_$corner.spef
     puts "abstract: extracted parasitics of the routed partition"
 } else {
     estimate_parasitics -placement

@@ -79,10 +79,10 @@ pad_tree clk_dsp_trainer $trainer_sinks $trainer_roots $target 0.05
 # registers, and the hold cells that this calls for on the SRAM inputs then
 # break setup on the address paths. Each SRAM's clock pin is moved to a
 # buffer of its own, fed from the one net above it in the tree that brings
-# the pin nearest 0.2 ns ahead of the registers. The plan allows up to
-# 0.5 ns. Only nets that the tree's own cells drive are tried, because the
+# the pin nearest 0.15 ns ahead of the registers. The plan allows up to
+# 0.5 ns, and routing moved one SRAM 0.34 ns further than placement showed. Only nets that the tree's own cells drive are tried, because the
 # gate and pad nets run far and would slow the whole tree.
-set sram_early 0.2
+set sram_early 0.15
 set sram_count 0
 foreach sink $trainer_sinks {
   if {![string match *u_macro/A_CLK $sink]} {
