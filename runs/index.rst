@@ -1,0 +1,69 @@
+Run records
+===========
+
+Each row is a layout run that decided something. Slack is the sign-off
+command's worst slack where it ran, and otherwise the flow's own figure,
+marked (flow). Hold is the worst over the corners. Overflow counts the
+global-route tracks over the adjusted capacity, and DRC the router's
+violations before sign-off's decks. Area is the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 14 9 9 9 11 7 13
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+   * - :doc:`ec_pair_route_1`
+     - ec_pair
+     - GDS, full sign-off
+     - +0.31
+     - 0
+     - not recorded
+     - not recorded
+     - 0
+     - 1.074
+   * - :doc:`ec_pair_route_2`
+     - ec_pair
+     - GDS, full sign-off
+     - +0.321
+     - 0
+     - +0.075
+     - 6
+     - 0
+     - 1.074
+   * - :doc:`ec_top_route_1`
+     - ec_top
+     - GDS, partial sign-off
+     - -0.430
+     - -3.362
+     - -0.157
+     - 578
+     - 0
+     - 8.174
+   * - :doc:`ec_top_route_2`
+     - ec_top
+     - GDS, timing ECO, full sign-off
+     - -0.463
+     - -1.033
+     - met
+     - 1,398
+     - 0
+     - 8.181
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   ec_pair_route_1
+   ec_pair_route_2
+   ec_top_route_1
+   ec_top_route_2
