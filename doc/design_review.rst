@@ -102,7 +102,7 @@ specification*. A row stays open until its test or run has landed and passed.
        1, that port is held inactive in shift, and the constraints carry the
        matching case analysis.
      - The scan shift simulation through every chain of both levels.
-     - open: no landed record of the scan shift simulation through every chain of the current ec_pair and ec_top netlists
+     - closed: make scan-sim-ec_pair and scan-sim-ec_top on the routed netlists, 2 and 12 chains passing (run record ec_top_route_2)
    * - R8
      - Partitions of 940 um leave 70 um across the tall arm and 90 um under
        u_pair1. With a 32-bit load port each partition has 139 nets, and the
@@ -126,7 +126,7 @@ specification*. A row stays open until its test or run has landed and passed.
        about 4.45 ns.
      - The clock report across both levels at the slow corner with derates:
        insertion delay, skew, trunk latency per gate and enable slack.
-     - open: the clock report across both levels has not run on the routed design
+     - closed: make clock-report on the routed design, insertion 4.164 ns, skew 0.356 ns, gate outputs 1.970 to 2.000 ns, enable slack 4.184 ns or more (run record ec_top_route_2)
    * - R10
      - The L with a 40% notch leaves the top 1.27 mm2 beside its SRAMs, which
        is 28.7% utilization for 17,000 cells, and 52% would need a notch of

@@ -95,6 +95,17 @@ Project checks
    flat timing, func fast         setup +2.460 ns, hold +0.054 ns      PASS
    flat timing, shift slow/fast   setup +13.098/+17.752, hold +0.124/+0.054
 
+The scan shift simulation passed through the 2 chains of the routed
+ec_pair (1,675 flops each) and the 12 chains of the routed top, partitions
+included, and the four-state reset runs passed on both routed netlists:
+
+.. code-block:: text
+
+   scan_tb: PASS, 2 chains
+   scan_tb: PASS, 12 chains
+   ec_pair_reset_tb: PASS, 533 checks of 6 outputs
+   ec_top_reset_tb: PASS, 2526 checks of 7 control outputs
+
 Flat timing reads both levels' netlists with the nominal extraction, so it
 meets setup where the sign-off command, with the partition as its timing
 view and 1.12 times the capacitance, does not. The idle power ratio,
