@@ -54,20 +54,22 @@ all: place-ec_pair abstract-ec_pair synth-ec_top
 
 # Checks run on every landing, each printing its own verdict
 # The testbench runs of the two levels and the layout checks go side by
-# side, because the mutant runs take most of the time.
+# side, because the mutant runs take most of the time. The layout flow's
+# own make is not safe in parallel, so the layout checks run one job at a
+# time.
 ci:
 	$(MAKE) --no-print-directory -j3 ci-function-pair ci-function-top ci-layout
 	@echo "8 passed, 0 failed"
 
 ci-layout:
-	$(MAKE) --no-print-directory place-ec_pair
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory equiv-ec_pair
-	$(MAKE) --no-print-directory early-ec_pair
-	$(MAKE) --no-print-directory synth-ec_top
-	$(MAKE) --no-print-directory early-ec_top
-	$(MAKE) --no-print-directory scan-sim-ec_pair
-	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory -j1 place-ec_pair
+	$(MAKE) --no-print-directory -j1 check-floorplan
+	$(MAKE) --no-print-directory -j1 equiv-ec_pair
+	$(MAKE) --no-print-directory -j1 early-ec_pair
+	$(MAKE) --no-print-directory -j1 synth-ec_top
+	$(MAKE) --no-print-directory -j1 early-ec_top
+	$(MAKE) --no-print-directory -j1 scan-sim-ec_pair
+	$(MAKE) --no-print-directory -j1 xcheck
 
 # Full build and sign-off of both levels
 # Every step runs, and the target fails at the end if any of them failed.
