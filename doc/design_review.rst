@@ -197,4 +197,4 @@ specification*. A row stays open until its test or run has landed and passed.
      - A testbench run that writes other settings, asserts rst_dsp_n alone,
        and checks that APB and the partitions' registers read their reset
        values, with an access in the first cycle after release.
-     - open: +test=resets shows CTRL, STEP and the partition's copies return, but DELAY is 2, its reset value, before rst_dsp_n
+     - closed: testbench run +test=resets (DELAY 4 and STEP set and seen in the partition before rst_dsp_n, all back at reset values after it, with an access at the release)
