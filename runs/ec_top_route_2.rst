@@ -68,6 +68,10 @@ Sign-off
    PASS  clocks       22 of 22 items passed
    PASS  crossings    11 of 11 items passed
    PASS  ir           2 of 2 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  rtl          7 of 7 items passed
+   OPEN  mutants      23 of 30 caught (76.667 %, at least 85)
 
 The slew limit of 0.59 ns is the project's own, set on every net in the
 top's constraints so that the SRAM inputs are repaired. The sign-off
