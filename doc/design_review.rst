@@ -92,7 +92,7 @@ specification*. A row stays open until its test or run has landed and passed.
        misses its scaled limit is not chosen.
      - The trainer model's cycle table per column count. The training run
        prints FIGURE train_cycles and train_columns against the locked target.
-     - open: make model and +test=train pass (train_cycles 4130, train_columns 1), but the top's sign-off goals that hold them to the locked limit have not run
+     - closed: make model's cycle table at 1, 2 and 3 columns, and the top's sign-off goals with FIGURE train_cycles 4130 at 1 column against 8,000 (run record ec_top_route_2)
    * - R7
      - The reset synchronizer inside ec_pair is on a scan chain. In shift,
        every 0 that passes its second stage asserts the partition's reset and

@@ -72,6 +72,10 @@ Sign-off
    PASS  lvs          11 of 11 items passed
    PASS  rtl          7 of 7 items passed
    OPEN  mutants      23 of 30 caught (76.667 %, at least 85)
+   PASS  drc          3 of 3 items passed, 9370 s
+   PASS  goals        4 of 4 items passed
+   SIGNOFF FAIL ec_top (not signed off): 26 passed; failed: slack, electrical;
+                open: mutants, levels
 
 The slew limit of 0.59 ns is the project's own, set on every net in the
 top's constraints so that the SRAM inputs are repaired. The sign-off
