@@ -1,6 +1,7 @@
 # Tool commands
 
 SYNTH_EXE ?= gatesyn
+SYNTH_SCRIPT ?= tools/synth.tcl
 PNR_EXE ?= $(shell command -v laypnr)
 PNR_RUN = $(PNR_EXE) -exit -threads $(THREADS)
 
@@ -11,7 +12,7 @@ define synthesize
 	SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_BLACKBOXES="$(4)" \
 	SYNTH_MACRO_LIBS="$(5)" SYNTH_LEFS="$(6)" SYNTH_OUT=$(7) SYNTH_THREADS=$(THREADS) \
 	SYNTH_STD_LIB=$(STD_SLOW_LIB) SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
-	$(SYNTH_EXE) tools/synth.tcl > $(7)/synth.log 2>&1 || (tail -40 $(7)/synth.log; exit 1)
+	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(7)/synth.log 2>&1 || (tail -40 $(7)/synth.log; exit 1)
 	grep -E "FLOW-040|SV-276|ERROR" $(7)/synth.log || true
 	awk '$$NF ~ /^sg13g2_/ { cells += $$1; if ($$NF ~ /_(buf|tie)/) spare += $$1; if ($$NF ~ /_dfrbp/) flops += $$1 } \
 	    END { printf "synth: %d cells, %d without buffers and ties, %d registers\n", cells, cells - spare, flops }' \
@@ -24,6 +25,27 @@ $(PAIR_NETLIST): $(PAIR_RTL) constraints/ec_pair.sdc tools/synth.tcl
 # ec_pair stays a black box at the top and is laid out as a macro.
 $(TOP_NETLIST): $(TOP_RTL) constraints/ec_top.sdc tools/synth.tcl
 	$(call synthesize,ec_top,$(abspath $(TOP_RTL)),$(REPO)/constraints/ec_top.sdc,ec_pair,$(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib,$(TECH_LEF) $(STD_LEF) $(TOP_SRAM_LEF),$(TOP_DIR)/synth)
+
+# Cells per RTL unit
+# Each level is synthesized again with its modules kept, in a folder of its
+# own, and the table in the design specification is written from the two
+# netlists. The level netlists of the flow are left alone.
+# The top's constraints name cells by their flattened names, with a dot
+# between levels, where the kept modules put a slash. The top therefore
+# reads a copy with slashes in its get_cells patterns, because otherwise the
+# crossing bounds name nothing and are timed as single-clock paths.
+UNIT_AREA_DIR ?= $(BUILD)/unit_area
+
+.PHONY: unit-area
+unit-area: SYNTH_SCRIPT = tools/synth_units.tcl
+unit-area:
+	$(call synthesize,ec_pair,$(abspath $(PAIR_RTL)),$(REPO)/constraints/ec_pair.sdc,,$(SRAM_DIR)/lib/$(PAIR_SRAM)_slow_1p08V_125C.lib,$(TECH_LEF) $(STD_LEF) $(PAIR_SRAM_LEF),$(UNIT_AREA_DIR)/ec_pair)
+	mkdir -p $(UNIT_AREA_DIR)
+	sed '/get_cells/ s|\.|/|g' constraints/ec_top.sdc > $(UNIT_AREA_DIR)/ec_top_units.sdc
+	$(call synthesize,ec_top,$(abspath $(TOP_RTL)),$(UNIT_AREA_DIR)/ec_top_units.sdc,ec_pair,$(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib,$(TECH_LEF) $(STD_LEF) $(TOP_SRAM_LEF),$(UNIT_AREA_DIR)/ec_top)
+	$(PYTHON) doc/unit_area.py --liberty $(STD_SLOW_LIB) \
+	    --level ec_pair=$(UNIT_AREA_DIR)/ec_pair/ec_pair.v --level ec_top=$(UNIT_AREA_DIR)/ec_top/ec_top.v \
+	    --results runs/signoff.csv --document doc/specification.rst
 
 # Layout in the stock flow
 # The router runs the flow's scripts on the synthesized netlist. The -o
