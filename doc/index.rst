@@ -3,7 +3,8 @@ gaylord-ec
 
 gaylord-ec is the echo and NEXT canceller of a four-pair DSL transceiver in
 IHP SG13G2 at 140 MHz. Read the interface specification for what the ports and
-registers do, and the design specification for how the design does it.
+registers do, and the design specification for how the design does it. The
+integration guide is for the chip team that places ec_top.
 
 .. toctree::
    :maxdepth: 1
@@ -12,4 +13,5 @@ registers do, and the design specification for how the design does it.
    specification
    trainer
    floorplan
+   integration
    design_review

@@ -1,0 +1,592 @@
+Integration guide
+=================
+
+ec_top is delivered as one hard block in IHP SG13G2. It is an L-shaped
+outline whose notch at the top right is left free for the analog front end,
+and it holds the four ec_pair partitions, the hub with the trainer and its
+four SRAMs, and the top's own clock tree and power grid. You place it as a
+macro, connect its supply on TopMetal2, and drive three asynchronous clocks,
+three resets and the test controls.
+
+This guide is written for the chip team that places ec_top. What the ports
+and registers do is in the *Interface specification*, and how the floorplan
+is built in *Floorplan and clock structure*. The layout is still being
+closed, so the outline, the pin coordinates and the measured figures can
+move. The rules below come from the floorplan generator and the constraints
+and hold from run to run. Every figure that a run measured is collected in
+the table under `Present figures`_, with the run that made it.
+
+Outline
+-------
+
+The block's origin is the lower-left corner of its bounding box, and the
+core is the whole die, with no ring of its own. The floorplan generator
+derives the outline from the partition's outline and from the top's cell
+area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48
+
+   * - dimension
+     - rule
+   * - height
+     - 40 um bottom margin + partition height + 40 um channel + partition
+       height + 30 um top margin, rounded up to rows of 3.78 um
+   * - width
+     - 40 um left margin + hub width + 40 um + partition width + 40 um +
+       partition width + 20 um right margin, rounded up to sites of 0.48 um
+   * - hub width
+     - the largest of the width that holds the top's cells at 52%
+       utilization after scan insertion, the width of the trainer SRAM
+       stack, and the width that puts u_pair1's pin corner over the hub
+   * - notch, left edge
+     - 30 um right of u_pair1, at 40 + 2 x partition width + 40 + 30 um
+   * - notch, bottom edge
+     - the bottom of the upper partitions, at 40 + partition height + 40 um
+
+The notch runs from the corner of these two edges to the top-right corner of
+the bounding box.
+The bounding box must stay at or under 8.25 mm2, the die area locked in the
+sign-off limits at RTL freeze.
+
+Inside the block's own database the notch has no rows, a hard placement
+blockage and an obstruction on every routing layer, and no supply strap
+enters it. You can therefore place the analog front end in the notch
+and route there on any layer. The converter pins stand on the notch's two
+inner edges (see `Pins`_).
+
+Pins
+----
+
+Every signal pin is a 1.0 x 0.3 um rectangle, placed by the floorplan
+generator on the routing tracks of its layer. Buses run in ascending bit
+order along their edge. The right and bottom edges have no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 10 32
+
+   * - edge
+     - ports, in order
+     - layer
+     - placement
+   * - left, over the hub
+     - scan_en, scan_in[11:0], scan_out[11:0], test_mode, dsp_err_data,
+       dsp_err_valid, clk_dsp, rst_dsp_n, dsp_sym_data, dsp_sym_ready,
+       dsp_sym_valid, dsp_out_data, dsp_out_valid (172 pins, from the
+       bottom)
+     - Metal3
+     - spread evenly over the hub's height, 10 um in from either end, with
+       clk_dsp at the hub's middle (about 6.5 um apart)
+   * - top, over u_pair0
+     - pclk, rst_apb_n, then the apb_* ports in name order (84 pins, from
+       the left)
+     - Metal2
+     - 4 um apart, from 20 um right of the left margin
+   * - notch floor
+     - clk_afe, rst_afe_n, afe_rx_data[37:0] (40 pins, from the inner
+       corner)
+     - Metal2
+     - 4.8 um apart, from 6 um right of the inner corner
+   * - notch wall
+     - afe_rx_data[55:38], afe_strobe, afe_tx_data[19:0] (39 pins, from the
+       inner corner)
+     - Metal3
+     - 4.2 um apart, from 6 um above the inner corner
+
+The notch pins stand about 1 um inside the block, next to the notch edge,
+not on the bounding box. Reach them from the notch side.
+
+Layers
+------
+
+ec_top uses every metal layer of the kit. Signals and clocks of the top
+route on Metal2 to Metal5, and the sign-off limits fix Metal5 as the top
+signal layer and TopMetal2 as the top supply layer. TopMetal1 and TopMetal2
+carry only the power grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - layer
+     - use in ec_top
+     - left to the chip
+   * - Metal1
+     - cell pins and followpin rails on every row
+     - nothing over the block
+   * - Metal2 to Metal5
+     - signals and clocks of the top and the partitions, Metal5 straps in
+       the partitions and over the trainer SRAMs
+     - nothing over the block
+   * - TopMetal1
+     - vertical straps, 2.2 um every 75.6 um, over the hub, margins and
+       channels, and the partitions' own supply pins
+     - nothing over the block
+   * - TopMetal2
+     - horizontal straps, 2.2 um every 75.6 um, across the die outside the
+       notch; these are the block's supply pins
+     - the supply connection
+   * - every layer in the notch
+     - nothing
+     - the whole notch
+
+Route chip-level signals around the block or through the notch. A signal
+over the block would cross the top's own wiring on Metal2 to Metal5 and its
+grid on TopMetal1 and TopMetal2.
+
+Supply
+------
+
+VDD and VSS enter on the TopMetal2 straps, which are the block's only
+supply pins. TopMetal2 is the kit's top metal, so your grid joins these
+straps in the same layer. The straps of each net repeat every 75.6 um, with
+VDD and VSS alternating, and run from edge to edge outside the notch. Align
+your TopMetal2 straps with them so that they continue into the block's
+straps at its edges. Take the exact positions from the block's GDS, because
+they follow the outline.
+
+The block's static drop budget is 30 mV per rail at 1.2 V. It is split
+equally between the two levels, so ec_top may drop 15 mV (1.25%) from its
+TopMetal2 pins to the partitions' TopMetal1 pins, and each partition another
+15 mV from those pins to its cells. Both levels are analyzed with ideal
+supplies on their pins. The drop of your grid up to the TopMetal2 pins is
+therefore not part of the block's budget and must be added to it when you
+set the chip's own limit.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other and need no balance
+between them. Each enters on its own pin, and every crossing between them
+is inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 16 16 38
+
+   * - clock
+     - period, functional
+     - period, shift
+     - uncertainty, setup and hold
+     - tree inside the block
+   * - clk_dsp
+     - 7.142 ns (140 MHz)
+     - 40 ns
+     - 0.2 ns, 0.05 ns
+     - root buffer beside the pin, pre-gate trunk to the five regional gates,
+       trunks to the partitions; at most 5.1 ns to the latest register and
+       0.6 ns of skew over both levels
+   * - clk_afe
+     - 50 ns (20 MHz)
+     - 40 ns
+     - 1.0 ns, 0.05 ns
+     - one tree; at most 3.0 ns of insertion delay and 0.6 ns of skew
+   * - pclk
+     - 20 ns (50 MHz)
+     - 40 ns
+     - 0.5 ns, 0.05 ns
+     - one tree; at most 3.0 ns of insertion delay and 0.6 ns of skew
+
+Your clock at each pin must meet these conditions:
+
+* Its period must not be shorter than the table's, and its jitter and the
+  skew that it brings to the pin must fit within the setup uncertainty above.
+* The data port and the APB port are timed from the mean arrival of the
+  block's own registers of that clock. Take the block's insertion delay from
+  the pin to its registers (see `Present figures`_) as the latency of the
+  clk_dsp and pclk pins when you balance the chip's tree, so that your
+  registers that talk to these ports clock together with the block's.
+* The converter port is timed from the clk_afe pin, because the converter
+  launches and captures on its own clock. Time the analog front end's side
+  against the edge at the pin, not against the block's registers.
+* In scan shift, all three pins must take a 25 MHz (40 ns) clock.
+
+Port budgets
+------------
+
+Every input is driven by an sg13g2_buf_2 and every output sees 15 fF in the
+constraints, and every net of the block is held to a transition of 0.59 ns.
+The budget is the share of the period that the logic outside the block may
+take. An input must arrive no later than its maximum input delay after the
+reference edge, and an output is valid no later than the period less its
+maximum output delay. Every minimum delay is 0 ns. An input must therefore
+hold its value until the reference edge, and the block holds an output only
+until that edge, so any hold time that your capturing register needs must
+come from your own wire and clock skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 12 14 28
+
+   * - interface
+     - ports
+     - clock
+     - input and output delay, maximum
+     - reference edge
+   * - data port
+     - dsp_sym_valid, dsp_sym_ready, dsp_sym_data, dsp_out_valid,
+       dsp_out_data, dsp_err_valid, dsp_err_data
+     - clk_dsp
+     - 3.2 ns
+     - mean arrival of the block's clk_dsp registers
+   * - converter port
+     - afe_strobe, afe_rx_data, afe_tx_data
+     - clk_afe
+     - 18.0 ns
+     - the clk_afe pin
+   * - APB
+     - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata,
+       apb_prdata, apb_pready, apb_pslverr, apb_irq
+     - pclk
+     - 10.0 ns
+     - mean arrival of the block's pclk registers
+   * - scan chains 0, 1 and 4 to 11
+     - scan_in and scan_out of those chains
+     - clk_dsp
+     - 3.2 ns
+     - mean arrival of the block's clk_dsp registers
+   * - scan chain 2
+     - scan_in[2], scan_out[2]
+     - clk_afe
+     - 18.0 ns
+     - mean arrival of the block's clk_afe registers
+   * - scan chain 3
+     - scan_in[3], scan_out[3]
+     - pclk
+     - 10.0 ns
+     - mean arrival of the block's pclk registers
+   * - resets
+     - rst_dsp_n, rst_afe_n, rst_apb_n
+     - own domain
+     - one period of that clock, pin to register, no hold check
+     -
+   * - test controls
+     - test_mode, scan_en
+     - none
+     - held constant in each mode
+     -
+
+The constraints read the sign-off command's SDC procedures for the mean
+arrival (``at_mean_arrival``), so a chip-level timing run that reads them
+needs those procedures too.
+
+Resets
+------
+
+Each domain has its own active-low reset. A reset is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain, so the release needs that domain's clock running. Each partition
+takes rst_dsp_n directly and synchronizes it itself. While a domain's reset
+is applied its ports are idle: dsp_sym_ready, dsp_out_valid, apb_pready and
+apb_irq are 0, and afe_tx_data is 0.
+
+At power-up, hold all three resets asserted while the clocks start, then
+release them in any order. Note that the two FIFO domains leave reset
+together by a request and acknowledge across the domains, so the link
+starts only when clk_dsp and clk_afe both run and both rst_dsp_n and
+rst_afe_n are released. The link then keeps dsp_sym_ready at 0 for a quiet
+time of 512 clk_dsp cycles. The release of rst_dsp_n counts as a slip, so
+after power-up SLIP_COUNT reads 1 and LINK_STATUS.slip is set until
+software clears them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset alone
+     - effect
+   * - rst_dsp_n
+     - Resets the partitions, the trainer, the hub logic and every APB
+       register, so every pair goes down. The regional clock gates are held
+       on during the reset and for 8 cycles after its release. Both FIFOs
+       reset, and the release restarts the link. APB accesses complete with
+       apb_pslverr until the domain answers.
+   * - rst_afe_n
+     - Resets both FIFOs, and the release restarts the link with a history
+       restart in every partition that is up. Registers and coefficients are
+       kept. dsp_sym_ready falls at most 4 clk_dsp cycles after the
+       assertion.
+   * - rst_apb_n
+     - Resets the APB bridge only. The registers live in clk_dsp and keep
+       their values.
+
+Test controls and scan
+----------------------
+
+test_mode and scan_en must both be 0 in functional operation, and both are
+1 in scan shift. Change them only while the clocks are stopped. test_mode at
+1 forces every regional clock gate on and makes each reset synchronizer pass
+its raw reset pin, so in test the resets reach the registers directly. Hold
+all three resets inactive (1) while you shift. scan_en at 1 makes every
+register load its scan input.
+
+The constraints time two modes, functional and shift. No mode times a
+capture cycle (test_mode 1 and scan_en 0), so capture at the functional
+frequency is not signed off.
+
+Every register of both levels is a scan register on one of 12 chains. Each
+chain holds the registers of one clock, and no chain ends on the first stage
+of a synchronizer. The chains of u_pair\ *q* pass straight through the top
+from scan_in to scan_out. All chains shift together at 40 ns, each on its
+own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - registers
+     - length
+   * - 0
+     - clk_dsp
+     - the top's clk_dsp registers, first half
+     - 2,491
+   * - 1
+     - clk_dsp
+     - the top's clk_dsp registers, second half
+     - 2,490
+   * - 2
+     - clk_afe
+     - the top's clk_afe registers
+     - 510
+   * - 3
+     - pclk
+     - the top's pclk registers
+     - 79
+   * - 4 + 2q, 5 + 2q
+     - clk_dsp
+     - chains 0 and 1 of u_pair\ *q*, for q = 0 to 3
+     - 1,675 each
+
+The longest chain sets the shift length of a pattern at 2,491 cycles. The
+top's chain lengths are those that the stitching reported in the run record
+ec_top_route_2 (``3_3_place_gp.log``), and the partition's are from the same
+record. They add up to the registers of the netlist (5,570 at the top and
+3,350 in each partition), which the RTL freeze fixes, but the split between
+chains 0 and 1 follows the placement.
+
+SRAM test pins
+--------------
+
+The block holds 20 SRAMs of the kit: four RM_IHPSG13_2P_256x32_c2_bm_bist in
+each partition and four RM_IHPSG13_1P_256x64_c2_bm_bist in the trainer. Their
+test pins are tied inside the RTL wrappers, and none reaches a pin of
+ec_top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pins
+     - tied to
+   * - A_BIST_EN, A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, and the
+       same on port B of the two-port SRAM
+     - 0, so the SRAMs always take their functional inputs
+   * - A_BIST_ADDR, A_BIST_DIN, A_BIST_BM, and the same on port B
+     - 0
+   * - A_DLY, B_DLY
+     - 1
+   * - A_BM of the single-port SRAM, B_BM of the two-port SRAM
+     - all 1, so every write writes the whole word
+   * - A_BM and A_DIN of the two-port SRAM, whose port A only reads
+     - 0
+
+You therefore have no test access to the SRAMs through ec_top. The scan
+chains hold registers only.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels, once each is newer than
+its level's final layout. For ec_top they are the GDS (with the partitions
+and SRAMs merged in), the final netlist, the slow and fast SPEF, and the
+three constraint files (the layout mode and its functional and shift
+wrappers). For ec_pair they are its GDS, its LEF, its slow, typical and fast
+timing views, its netlist, SPEF and constraints. No LEF or timing view of
+ec_top itself is written yet, so a chip-level abstract must be made from the
+GDS and the netlist.
+
+Open items
+----------
+
+The sign-off misses of ec_top, listed in ``signoff/pending``, are the rows
+marked open in `Present figures`_: setup and recovery at the slow corner,
+transition, global route, the channel estimate and the mutant scores. The
+*Design review* table keeps these rows open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - row
+     - fault
+     - what is still missing
+   * - R3
+     - response tails solved into another pair's coefficients
+     - the training run checks the loaded taps against the channel within
+       its bounds, not against the trainer model's coefficients
+   * - R4
+     - stale FIFO data after a reset of one domain
+     - the rst_afe_n part of the resets run does not check ready and valid
+       during rst_afe_n
+   * - R8
+     - congestion in the channels next to the hub
+     - global route still exceeds its adjusted capacity (see `Present
+       figures`_)
+   * - R10
+     - utilization of the hub and of the L
+     - the floorplan check in CI runs only on ec_pair
+   * - S1
+     - repeated slips left unaligned
+     - no run forces repeated underflows or an overflow
+   * - S2
+     - a gate closed in mid-frame
+     - no run observes that the frame ends before the gate closes
+
+Present figures
+---------------
+
+Figures of the latest recorded runs, each from the run named. Update this
+table when a run record lands. The layout figures of ec_top are those of the
+run record ec_top_route_2 (its GDS after the timing ECO and the full sign-off
+command), and those of ec_pair are from its sign-off, as the project's table
+of targets and results gives them. Figures that rest on the partition's
+abstract or timing views are marked as estimates. The sign-off timing of
+ec_top times each partition through its timing view, and the flat timing
+reads the netlists and wires of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 28 8 26
+
+   * - figure
+     - target
+     - present
+     - status
+     - run and source
+   * - ec_top bounding box
+     - at most 8.25 mm2
+     - 3,435.36 x 2,381.40 um, 8.181 mm2
+     - met
+     - ec_top_route_2, floorplan generator
+   * - notch
+     -
+     - x from 2,005.04 um, y from 1,214.00 um (41.6% of the width, 49.0%
+       of the height)
+     -
+     - ec_top_route_2, floorplan generator
+   * - ec_pair outline
+     - at most 1.085 mm2
+     - 947.52 x 1,134.00 um, 1.074 mm2
+     - met
+     - sign-off of ec_pair
+   * - setup, functional, slow corner
+     - at least 0
+     - -0.463 ns on 3 trainer SRAM input paths (u_trainer.group[2] to
+       g_sram[0] A_DIN[28])
+     - open
+     - ec_top_route_2, sign-off
+   * - recovery, functional, slow corner
+     - at least 0
+     - -0.075 ns on 4 trainer registers
+     - open
+     - ec_top_route_2, sign-off
+   * - hold, every corner and mode
+     - at least 0
+     - +0.030 ns
+     - met
+     - ec_top_route_2, sign-off record
+   * - transition
+     - 0.59 ns, SRAM inputs 0.38 ns at the fast corner
+     - 89 nets over at the slow corner (worst u_pair2/rep_data[14],
+       0.890 ns), 2 SRAM inputs over at the fast corner (worst 0.401 ns)
+     - open
+     - ec_top_route_2, sign-off
+   * - flat timing over both levels, nominal wires
+     - at least 0
+     - setup +0.106 ns, hold +0.054 ns
+     - met
+     - ec_top_route_2, flat timing
+   * - clk_dsp insertion delay to the latest register, both levels
+     - at most 5.1 ns
+     - 4.164 ns
+     - met
+     - ec_top_route_2, clock report
+   * - clk_dsp skew, both levels
+     - at most 0.6 ns
+     - 0.356 ns
+     - met
+     - ec_top_route_2, clock report
+   * - mean clk_dsp register arrival, placement wires (estimate)
+     -
+     - 4.049 ns in the partitions, 4.023 ns ungated, 4.065 ns in the trainer
+     -
+     - ec_top_route_2, clock tree step (``4_1_cts.log``)
+   * - regional gate outputs
+     - 2.0 +/- 0.2 ns
+     - 1.970 to 2.000 ns
+     - met
+     - ec_top_route_2, clock report
+   * - clk_afe insertion delay and skew
+     - at most 3.0 and 0.6 ns
+     - 1.199 ns and 0.024 ns
+     - met
+     - ec_top_route_2, clock report
+   * - pclk insertion delay and skew
+     - at most 3.0 and 0.6 ns
+     - 1.147 ns and 0.007 ns
+     - met
+     - ec_top_route_2, clock report
+   * - trainer SRAM clocks ahead of the registers
+     - at most 0.5 ns
+     - 0.238 to 0.341 ns
+     - met
+     - ec_top_route_2, clock report
+   * - static IR drop, ec_top (estimate)
+     - at most 15 mV per rail
+     - passes the sign-off command's 1.25%; the flow's analysis gives
+       13.1 mV on VDD and 11.1 mV on VSS
+     - met
+     - ec_top_route_2, sign-off and ``6_report.log`` of the ECO
+   * - static IR drop, ec_pair
+     - at most 15 mV per rail
+     - 0.93 mV
+     - met
+     - sign-off of ec_pair
+   * - power
+     -
+     - 159.7 mW for ec_top, 36.0 mW for one ec_pair
+     -
+     - sign-off records of both levels
+   * - idle standard-cell power, all pairs down
+     - at most 15% of full load
+     - 10.5%
+     - met
+     - run before the last ECO of ec_top_route_2
+   * - global route
+     - no overflow
+     - 1,398 tracks over the adjusted capacity on 892 gcell edges, all
+       with free tracks; detailed routing clean
+     - open
+     - ec_top_route_2
+   * - channel track use next to the hub (estimate)
+     - at most 60%
+     - 72% between u_pair1 and u_pair2, 43% between u_pair0 and u_pair1
+     - open
+     - ec_top_route_2, floorplan generator
+   * - DRC and LVS
+     - clean
+     - clean
+     - met
+     - ec_top_route_2, sign-off
+   * - scan shift simulation
+     - every chain passes
+     - 12 chains pass on the routed netlists
+     - met
+     - ec_top_route_2
+   * - mutants caught
+     - at least 85%
+     - 25 of 30 in ec_pair, 23 of 30 in ec_top
+     - open
+     - ``signoff/pending``
