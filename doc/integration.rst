@@ -13,8 +13,9 @@ and registers do is in the *Interface specification*, and how the floorplan
 is built in *Floorplan and clock structure*. The layout is still being
 closed, so the outline, the pin coordinates and the measured figures can
 move. The rules below come from the floorplan generator and the constraints
-and hold from run to run. Every figure that a run measured is collected in
-the table under `Present figures`_, with the run that made it.
+and hold from run to run. The figures that the closing layout moves (outline,
+slack, clock insertion, IR drop and the open sign-off items) are collected
+in the table under `Present figures`_, with the run that made each.
 
 Outline
 -------
