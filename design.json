@@ -72,8 +72,10 @@
       "tb/ec_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases/train_pair3.hex"
+    ],
+    "seconds": 60,
     "plusargs": [
       "+test=workload",
       "+test=train",
@@ -83,7 +85,9 @@
       "+test=resets",
       "+test=pair_updown",
       "+test=slip",
-      "+test=regs"
+      "+test=regs",
+      "+test=slips",
+      "+test=train_restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -55,7 +55,12 @@
     "instance": "dut.u_pair0",
     "plusargs": [
       "+test=workload",
-      "+test=slip"
+      "+test=slip",
+      "+test=slips",
+      "+test=resets",
+      "+test=pair_updown +pair_shift=3",
+      "+test=regs",
+      "+test=d2"
     ]
   },
   "spec": "doc/specification.rst",

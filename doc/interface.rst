@@ -208,13 +208,21 @@ Other addresses read 0 and ignore writes.
 A coefficient write (the write of byte 3, which stores the word) while
 CTRL.adapt is 1 is dropped and sets STATUS bit 1,
 because the LMS write-back owns the coefficient memory. With adaptation off a
-coefficient write is always stored. If its word is stored during a frame, that
-frame's filter may use the old or the new value (the order is free), and every
-later frame uses the new value. A writer that clears CTRL.adapt must wait for
-``pair_ready = 1`` before it writes coefficients, because the words written
+coefficient write is always stored. A writer that clears CTRL.adapt must wait
+for ``pair_ready = 1`` before it writes coefficients, because the words written
 while an updating frame still runs are queued, and the partition holds no
 more than 17 of them in time for the next frame. A coefficient read during a
 frame may return the value before or after that frame's update.
+
+Words are stored in the order in which their byte 3 was taken. A word is never
+stored at the edge at which a frame reads the same coefficient: it is held for
+one cycle, so that frame reads the old value. Apart from this, when a word is
+stored during a frame, whether that frame's filter uses the old or the new
+value is free and not fixed to the cycle at any port, because it depends on
+the words still queued and on the position of the frame. Every later frame
+uses the new value. Taken over several words written around one frame, the
+frame therefore uses the new value of the words stored first and the old
+value of the rest.
 
 ec_top ports
 ------------
@@ -296,10 +304,11 @@ acknowledge between the domains, and both leave reset together. A restart
 also writes a history restart into every partition that is up, because its
 symbol history is no longer continuous. The release of ``rst_dsp_n`` counts
 as a slip like any other, so after power-up SLIP_COUNT reads 1 and
-LINK_STATUS.slip is set until software clears them. ``dsp_sym_ready`` falls
-at most 4 ``clk_dsp`` cycles after ``rst_afe_n`` is asserted, because the
-reset reaches the ``clk_dsp`` side through a synchronizer, and the vectors
-accepted in those cycles are discarded with the rest.
+LINK_STATUS.slip is set until software clears them. ``dsp_sym_ready`` and
+``dsp_out_valid`` are 0 from at most 4 ``clk_dsp`` cycles after ``rst_afe_n``
+is asserted, because the reset reaches the ``clk_dsp`` side through a
+synchronizer, and the vectors accepted in those cycles are discarded with the
+rest.
 
 ``dsp_sym_ready`` is 0 while the TX FIFO holds 8 vectors, during the quiet
 time, during a reset of either domain, and from the switch to the training
@@ -475,9 +484,31 @@ the vector of ``n = 831`` has been sent.
 The trainer solves the least-squares problem over the capture, clears the
 partition's adapt bit, loads the 240 coefficients through the load port,
 restores adapt from CTRL and sets TRAIN_STATUS.done. A TRAIN_CTRL start
-while a training runs is ignored and sets TRAIN_STATUS.refused. A slip or a
-reset of ``rst_afe_n`` during the pattern or the capture ends the training:
-no coefficient is loaded and TRAIN_STATUS.refused is set.
+while a training runs is ignored and sets TRAIN_STATUS.refused.
+
+The pattern starts when its vector ``n = 0`` is taken into the TX FIFO, which
+happens only while the link is running. A slip or a reset of ``rst_afe_n``
+after that, during the pattern or the capture, ends the training: no
+coefficient is loaded and TRAIN_STATUS.refused is set. A restart before the
+pattern has started does not end the training. This covers a training started
+while ``rst_afe_n`` is asserted, during a restart or during its quiet time.
+The pattern then starts from ``n = 0`` once the link runs again, and the
+training goes on as usual.
+
+The cycles that the hub and the trainer take between these steps are not
+fixed at any port, and neither is the frame at which the partition first uses
+the new coefficients. The order is fixed:
+
+* TRAIN_STATUS.busy reads 1 from the first read after the start write and
+  stays 1 until TRAIN_STATUS.done is set. The read that first shows done shows
+  busy at 0.
+* TRAIN_PROGRESS never falls during a training and reads 512 once done is set.
+* ``dsp_sym_ready`` stays 0 from the switch to the pattern until the last
+  pattern vector has been taken.
+* The partition's adapt bit is 0 while its coefficients are loaded and equals
+  its CTRL bit again when done is set.
+* The loaded coefficients are exactly those of the fixed-point trainer model
+  for the same capture and window.
 
 The training sequence comes from a Fibonacci LFSR with the polynomial
 ``x^15 + x^14 + 1``, seeded with all ones, that is stepped 5 times per symbol.
