@@ -3,7 +3,7 @@
 REPORTS_DIR ?= $(BUILD)/reports
 REPORTS_WORK ?= $(BUILD)/reports_work
 REPORT_THREADS ?= 4
-PAIR_FINAL_DB = $(PAIR_RESULTS)/6_final.odb
+PAIR_FINAL_DB = $(PAIR_WORK)/results/ihp-sg13g2/ec_pair/eco/6_final.odb
 # The top's final database is its timing ECO's, from which the layout writes
 # the final DEF, netlist and GDS.
 TOP_FINAL_DB = $(TOP_DIR)/orfs/results/ihp-sg13g2/ec_top/eco/6_final.odb
@@ -45,14 +45,16 @@ endef
 # Arguments: database, folder.
 define layout_parasitics
 	@if [ ! -f $(1) ]; then echo "parasitics: FAIL missing $(1)"; exit 1; fi
-	@if [ $(2)/slow.spef -nt $(1) ] && [ $(2)/fast.spef -nt $(1) ] && [ "$$(cat $(2)/database 2>/dev/null)" = $(1) ]; then \
+	@stamp="$(1) $$(cat $(REPO)/flow/common/parasitics.tcl $(REPO)/flow/common/wire_corners.tcl | md5sum)"; \
+	if [ $(2)/slow.spef -nt $(1) ] && [ $(2)/fast.spef -nt $(1) ] && [ "$$(cat $(2)/database 2>/dev/null)" = "$$stamp" ]; then \
 	    echo "parasitics: $(2) is up to date with $(1)"; \
 	else \
 	    mkdir -p $(2) && rm -f $(2)/database && \
-	    PARASITICS_DB=$(1) PARASITICS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PARASITICS_CORNERS="slow fast" \
+	    PARASITICS_DB=$(1) PARASITICS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PARASITICS_TECH_LEF=$(TECH_LEF) \
+	    PARASITICS_CORNERS="slow typ fast" \
 	    PARASITICS_OUT=$(2) $(PNR_RUN) $(REPO)/flow/common/parasitics.tcl > $(2)/parasitics.log 2>&1 \
 	    || { tail -20 $(2)/parasitics.log; exit 1; }; \
-	    echo $(1) > $(2)/database; \
+	    echo "$$stamp" > $(2)/database; \
 	    grep "^parasitics:" $(2)/parasitics.log; \
 	fi
 endef

@@ -5,6 +5,10 @@ SYNTH_SCRIPT ?= tools/synth.tcl
 PNR_EXE ?= $(shell command -v laypnr)
 PNR_RUN = $(PNR_EXE) -exit -threads $(THREADS)
 
+# The router's own repair option for the timing ECO of each level, which keeps
+# setup repair to steps that change a few cells each
+export ECO_REPAIR_OPTIONS = -few_cells
+
 # Synthesis
 # Arguments: top, sources, constraints, black boxes, macro Liberty, LEFs, folder.
 define synthesize
