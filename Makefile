@@ -48,7 +48,7 @@ PAIR_PLACED_DEF := $(PAIR_DIR)/ec_pair_placed.def
 PAIR_ABSTRACT := $(PAIR_DIR)/abstract
 
 .PHONY: all ci ci-layout ci-function ci-function-pair ci-function-top signoff synth-ec_pair synth-ec_top floorplan-ec_pair place-ec_pair cts-ec_pair timing-ec_pair \
-	route-ec_pair final-ec_pair abstract-ec_pair picture-ec_pair check-floorplan early-ec_pair ci-function early-ec_top model
+	route-ec_pair final-ec_pair eco-ec_pair abstract-ec_pair picture-ec_pair check-floorplan early-ec_pair ci-function early-ec_top model
 
 all: place-ec_pair abstract-ec_pair synth-ec_top
 
@@ -138,10 +138,14 @@ route-ec_pair: cts-ec_pair
 	$(call pair_layout,route)
 
 # Routed, filled and streamed ec_pair
+# The timing ECO repairs the routed partition on sign-off's wires, and the
+# flow writes the final reports and the GDS from its result.
 final-ec_pair: route-ec_pair
 	$(call pair_layout,finish)
-	$(call layout_def,$(PAIR_RESULTS)/6_final.odb,$(PAIR_DIR)/ec_pair_final.def,$(PAIR_DIR)/ec_pair_final.v)
-	cp $(PAIR_RESULTS)/6_final.gds $(PAIR_DIR)/ec_pair.gds
+	$(MAKE) --no-print-directory eco-ec_pair
+	$(call layout_flow,$(REPO)/flow/ec_pair/config.mk,$(PAIR_WORK),$(PAIR_FLOW_VARIABLES) FLOW_VARIANT=eco) do-6_report do-gds
+	$(call layout_def,$(PAIR_ECO_RESULTS)/6_final.odb,$(PAIR_DIR)/ec_pair_final.def,$(PAIR_DIR)/ec_pair_final.v)
+	cp $(PAIR_ECO_RESULTS)/6_final.gds $(PAIR_DIR)/ec_pair.gds
 
 # Layout picture
 picture-ec_pair:
@@ -161,13 +165,14 @@ timing-ec_pair:
 # of the constraints without set_driving_cell, which would put the slow
 # library's driver into every arc.
 abstract-ec_pair: export ABSTRACT_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+abstract-ec_pair: export ABSTRACT_TECH_LEF = $(TECH_LEF)
 abstract-ec_pair:
 	mkdir -p $(PAIR_ABSTRACT)
-	test -f $(PAIR_RESULTS)/6_final.odb || $(MAKE) --no-print-directory final-ec_pair
+	test -f $(PAIR_ECO_RESULTS)/6_final.odb || $(MAKE) --no-print-directory final-ec_pair
 	grep -v set_driving_cell constraints/ec_pair.sdc > $(PAIR_ABSTRACT)/ec_pair_abstract.sdc
-	$(call layout_abstract,$(PAIR_RESULTS)/6_final.odb,slow,$(STD_SLOW_LIB) $(PAIR_SRAM_SLOW),$(PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_ABSTRACT))
-	$(call layout_abstract,$(PAIR_RESULTS)/6_final.odb,typ,$(STD_TYP_LIB) $(PAIR_SRAM_TYP),$(PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_ABSTRACT))
-	$(call layout_abstract,$(PAIR_RESULTS)/6_final.odb,fast,$(STD_FAST_LIB) $(PAIR_SRAM_FAST),$(PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_ABSTRACT))
+	$(call layout_abstract,$(PAIR_ECO_RESULTS)/6_final.odb,slow,$(STD_SLOW_LIB) $(PAIR_SRAM_SLOW),$(PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_ABSTRACT))
+	$(call layout_abstract,$(PAIR_ECO_RESULTS)/6_final.odb,typ,$(STD_TYP_LIB) $(PAIR_SRAM_TYP),$(PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_ABSTRACT))
+	$(call layout_abstract,$(PAIR_ECO_RESULTS)/6_final.odb,fast,$(STD_FAST_LIB) $(PAIR_SRAM_FAST),$(PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_ABSTRACT))
 	ls $(PAIR_ABSTRACT)/ec_pair.lef $(PAIR_ABSTRACT)/ec_pair_slow.lib $(PAIR_ABSTRACT)/ec_pair_typ.lib $(PAIR_ABSTRACT)/ec_pair_fast.lib
 
 $(PAIR_ABSTRACT)/ec_pair.lef $(PAIR_ABSTRACT)/ec_pair_slow.lib:
@@ -187,3 +192,18 @@ include tools/sim.mk
 include tools/equiv.mk
 -include tools/reports.mk
 -include flow/ec_top/ec_top.mk
+
+# Timing ECO on the routed partition
+# The rule follows the includes, which name the partition's work folder.
+PAIR_ECO_RESULTS = $(PAIR_WORK)/results/ihp-sg13g2/ec_pair/eco
+eco-ec_pair: $(PAIR_ECO_RESULTS)/6_1_fill.odb
+
+$(PAIR_ECO_RESULTS)/6_1_fill.odb: $(PAIR_RESULTS)/6_final.odb flow/common/eco.tcl flow/common/wire_corners.tcl
+	mkdir -p $(PAIR_ECO_RESULTS)
+	ECO_DB=$(PAIR_RESULTS)/6_final.odb ECO_OUT=$@ ECO_OUT_SDC=$(PAIR_ECO_RESULTS)/6_1_fill.sdc \
+	    ECO_SDC=$(REPO)/constraints/ec_pair.sdc ECO_SLOW_LIBS="$(STD_SLOW_LIB) $(PAIR_SRAM_SLOW)" \
+	    ECO_FAST_LIBS="$(STD_FAST_LIB) $(PAIR_SRAM_FAST)" ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    ECO_TECH_LEF=$(TECH_LEF) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	    $(PNR_RUN) flow/common/eco.tcl > $(PAIR_ECO_RESULTS)/eco.log 2>&1 \
+	    || (tail -30 $(PAIR_ECO_RESULTS)/eco.log; exit 1)
+	grep -A1 "^eco:\|worst slack" $(PAIR_ECO_RESULTS)/eco.log

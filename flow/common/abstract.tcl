@@ -13,13 +13,13 @@ read_sdc $::env(ABSTRACT_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # Take the wires from extraction once the partition is routed
+# The corner's own SPEF is read back, since the timer sees extracted wires
+# only that way.
 if {[info exists ::env(ABSTRACT_RCX_RULES)]} {
-    # The timer sees extracted wires only once they are read back as SPEF.
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(ABSTRACT_RCX_RULES)
-    write_spef $out/${design}_$corner.spef
-    read_spef $out/${design}_$corner.spef
-    puts "abstract: extracted parasitics of the routed partition"
+    source [file join [file dirname [info script]] wire_corners.tcl]
+    write_corner_spefs $::env(ABSTRACT_RCX_RULES) $::env(ABSTRACT_TECH_LEF) $out/$design $corner
+    read_spef $out/$design.$corner.spef
+    puts "abstract: extracted parasitics of the routed partition at the $corner corner"
 } else {
     estimate_parasitics -placement
 }

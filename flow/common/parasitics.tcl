@@ -2,15 +2,14 @@
 
 read_db $::env(PARASITICS_DB)
 
-# Extract the wires
-# The platform's rules hold a single nominal model, so every corner's SPEF
-# gets the same nominal values. No slow or fast wire corner is modelled.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PARASITICS_RULES)
+# Extract the wires and write each corner's SPEF
+source [file join [file dirname [info script]] wire_corners.tcl]
+write_corner_spefs $::env(PARASITICS_RULES) $::env(PARASITICS_TECH_LEF) \
+  [file join $::env(PARASITICS_OUT) nominal] $::env(PARASITICS_CORNERS)
 
-# Write one SPEF for each corner
+# Name each file by its corner alone
 foreach corner $::env(PARASITICS_CORNERS) {
-    set spef [file join $::env(PARASITICS_OUT) $corner.spef]
-    write_spef $spef
-    puts "parasitics: $spef"
+  file rename -force [file join $::env(PARASITICS_OUT) nominal.$corner.spef] \
+    [file join $::env(PARASITICS_OUT) $corner.spef]
+  puts "parasitics: [file join $::env(PARASITICS_OUT) $corner.spef]"
 }

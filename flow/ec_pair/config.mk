@@ -22,6 +22,12 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
+# Wire estimates at each corner
+# Placement and routing estimate the wires as sign-off extracts them, with
+# the slow corner's capacitance at 1.12 times nominal and the fast corner's
+# at 0.88.
+export LAYER_PARASITICS_FILE = $(REPO)/flow/common/layer_parasitics.tcl
+
 # Floorplan
 include $(EC_PAIR_FLOORPLAN)/ec_pair_floorplan.mk
 export MAKE_TRACKS = $(REPO)/flow/common/make_tracks.tcl

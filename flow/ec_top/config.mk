@@ -31,6 +31,12 @@ export ADDITIONAL_FAST_LIBS = $(TRAINER_SRAM_DIR)/lib/$(TRAINER_SRAM)_fast_1p32V
 export ADDITIONAL_TYP_LIBS = $(TRAINER_SRAM_DIR)/lib/$(TRAINER_SRAM)_typ_1p20V_25C.lib $(EC_PAIR_LIB_TYP)
 export CORNERS = slow fast
 
+# Wire estimates at each corner
+# Placement and routing estimate the wires as sign-off extracts them, with
+# the slow corner's capacitance at 1.12 times nominal and the fast corner's
+# at 0.88.
+export LAYER_PARASITICS_FILE = $(EC_TOP_ROOT)/flow/common/layer_parasitics.tcl
+
 # Floorplan
 # The outline is derived from the partition and the netlist by the floorplan
 # generator, which writes the die and core boxes and the placement steps.
