@@ -41,8 +41,13 @@ if {$sdc_mode eq "func"} {
 }
 
 # Drivers and loads
+# Every output drives a top-level wire to the hub. The load is the wire that
+# the top leaves a partition output before its first repeater (500 um at the
+# slow corner's capacitance) and one input pin, and the output driver must
+# meet the top's transition limit into it.
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-set_load 0.015 [all_outputs]
+set_load 0.12 [all_outputs]
+set_max_transition 0.59 [all_outputs]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay

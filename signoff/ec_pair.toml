@@ -37,7 +37,7 @@ name = "*"
 input_ns = [0.0, 4.6]
 output_ns = [0.0, 4.6]
 driver = "sg13g2_buf_2"
-load_ff = 15
+load_ff = 120
 against = "mean"
 
 [[inserted]]
