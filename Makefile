@@ -63,10 +63,11 @@ ci:
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 place-ec_pair
-	$(MAKE) --no-print-directory -j1 check-floorplan
 	$(MAKE) --no-print-directory -j1 equiv-ec_pair
 	$(MAKE) --no-print-directory -j1 early-ec_pair
 	$(MAKE) --no-print-directory -j1 synth-ec_top
+	$(MAKE) --no-print-directory -j1 check-floorplan
+	$(MAKE) --no-print-directory -j1 check-floorplan-faults
 	$(MAKE) --no-print-directory -j1 early-ec_top
 	$(MAKE) --no-print-directory -j1 scan-sim-ec_pair
 	$(MAKE) --no-print-directory -j1 xcheck
@@ -178,10 +179,69 @@ abstract-ec_pair:
 $(PAIR_ABSTRACT)/ec_pair.lef $(PAIR_ABSTRACT)/ec_pair_slow.lib:
 	$(MAKE) --no-print-directory abstract-ec_pair
 
-# Placed design against the floorplan and scan targets
+# Floorplans of both levels against the specification
+# Both checks run, and the target fails if either failed.
 check-floorplan:
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan-ec_pair || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-ec_top || status=1; \
+	exit $$status
+
+.PHONY: check-floorplan-ec_pair check-floorplan-ec_top check-floorplan-faults floorplan-check-ec_top
+
+check-floorplan-ec_pair:
 	$(PYTHON) scripts/check_floorplan.py --level ec_pair --def $(PAIR_PLACED_DEF) \
 	    --config flow/ec_pair/config.mk --lef $(TECH_LEF) --lef $(STD_LEF) --lef $(PAIR_SRAM_LEF)
+
+# ec_top floorplan for the check
+# The top's floorplan stage runs in a folder of its own, on an abstract of
+# the placed partition with estimated wires, so that the check needs
+# neither the routed partition nor the main top build. The placed partition
+# has no clock tree yet, so the trunk trim of this floorplan means nothing.
+CHECK_DIR = $(BUILD)/floorplan_check
+CHECK_ABSTRACT = $(CHECK_DIR)/ec_pair_abstract
+CHECK_TOP_DIR = $(CHECK_DIR)/ec_top
+CHECK_TOP_DEF = $(CHECK_TOP_DIR)/ec_top_floorplan.def
+# This make exports the main build's paths, so each is set again on the
+# command line, which the environment cannot override.
+CHECK_TOP_VARIABLES = EC_TOP_BUILD=$(CHECK_TOP_DIR) EC_TOP_WORK=$(CHECK_TOP_DIR)/orfs \
+	EC_TOP_GENERATED=$(CHECK_TOP_DIR)/floorplan EC_PAIR_ABSTRACT=$(CHECK_ABSTRACT) \
+	EC_PAIR_LEF=$(CHECK_ABSTRACT)/ec_pair.lef EC_PAIR_LIB_SLOW=$(CHECK_ABSTRACT)/ec_pair_slow.lib \
+	EC_PAIR_LIB_TYP=$(CHECK_ABSTRACT)/ec_pair_typ.lib EC_PAIR_LIB_FAST=$(CHECK_ABSTRACT)/ec_pair_fast.lib
+CHECK_TOP = $(PYTHON) scripts/check_floorplan.py --level ec_top --config flow/ec_top/config.mk \
+	$(addprefix --lef ,$(TECH_LEF) $(STD_LEF) $(TOP_SRAM_LEF) $(CHECK_ABSTRACT)/ec_pair.lef)
+
+floorplan-check-ec_top: $(TOP_NETLIST)
+	test -f $(PAIR_RESULTS)/3_place.odb || $(MAKE) --no-print-directory place-ec_pair
+	mkdir -p $(CHECK_ABSTRACT) $(CHECK_TOP_DIR)
+	grep -v set_driving_cell constraints/ec_pair.sdc > $(CHECK_ABSTRACT)/ec_pair_abstract.sdc
+	unset ABSTRACT_RCX_RULES; \
+	$(call layout_abstract,$(PAIR_RESULTS)/3_place.odb,slow,$(STD_SLOW_LIB) $(PAIR_SRAM_SLOW),$(CHECK_ABSTRACT)/ec_pair_abstract.sdc,$(CHECK_ABSTRACT))
+	unset ABSTRACT_RCX_RULES; \
+	$(call layout_abstract,$(PAIR_RESULTS)/3_place.odb,typ,$(STD_TYP_LIB) $(PAIR_SRAM_TYP),$(CHECK_ABSTRACT)/ec_pair_abstract.sdc,$(CHECK_ABSTRACT))
+	unset ABSTRACT_RCX_RULES; \
+	$(call layout_abstract,$(PAIR_RESULTS)/3_place.odb,fast,$(STD_FAST_LIB) $(PAIR_SRAM_FAST),$(CHECK_ABSTRACT)/ec_pair_abstract.sdc,$(CHECK_ABSTRACT))
+	$(MAKE) --no-print-directory floorplan-ec_top $(CHECK_TOP_VARIABLES) \
+	    > $(CHECK_TOP_DIR)/floorplan.log 2>&1 || (tail -30 $(CHECK_TOP_DIR)/floorplan.log; exit 1)
+	$(call layout_def,$(call layout_results,$(CHECK_TOP_DIR)/orfs,ec_top)/2_floorplan.odb,$(CHECK_TOP_DEF),$(CHECK_TOP_DIR)/ec_top_floorplan.v)
+
+check-floorplan-ec_top: floorplan-check-ec_top
+	$(CHECK_TOP) --def $(CHECK_TOP_DEF)
+
+# Broken copies of the top's floorplan, each of which the check must fail
+# Arguments: case, break_def.py options, line that the check must fail.
+floorplan_fault = echo "check-floorplan-faults: $(1)" && \
+	$(PYTHON) tests/floorplan/break_def.py $(CHECK_TOP_DEF) $(CHECK_DIR)/faults/$(1).def $(2) && \
+	{ ! $(CHECK_TOP) --def $(CHECK_DIR)/faults/$(1).def > $(CHECK_DIR)/faults/$(1).log 2>&1; } && \
+	grep -E "^FAIL $(3)" $(CHECK_DIR)/faults/$(1).log
+
+check-floorplan-faults:
+	test -f $(CHECK_TOP_DEF) || $(MAKE) --no-print-directory floorplan-check-ec_top
+	mkdir -p $(CHECK_DIR)/faults
+	@$(call floorplan_fault,rotated_sram,--rotate $(TOP_SRAM),no macro is rotated)
+	@$(call floorplan_fault,moved_pin,--move-pin clk_dsp,[0-9]+ ports on the left edge beside the hub .*clk_dsp)
+	@$(call floorplan_fault,wide_channel,--shift u_pair1 20,channel u_pair0 to u_pair1 )
+	@echo "check-floorplan-faults: all three faults found"
 
 # Early sign-off of the placed partition
 early-ec_pair:
