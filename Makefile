@@ -52,25 +52,40 @@ PAIR_ABSTRACT := $(PAIR_DIR)/abstract
 
 all: place-ec_pair abstract-ec_pair synth-ec_top
 
-# Checks run on every landing, each printing its own verdict
+# Checks run on every landing
 # The testbench runs of the two levels and the layout checks go side by
 # side, because the mutant runs take most of the time. The layout flow's
 # own make is not safe in parallel, so the layout checks run one job at a
-# time.
+# time. Every step runs whatever the steps before it gave, and writes its
+# verdict to a file of its own as it ends. The counts are taken from those
+# files, and a step that left none counts as failed.
+CI_VERDICTS = $(BUILD)/ci_verdicts
+CI_FUNCTION_STEPS = ci-function-pair ci-function-top
+CI_LAYOUT_STEPS = place-ec_pair equiv-ec_pair early-ec_pair synth-ec_top check-floorplan check-floorplan-faults \
+	early-ec_top scan-sim-ec_pair xcheck
+
 ci:
-	$(MAKE) --no-print-directory -j3 ci-function-pair ci-function-top ci-layout
-	@echo "8 passed, 0 failed"
+	rm -rf $(CI_VERDICTS)
+	mkdir -p $(CI_VERDICTS)
+	$(MAKE) --no-print-directory -j3 $(addprefix ci-step-,$(CI_FUNCTION_STEPS)) ci-layout
+	@passed=0; failed=0; \
+	for step in $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS); do \
+	    verdict=$$(cat $(CI_VERDICTS)/$$step 2>/dev/null || echo "no verdict"); \
+	    echo "ci: $$step $$verdict"; \
+	    case "$$verdict" in pass*) passed=$$((passed + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 ci-layout:
-	$(MAKE) --no-print-directory -j1 place-ec_pair
-	$(MAKE) --no-print-directory -j1 equiv-ec_pair
-	$(MAKE) --no-print-directory -j1 early-ec_pair
-	$(MAKE) --no-print-directory -j1 synth-ec_top
-	$(MAKE) --no-print-directory -j1 check-floorplan
-	$(MAKE) --no-print-directory -j1 check-floorplan-faults
-	$(MAKE) --no-print-directory -j1 early-ec_top
-	$(MAKE) --no-print-directory -j1 scan-sim-ec_pair
-	$(MAKE) --no-print-directory -j1 xcheck
+	for step in $(CI_LAYOUT_STEPS); do $(MAKE) --no-print-directory ci-step-$$step; done
+
+ci-step-%:
+	@mkdir -p $(CI_VERDICTS)
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j1 $*; then verdict=pass; else verdict=fail; fi; \
+	echo "$$verdict after $$(( $$(date +%s) - start )) s" > $(CI_VERDICTS)/$*; \
+	echo "ci: $* $$verdict after $$(( $$(date +%s) - start )) s"
 
 # Full build and sign-off of both levels
 # Every step runs, and the target fails at the end if any of them failed.
