@@ -776,9 +776,9 @@ def check_top_macros(design, layout, masters, row_height, failures):
             failures.check(False, "%s has a pin corner and a target in the specification" % name)
             continue
         distance = segment_distance(corner, *targets[target])
-        hub_word = "" if target == "bottom margin" else "the hub's "
-        failures.check(distance <= reach, "%s pin corner at (%.2f %.2f) faces %s%s, %.2f um off, at most %.2f" % (
-            name, corner[0], corner[1], hub_word, target, distance, reach))
+        owner = "the" if target == "bottom margin" else "the hub's"
+        failures.check(distance <= reach, "%s pin corner at (%.2f %.2f) faces %s %s, %.2f um off, at most %.2f" % (
+            name, corner[0], corner[1], owner, target, distance, reach))
 
     # Trainer SRAMs
     srams = layout["srams"]
