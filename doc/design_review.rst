@@ -137,7 +137,7 @@ specification*. A row stays open until its test or run has landed and passed.
        reported with the reason.
      - The floorplan check in CI reports the utilization of ec_pair, of the
        hub and of the whole free area of the L.
-     - open: the floorplan check in CI runs only on ec_pair, and no run reports the hub or the free area of the L
+     - closed: make check-floorplan, part of make ci, on a clean build of commit 0a10e01 gives ec_pair 51.8%, and the hub 52.3% and the free area of the L 33.5% on the top's floorplan. make check-floorplan-faults sees it fail on a rotated SRAM, a moved clk_dsp pin and a 60 um channel
    * - S1
      - A slip was flagged but never realigned. After two underflows in a row
        the receive count runs two slots ahead of the transmit count, every tap
