@@ -53,7 +53,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 # Port buffers are added by the placement hook, so that they join the hub.
 export PRE_GLOBAL_PLACE_TCL = $(EC_TOP_FLOW_DIR)/global_place.tcl
-export POST_GLOBAL_PLACE_TCL = $(EC_TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(EC_TOP_FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(EC_TOP_FLOW_DIR)/detail_place.tcl
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60

@@ -34,11 +34,15 @@ EC_TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 EC_TOP_STEPS = $(EC_TOP_GENERATED)/ec_top_floorplan.tcl
 EC_TOP_HUB_UTILIZATION ?= 0.52
 EC_TOP_SRAM_STACK ?= right
+# The lower datapath band faces g_sram[0] and g_sram[1], which hold A, B and
+# both halves of w, and its left end overflowed global routing at an even
+# split. It takes 62% of the bands' height.
+EC_TOP_LOWER_BAND ?= 0.62
 
 .PHONY: floorplan-ec_top place-ec_top route-estimate-ec_top channels-ec_top picture-ec_top
 
 # Derive the outline
-$(EC_TOP_STEPS): $(EC_TOP_ROOT)/flow/floorplan/ec_top_floorplan.py $(EC_TOP_NETLIST) $(EC_PAIR_LEF)
+$(EC_TOP_STEPS): $(EC_TOP_ROOT)/flow/floorplan/ec_top_floorplan.py $(EC_TOP_NETLIST) $(EC_PAIR_LEF) $(EC_TOP_FLOW_DIR)/ec_top.mk
 	mkdir -p $(EC_TOP_GENERATED)
 	openroad -python -no_splash -threads $(EC_TOP_THREADS) -exit \
 	  $(EC_TOP_ROOT)/flow/floorplan/ec_top_floorplan.py \
@@ -46,6 +50,7 @@ $(EC_TOP_STEPS): $(EC_TOP_ROOT)/flow/floorplan/ec_top_floorplan.py $(EC_TOP_NETL
 	  --netlist $(EC_TOP_NETLIST) \
 	  --utilization $(EC_TOP_HUB_UTILIZATION) \
 	  --stack $(EC_TOP_SRAM_STACK) \
+	  --lower-band $(EC_TOP_LOWER_BAND) \
 	  --tcl $@ \
 	  --clock-tcl $(EC_TOP_GENERATED)/ec_top_clock.tcl \
 	  --make $(EC_TOP_GENERATED)/ec_top_outline.mk \
@@ -59,7 +64,7 @@ EC_TOP_FLOORPLAN_HOOKS = $(EC_TOP_STEPS) $(EC_TOP_CONFIG) $(EC_TOP_SDC) $(EC_PAI
   $(addprefix $(EC_TOP_HOOKS)/,floorplan.tcl tapcell.tcl sram_registers.tcl tracks.tcl pdn.tcl clock_trunks.tcl clock_trunk_trim.tcl) \
   $(EC_TOP_ROOT)/flow/ec_pair/scan_swap.tcl $(EC_TOP_ROOT)/flow/common/layer_parasitics.tcl \
   $(EC_TOP_ROOT)/flow/common/wire_corners.tcl
-EC_TOP_PLACE_HOOKS = $(addprefix $(EC_TOP_HOOKS)/,global_place.tcl scan_stitch.tcl detail_place.tcl hub_cells.tcl)
+EC_TOP_PLACE_HOOKS = $(addprefix $(EC_TOP_HOOKS)/,global_place.tcl post_global_place.tcl scan_stitch.tcl reset_tree.tcl detail_place.tcl hub_cells.tcl)
 EC_TOP_CTS_HOOKS = $(addprefix $(EC_TOP_HOOKS)/,cts.tcl clock_tree.tcl clock_cells.tcl clock_balance.tcl post_cts.tcl)
 EC_TOP_ROUTE_HOOKS = $(addprefix $(EC_TOP_HOOKS)/,partition_antennas.tcl routing_layers.tcl)
 

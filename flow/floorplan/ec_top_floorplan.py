@@ -37,6 +37,8 @@ def parse_arguments():
     parser.add_argument("--top", default="ec_top")
     parser.add_argument("--utilization", type=float, default=TARGET_UTILIZATION,
                         help="target utilization of the hub")
+    parser.add_argument("--lower-band", type=float, default=0.5,
+                        help="share of the two datapath bands' height in the lower one")
     parser.add_argument("--stack", choices=("left", "right"), default="right",
                         help="side of the hub that holds the SRAM stack")
     parser.add_argument("--tcl", required=True, help="generated floorplan steps")
@@ -225,13 +227,15 @@ else:
     sram_x = snap(hub_x1 - STACK_LANE - sram_width, SITE_WIDTH)
 stack_bottom = hub_y0 + SRAM_HALO
 stack_top = hub_y1 - HUB_TOP_STRIP - SRAM_HALO
-band = (stack_top - stack_bottom - 4 * sram_height - SRAM_BACK_GAP) / 2
-if band < 60.0:
-    fail(f"datapath band of {band:.1f} um is too narrow")
+bands = stack_top - stack_bottom - 4 * sram_height - SRAM_BACK_GAP
+lower_band = snap(bands * arguments.lower_band, ROW_HEIGHT)
+upper_band = bands - lower_band
+if min(lower_band, upper_band) < 60.0:
+    fail(f"datapath bands of {lower_band:.1f} and {upper_band:.1f} um are too narrow")
 sram_slots = [
     (sram_x, stack_bottom, "MX"),
-    (sram_x, stack_bottom + sram_height + band, "R0"),
-    (sram_x, stack_bottom + 2 * sram_height + band + SRAM_BACK_GAP, "MX"),
+    (sram_x, stack_bottom + sram_height + lower_band, "R0"),
+    (sram_x, stack_bottom + 2 * sram_height + lower_band + SRAM_BACK_GAP, "MX"),
     (sram_x, stack_top - sram_height, "R0"),
 ]
 
@@ -271,7 +275,7 @@ report = [
     f"({scan_area:.0f} um2 over {hub_free:.0f} um2 beside the SRAMs and halos)",
     f"utilization of the free L: {100 * scan_area / free_area:.1f}% "
     f"({scan_area:.0f} um2 over {free_area:.0f} um2)",
-    f"datapath bands: {band:.1f} um",
+    f"datapath bands: {lower_band:.1f} um (lower) and {upper_band:.1f} um (upper)",
     f"channel A (u_pair0 to u_pair1): {2 * pins_left} nets on {vertical_tracks} tracks, "
     f"{100 * channel_a:.0f}%",
     f"channel B (u_pair1 to u_pair2): {len(converter_ports) + pins_bottom} nets on "
