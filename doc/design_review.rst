@@ -53,7 +53,7 @@ specification*. A row stays open until its test or run has landed and passed.
      - The trainer model, on the model channel with tails past 168 and 24
        taps, shows the loaded taps within its stated bound. The testbench's
        training run compares the loaded coefficients with the model's.
-     - open: make model passes, but +test=train checks the loaded taps against the channel within its bounds, not against the trainer model's coefficients
+     - closed: make model, and testbench run +test=train, in which all 240 loaded coefficients equal the fixed-point trainer model's for the run's capture and lie within the bound against the channel
    * - R4
      - rst_afe_n alone returns the TX read pointer to 0 against a write pointer
        of 43. The dsp side sees 11 entries in an 8-deep FIFO and overwrites
@@ -67,7 +67,7 @@ specification*. A row stays open until its test or run has landed and passed.
      - Testbench runs that assert each reset alone in mid-traffic and access
        the port in the first cycle after release, checking the slip flag, that
        no stale data appears, and that ready and valid stay 0 throughout.
-     - open: +test=resets covers rst_dsp_n, but its rst_afe_n part does not check ready and valid during rst_afe_n, whose pulse ends before the bench's 40 cycle allowance
+     - closed: testbench run +test=resets. rst_afe_n is held for about 210 clk_dsp cycles from a cycle with ready at 1, ready and valid are checked at 0 from the fourth cycle, no vector is taken, and dsp_sym_valid stays 1 through the release. rst_apb_n is held for 20 pclk cycles with apb_irq at 1 before it, and the first access after each release completes correctly
    * - R5
      - A partition whose gate is off during rst_dsp_n stays in reset until the
        gate opens, so a load in the first two cycles after bring-up is lost. A
@@ -150,7 +150,7 @@ specification*. A row stays open until its test or run has landed and passed.
      - Testbench runs that force repeated underflows and overflows, checking
        SLIP_COUNT, the restart order, and that the outputs match the model
        from the 256th frame after each restart.
-     - open: +test=slip forces a single underflow, and no run forces repeated underflows or an overflow
+     - closed: testbench run +test=slips. Three underflows in a row give SLIP_COUNT 1, 2 and 3, each restart waits out the quiet time, and the outputs stay 4r while the history is incomplete. clk_dsp is then held for 12 symbols, so that a strobe finds the RX FIFO full and the TX FIFO empty; SLIP_COUNT reads 4, the taps are unchanged and the outputs match the model from frame 256 of the new link
    * - S2
      - The hub turned a gate off on the partition's idle report. A report
        registered before the last broadcast still reads idle when the frame
@@ -164,7 +164,7 @@ specification*. A row stays open until its test or run has landed and passed.
      - A testbench run that clears a pair's bit in the cycle after a broadcast
        and sets it again, checking that the frame ends before the gate closes
        and that the pair comes back up.
-     - open: +test=pair_updown shows pair 2 back up after clears around a broadcast, but no run observes that the frame ends before the gate closes
+     - open: testbench run +test=pair_updown takes an adapting pair down by writes that land from 1 to 22 cycles after a broadcast, and the taps then match the model with that frame either complete or not started, never in part, and the pair returns to full cancellation. No port shows a regional gate, and a frame stopped by its gate would finish once the gate opens again, so no run can observe the gate close after the frame
    * - S3
      - An error in flight across a restart is paired with the first output of
        the new link, so every later error is applied one symbol off and LMS

@@ -220,9 +220,7 @@ one cycle, so that frame reads the old value. Apart from this, when a word is
 stored during a frame, whether that frame's filter uses the old or the new
 value is free and not fixed to the cycle at any port, because it depends on
 the words still queued and on the position of the frame. Every later frame
-uses the new value. Taken over several words written around one frame, the
-frame therefore uses the new value of the words stored first and the old
-value of the rest.
+uses the new value.
 
 ec_top ports
 ------------
