@@ -53,6 +53,11 @@ global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 set options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : ""}]
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 {*}$options
+
+# Repair the slew that the hold buffers left
+# A hold buffer on a long wire missed the 0.59 ns limit by 0.026 ns at
+# sign-off, so transition and capacitance are checked once more.
+repair_design -slew_margin 5 -cap_margin 5
 if {[info exists ::env(ECO_AFTER_REPAIR)]} {
   source $::env(ECO_AFTER_REPAIR)
 }
@@ -92,5 +97,6 @@ eco_extract
 puts "eco: after the repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $::env(ECO_OUT)
 write_sdc $::env(ECO_OUT_SDC)

@@ -2,6 +2,7 @@
 
 # Adopt new cells inside the hub
 source [file join [file dirname [info script]] hub_cells.tcl]
+hub_gather
 hub_adopt
 set block [ord::get_db_block]
 

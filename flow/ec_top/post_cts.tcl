@@ -11,6 +11,7 @@ estimate_parasitics -placement
 # Repair setup and hold against those budgets
 repair_timing_helper
 source [file join [file dirname [info script]] hub_cells.tcl]
+hub_gather
 hub_adopt
 detailed_placement
 check_placement -verbose
