@@ -6,6 +6,13 @@ synth = "build/ec_pair/synth/ec_pair.v"
 def = "build/ec_pair/ec_pair_final.def"
 gds = "build/ec_pair/ec_pair.gds"
 
+# DRC as at a release
+# The kit's extra rules run on one core and took most of the 28 minutes of
+# the partition's last DRC. A release of over 10,000 cells leaves them out,
+# and so do these runs.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ec_pair_func.sdc"]

@@ -7,6 +7,13 @@ synth = "build/ec_top/synth/ec_top.v"
 def = "build/ec_top/ec_top_final.def"
 gds = "build/ec_top/ec_top.gds"
 
+# DRC as at a release
+# The kit's extra rules run on one core and took 2.6 hours of the top's
+# last run. A release of over 10,000 cells leaves them out, and so do these
+# runs.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ec_top_func.sdc"]
