@@ -164,7 +164,7 @@ specification*. A row stays open until its test or run has landed and passed.
      - A testbench run that clears a pair's bit in the cycle after a broadcast
        and sets it again, checking that the frame ends before the gate closes
        and that the pair comes back up.
-     - open: testbench run +test=pair_updown takes an adapting pair down by writes that land from 1 to 22 cycles after a broadcast, and the taps then match the model with that frame either complete or not started, never in part, and the pair returns to full cancellation. No port shows a regional gate, and a frame stopped by its gate would finish once the gate opens again, so no run can observe the gate close after the frame
+     - open: testbench run +test=pair_updown takes an adapting pair down by writes that land within 24 cycles after a broadcast, and the taps then match the model with that frame either complete or not started, never in part, and the pair returns to full cancellation. No port shows a regional gate, and a frame stopped by its gate would finish once the gate opens again, so no run can observe the gate close after the frame
    * - S3
      - An error in flight across a restart is paired with the first output of
        the new link, so every later error is applied one symbol off and LMS
