@@ -21,6 +21,10 @@ set constraints [input_file REPORT_SDC]
 set pair_spef [input_file REPORT_PAIR_SPEF]
 set top_spef [input_file REPORT_TOP_SPEF]
 set copies [expr {[info exists ::env(REPORT_COPIES)] ? $::env(REPORT_COPIES) : "u_pair0 u_pair1 u_pair2 u_pair3"}]
+set results_path [expr {[info exists ::env(CLOCK_RESULTS)] ? [string trim $::env(CLOCK_RESULTS)] : ""}]
+if {$results_path eq "" || ![file isdirectory [file dirname $results_path]]} {
+    lappend missing "CLOCK_RESULTS (file in an existing folder, got '$results_path')"
+}
 if {[llength $missing]} {
     foreach item $missing { puts "clock_report: FAIL missing input $item" }
     exit 1
@@ -37,6 +41,25 @@ set sram_early_limit 0.5
 set gate_pattern {u_gates.gen_gate\[*\].u_gate.u_cell}
 set gate_cell sg13g2_slgcp_1
 set gate_count [expr {[llength $copies] + 1}]
+
+# Open the results file
+# The document is written from these records. The file is written under a
+# temporary name and renamed only after the verdict, so that a run that
+# stops half way leaves no results behind.
+file delete -force $results_path
+set results [open $results_path.part w]
+proc record {kind args} {
+    global results
+    puts $results [join [concat [list $kind] $args] \t]
+}
+foreach {name value} [list dsp_insertion $dsp_insertion_limit skew $skew_limit other_insertion $other_insertion_limit \
+        trunk_target $trunk_target trunk_tolerance $trunk_tolerance gated_share $gated_share_limit sram_early $sram_early_limit] {
+    record limit $name $value
+}
+foreach name {REPORT_PAIR_NETLIST REPORT_TOP_NETLIST REPORT_SDC REPORT_PAIR_SPEF REPORT_TOP_SPEF} {
+    record input $name [string trim $::env($name)]
+}
+foreach library $libraries { record input REPORT_LIBS $library }
 
 # Read the design
 puts "clock_report: reading [llength $libraries] Liberty files"
@@ -95,6 +118,27 @@ set clock_tree_built 1
 source $constraints
 set_propagated_clock [all_clocks]
 
+# Record the derates
+# The timer has no query for them, so they are read back from the
+# constraints as it writes them. A report without derates would not be the
+# OCV figure that the targets ask for.
+set written [file join [file dirname $results_path] clock_report_constraints.sdc]
+write_sdc $written
+set derates 0
+set in [open $written]
+while {[gets $in line] >= 0} {
+    if {[regexp {^set_timing_derate\s+(.*)\s+([0-9.]+)$} $line -> options value]} {
+        record derate [string trim $options] $value
+        incr derates
+    }
+}
+close $in
+if {!$derates} {
+    puts "clock_report: FAIL the constraints set no timing derate"
+    exit 1
+}
+puts "clock_report: $derates derate lines in the constraints"
+
 # Trace clock sources
 # Walk from a clock net back through buffers, inverters and delay cells to a
 # port, a clock gate or another driver. Results are kept per net, because a
@@ -148,6 +192,18 @@ proc clock_root {pin} {
 }
 
 proc plain_name {name} { string map {\\ ""} $name }
+
+proc net_pins {net} {
+    if {$net eq "NULL" || $net eq ""} { return {} }
+    set found {}
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {[$other is_leaf] || [$other is_top_level_port]} { lappend found $other }
+    }
+    $pins finish
+    return $found
+}
 
 proc is_regional_gate {name} {
     global gate_pattern
@@ -255,17 +311,31 @@ proc note {name figure limit} {
     lappend rows [list $name $figure $limit -]
 }
 
-judge "clk_dsp gated share" [format "%.1f%% (%d of %d)" [expr {100 * $gated_share}] $gated $dsp_count] ">= 85%" \
-    [expr {$gated_share >= $gated_share_limit}]
+record count clk_dsp_registers $dsp_count
+record count clk_afe_registers [llength $registers(clk_afe)]
+record count pclk_registers [llength $registers(pclk)]
+record count sram_clock_pins [llength $srams(clk_dsp)]
+record count regional_gates [llength $gates]
+foreach name [lsort -dictionary [array names behind]] {
+    set where [expr {[info exists behind_levels($name)] ? [join [dict keys $behind_levels($name)] ,] : "-"}]
+    record behind $name $behind($name) $where
+}
+
+set passed [expr {$gated_share >= $gated_share_limit}]
+judge "clk_dsp gated share" [format "%.1f%% (%d of %d)" [expr {100 * $gated_share}] $gated $dsp_count] ">= 85%" $passed
+record gated $gated $dsp_count [format %.6f $gated_share] [expr {$passed ? "PASS" : "FAIL"}]
 judge "regional gates found" [llength $gates] "$gate_count" [expr {[llength $gates] == $gate_count}]
 
 # Judge the clk_dsp tree
-lassign [latency_figures $registers(clk_dsp)] insertion skew - timed counted earliest latest
+lassign [latency_figures $registers(clk_dsp)] insertion skew mean timed counted earliest latest
 set timed_all [expr {$dsp_count > 0 && $timed == $counted}]
-judge "clk_dsp insertion delay" [format "%.3f ns" $insertion] "<= $dsp_insertion_limit ns" \
-    [expr {$timed_all && $insertion <= $dsp_insertion_limit}]
-judge "clk_dsp skew, both levels" [format "%.3f ns (%d of %d timed)" $skew $timed $counted] "<= $skew_limit ns" \
-    [expr {$timed_all && $skew <= $skew_limit}]
+set insertion_passed [expr {$timed_all && $insertion <= $dsp_insertion_limit}]
+set skew_passed [expr {$timed_all && $skew <= $skew_limit}]
+judge "clk_dsp insertion delay" [format "%.3f ns" $insertion] "<= $dsp_insertion_limit ns" $insertion_passed
+judge "clk_dsp skew, both levels" [format "%.3f ns (%d of %d timed)" $skew $timed $counted] "<= $skew_limit ns" $skew_passed
+record clock clk_dsp $counted $timed [format %.6f $insertion] [format %.6f $skew] [format %.6f $mean] \
+    [get_full_name $earliest] [get_full_name $latest] $dsp_insertion_limit \
+    [expr {$insertion_passed ? "PASS" : "FAIL"}] [expr {$skew_passed ? "PASS" : "FAIL"}]
 puts ""
 puts "clk_dsp registers by level and gate (late arrivals)"
 foreach pin $registers(clk_dsp) {
@@ -278,8 +348,10 @@ foreach pin $registers(clk_dsp) {
 }
 foreach level [lsort -dictionary [array names group]] {
     lassign [latency_figures $group($level)] level_insertion level_skew level_mean level_count
+    set level_earliest [expr {$level_insertion - $level_skew}]
     puts [format "  %-40s %6d registers, earliest %.3f ns, latest %.3f ns, mean %.3f ns" \
-        $level $level_count [expr {$level_insertion - $level_skew}] $level_insertion $level_mean]
+        $level $level_count $level_earliest $level_insertion $level_mean]
+    record group $level $level_count [format %.6f $level_earliest] [format %.6f $level_insertion] [format %.6f $level_mean]
 }
 if {$timed} {
     puts [format "  earliest %s at %.3f ns" [get_full_name $earliest] [get_property $earliest arrival_max_rise]]
@@ -288,53 +360,133 @@ if {$timed} {
 
 # Judge the other clocks
 foreach clock {clk_afe pclk} {
-    lassign [latency_figures $registers($clock)] insertion skew mean timed counted
+    lassign [latency_figures $registers($clock)] insertion skew mean timed counted earliest latest
     set timed_all [expr {$counted > 0 && $timed == $counted}]
-    judge "$clock insertion delay" [format "%.3f ns" $insertion] "<= $other_insertion_limit ns" \
-        [expr {$timed_all && $insertion <= $other_insertion_limit}]
-    judge "$clock skew" [format "%.3f ns" $skew] "<= $skew_limit ns" [expr {$timed_all && $skew <= $skew_limit}]
+    set insertion_passed [expr {$timed_all && $insertion <= $other_insertion_limit}]
+    set skew_passed [expr {$timed_all && $skew <= $skew_limit}]
+    judge "$clock insertion delay" [format "%.3f ns" $insertion] "<= $other_insertion_limit ns" $insertion_passed
+    judge "$clock skew" [format "%.3f ns" $skew] "<= $skew_limit ns" $skew_passed
+    record clock $clock $counted $timed [format %.6f $insertion] [format %.6f $skew] [format %.6f $mean] \
+        [get_full_name $earliest] [get_full_name $latest] $other_insertion_limit \
+        [expr {$insertion_passed ? "PASS" : "FAIL"}] [expr {$skew_passed ? "PASS" : "FAIL"}]
 }
 
 # Judge the trunk at each gate
+proc gate_served {name} {
+    global behind_levels
+    expr {[info exists behind_levels($name)] ? [join [dict keys $behind_levels($name)] ,] : "-"}
+}
 foreach gate $gates {
     set name [plain_name [get_full_name $gate]]
     set trunk [get_property [get_pins -of_objects $gate -filter "name == GCLK"] arrival_max_rise]
     if {![string is double -strict $trunk]} {
         judge "trunk latency $name" "no clock" "$trunk_target +/- $trunk_tolerance ns" 0
+        record trunk $name [gate_served $name] - FAIL
         continue
     }
-    judge "trunk latency $name" [format "%.3f ns" $trunk] "$trunk_target +/- $trunk_tolerance ns" \
-        [expr {abs($trunk - $trunk_target) <= $trunk_tolerance}]
+    set passed [expr {abs($trunk - $trunk_target) <= $trunk_tolerance}]
+    judge "trunk latency $name" [format "%.3f ns" $trunk] "$trunk_target +/- $trunk_tolerance ns" $passed
+    record trunk $name [gate_served $name] [format %.6f $trunk] [expr {$passed ? "PASS" : "FAIL"}]
+}
+
+# Measure the partition clock pins
+# The pin of a copy is a hierarchical pin, which the timer does not time.
+# Its arrival is read at the cells that the pin drives inside the
+# partition, so it includes the short wire from the pin to them.
+foreach copy $copies {
+    set pin [get_pins -quiet $copy/clk_dsp]
+    set loads {}
+    set driver -
+    if {[llength $pin] == 1} {
+        foreach other [net_pins [$pin net]] {
+            if {[$other is_top_level_port] || ![$other is_leaf]} continue
+            if {[$other is_driver]} {
+                set driver [get_full_name $other]
+            } elseif {[string first $copy/ [get_full_name $other]] == 0} {
+                lappend loads $other
+            }
+        }
+    }
+    if {![llength $loads]} {
+        judge "clock pin $copy" "no cell behind it" "-" 0
+        record pin $copy - - - - -
+        continue
+    }
+    lassign [latency_figures $loads] latest spread - timed counted first
+    set root [plain_name [lindex [clock_root [lindex $loads 0]] 1]]
+    if {$timed != $counted} {
+        judge "clock pin $copy" "untimed cells behind it" "-" 0
+        record pin $copy - $driver - $root -
+        continue
+    }
+    note "clock pin $copy" [format "%.3f ns at %s" $latest [get_full_name $first]] "-"
+    record pin $copy [get_full_name $first] $driver [format %.6f $latest] $root [llength $loads]
 }
 
 # Check gate enables
-# The enable must be timed by the gate's own setup check, one clk_dsp cycle
-# after its launch. A path delay, a false path or a multicycle path on it
-# fails the target whatever its slack.
+# The enable must be timed by the gate's own setup and hold checks, one
+# clk_dsp cycle after its launch and on the launch edge. A path delay, a
+# false path or a multicycle path on it fails the target whatever its slack.
 set dsp_period [get_property [get_clocks clk_dsp] period]
+array set register_clock {}
+foreach clock $clocks {
+    foreach pin $registers($clock) { set register_clock([get_full_name [$pin instance]]) $pin }
+}
+proc enable_check {enable delay} {
+    global dsp_period register_clock
+    set ends [find_timing_paths -to $enable -path_delay $delay -group_path_count 1]
+    if {![llength $ends] || [[lindex $ends 0] is_unconstrained]} { return [list unconstrained - -] }
+    set end [lindex $ends 0]
+    set slack [sta::time_sta_ui [$end slack]]
+    set margin [sta::time_sta_ui [$end margin]]
+    set clock_delay [sta::time_sta_ui [$end target_clk_delay]]
+    set required [sta::time_sta_ui [$end data_required_time]]
+    if {$delay eq "max"} {
+        set edge [expr {$required - $clock_delay + $margin}]
+        set expected $dsp_period
+    } else {
+        set edge [expr {$required - $clock_delay - $margin}]
+        set expected 0.0
+    }
+    set start [get_property $end startpoint]
+    set launch [get_full_name [expr {[$start is_top_level_port] ? $start : [$start instance]}]]
+    if {![$end is_check] || [$end is_path_delay] || abs($edge - $expected) > $dsp_period / 2} {
+        return [list exception $slack $launch]
+    }
+    if {![info exists register_clock($launch)]} { return [list "launched by no register" $slack $launch] }
+    list ok $slack $launch
+}
 foreach gate $gates {
     set name [plain_name [get_full_name $gate]]
     set enable [get_pins -of_objects $gate -filter "name == GATE"]
-    set ends [find_timing_paths -to $enable -path_delay max -group_path_count 1]
-    if {![llength $ends] || [[lindex $ends 0] is_unconstrained]} {
-        judge "enable slack $name" "unconstrained" ">= 0 ns, no exception" 0
-        continue
+    set gate_clock [get_property [get_pins -of_objects $gate -filter "name == CLK"] arrival_max_rise]
+    lassign [enable_check $enable max] setup_kind setup launch
+    lassign [enable_check $enable min] hold_kind hold hold_launch
+    set problems [lsort -unique [lmap kind [list $setup_kind $hold_kind] { expr {$kind eq "ok" ? [continue] : $kind} }]]
+    set launch_clock -
+    if {[info exists register_clock($launch)]} {
+        set launch_clock [format %.6f [get_property $register_clock($launch) arrival_max_rise]]
     }
-    set end [lindex $ends 0]
-    set slack [sta::time_sta_ui [$end slack]]
-    set edge [sta::time_sta_ui [expr {[$end data_required_time] - [$end target_clk_delay] + [$end margin]}]]
-    if {![$end is_check] || [$end is_path_delay] || abs($edge - $dsp_period) > $dsp_period / 2} {
-        judge "enable slack $name" [format "%.3f ns, exception" $slack] ">= 0 ns, no exception" 0
-        continue
+    set figure [expr {[string is double -strict $setup] ? [format "setup %.3f ns" $setup] : "setup -"}]
+    append figure [expr {[string is double -strict $hold] ? [format ", hold %.3f ns" $hold] : ", hold -"}]
+    if {[llength $problems]} {
+        judge "enable slack $name" "$figure, [join $problems {, }]" ">= 0 ns, no exception" 0
+        set status FAIL
+    } else {
+        set passed [expr {$setup >= 0 && $hold >= 0}]
+        judge "enable slack $name" $figure ">= 0 ns, no exception" $passed
+        set status [expr {$passed ? "PASS" : "FAIL"}]
     }
-    judge "enable slack $name" [format "%.3f ns" $slack] ">= 0 ns, no exception" [expr {$slack >= 0}]
+    set note [expr {[llength $problems] ? [join $problems ,] : "-"}]
+    record enable $name [expr {[string is double -strict $setup] ? [format %.6f $setup] : "-"}] \
+        [expr {[string is double -strict $hold] ? [format %.6f $hold] : "-"}] \
+        [expr {$launch eq "" ? "-" : $launch}] $launch_clock [format %.6f $gate_clock] $status $note
 }
 
 # Check SRAM clock pins
 # The SRAM read path binds, so an SRAM clock may arrive up to 0.5 ns ahead of
 # the latest register that captures its read data. A port whose data output
 # reaches no register is written only, and is listed without a limit.
-foreach pin $registers(clk_dsp) { set register_clock([get_full_name [$pin instance]]) $pin }
 foreach pin $srams(clk_dsp) {
     set name [get_full_name $pin]
     set port [string range [get_property $pin lib_pin_name] 0 end-3]
@@ -352,19 +504,26 @@ foreach pin $srams(clk_dsp) {
     set sram_arrival [get_property $pin arrival_max_rise]
     if {![llength $captures]} {
         note "SRAM clock $name" [format "%.3f ns, written only" $sram_arrival] "-"
+        record sram $name [format %.6f $sram_arrival] - -
         continue
     }
     lassign [latency_figures $captures] capture_latest
     set early [expr {$capture_latest - $sram_arrival}]
-    judge "SRAM clock $name" [format "%.3f ns, %.3f early" $sram_arrival $early] "<= $sram_early_limit ns early" \
-        [expr {$early <= $sram_early_limit}]
+    set passed [expr {$early <= $sram_early_limit}]
+    judge "SRAM clock $name" [format "%.3f ns, %.3f early" $sram_arrival $early] "<= $sram_early_limit ns early" $passed
+    record sram $name [format %.6f $sram_arrival] [format %.6f $early] [expr {$passed ? "PASS" : "FAIL"}]
 }
 
 # Print the table
 puts ""
-puts [format "%-58s %-34s %-22s %s" target figure limit status]
-foreach row $rows { puts [format "%-58s %-34s %-22s %s" {*}$row] }
+puts [format "%-58s %-44s %-22s %s" target figure limit status]
+foreach row $rows { puts [format "%-58s %-44s %-22s %s" {*}$row] }
 puts ""
+set verdict [expr {$failures ? "FAIL" : "PASS"}]
+record verdict $verdict [llength $rows] $failures
+close $results
+file rename -force $results_path.part $results_path
+puts "clock_report: results in $results_path"
 if {$failures} {
     puts "clock_report: FAIL ($failures of [llength $rows] targets missed, slow corner, extracted parasitics)"
     exit 1

@@ -273,6 +273,21 @@ puts [format "%-26s %14.3f %14.3f" "four-pair full load" [expr {1e3 * $full_cell
 puts [format "%-26s %14.3f %14.3f" "all pairs down" [expr {1e3 * $idle_cells}] [expr {1e3 * [dict get $groups Macro]}]]
 puts ""
 set status [expr {$ratio <= $ratio_limit ? "PASS" : "FAIL"}]
+
+# Write the ratio with the inputs it came from
+# The clock report document takes the ratio only from a run on its own
+# netlists and wires.
+set out [open $summary_dir/power_ratio.txt.part w]
+puts $out [join [list ratio [format %.4f $ratio] $ratio_limit $status] \t]
+puts $out [join [list full [format %.6e $full_cells] [format %.6e $full_sram]] \t]
+puts $out [join [list idle [format %.6e $idle_cells] [format %.6e [dict get $groups Macro]]] \t]
+puts $out [join [list activity [format %.1f [expr {$duration * $timescale / 1e3}]] [array size annotated_pin]] \t]
+puts $out [join [list held $stopped [array size still]] \t]
+foreach name {REPORT_PAIR_NETLIST REPORT_TOP_NETLIST REPORT_PAIR_SPEF REPORT_TOP_SPEF POWER_ACTIVITY} {
+    puts $out [join [list input $name [string trim $::env($name)]] \t]
+}
+close $out
+file rename -force $summary_dir/power_ratio.txt.part $summary_dir/power_ratio.txt
 puts [format "idle_power: ratio %.1f%% (limit %.0f%%) %s (slow corner, extracted parasitics, workload activity, gated clocks stopped)" \
     [expr {100 * $ratio}] [expr {100 * $ratio_limit}] $status]
 exit [expr {$status eq "PASS" ? 0 : 1}]
