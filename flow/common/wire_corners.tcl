@@ -29,36 +29,42 @@ proc scale_layer_parasitics {platform_dir} {
   }
 }
 
-# Restore the kit's via resistance
-# The platform's estimate script writes a tenth of the kit's cut resistance
-# into the database, which extraction would then use.
-proc restore_cut_resistance {tech_lef} {
+# Restore the kit's layer values
+# The platform's estimate script writes its own per-micron values into the
+# database, five times the kit's sheet resistance on Metal2 and a tenth of
+# its cut resistance, which extraction would then use. Each routing layer
+# gets back the technology LEF's resistance and capacitance, and each cut
+# layer its resistance.
+proc restore_layer_values {tech_lef} {
   set in [open $tech_lef]
   set layer ""
-  set cut 0
   set restored 0
   foreach line [split [read $in] "\n"] {
     if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-      set layer $name
-      set cut 0
-    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      set layer [[ord::get_db_tech] findLayer $name]
+    } elseif {[regexp {^\s*END\s+\S+\s*$} $line]} {
+      set layer ""
+    } elseif {$layer eq "" || $layer eq "NULL"} {
+      continue
+    } elseif {[regexp {^\s*RESISTANCE\s+(RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> sheet ohms]} {
+      $layer setResistance $ohms
       incr restored
-      set cut 0
+    } elseif {[regexp {^\s*CAPACITANCE\s+CPERSQDIST\s+([0-9.eE+-]+)\s*;} $line -> farads]} {
+      $layer setCapacitance $farads
+    } elseif {[regexp {^\s*EDGECAPACITANCE\s+([0-9.eE+-]+)\s*;} $line -> farads]} {
+      $layer setEdgeCapacitance $farads
     }
   }
   close $in
   if {$restored == 0} {
-    error "wire corners: no cut resistance found in $tech_lef"
+    error "wire corners: no layer resistance found in $tech_lef"
   }
 }
 
 # Extract once and write one SPEF for each corner
 # Only the header's capacitance unit differs between the corners' files.
 proc write_corner_spefs {rules tech_lef stem corners} {
-  restore_cut_resistance $tech_lef
+  restore_layer_values $tech_lef
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
   write_spef $stem.spef
