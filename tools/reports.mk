@@ -144,7 +144,9 @@ $(POWER_WORK)/workload.saif: $(REPORT_TOP_NETLIST) $(REPORT_PAIR_NETLIST) $(REPO
 
 # The full load runs first, because the idle case is compared with it.
 # Activity simulated on other netlists than the present ones, as when a
-# layout lands during the simulation, fails.
+# layout lands during the simulation, fails. The clock report document is
+# refreshed with the ratio where the clock figures belong to the same
+# layout, and a refresh that fails only leaves it as it was.
 idle-power: parasitics $(POWER_ACTIVITY)
 	$(check_netlists)
 	@sha256sum --check --quiet $(POWER_ACTIVITY).netlists \
@@ -159,8 +161,9 @@ idle-power: parasitics $(POWER_ACTIVITY)
 	    status=$$?; grep '^idle_power\|mW\|^four\|^all' $(REPORTS_DIR)/power_$$case.log; \
 	    [ $$status -eq 0 ] || [ -f $(POWER_RESULT) ] || exit $$status; \
 	done; \
-	if [ -f $(CLOCK_RESULTS) ]; then $(clock_report_doc) || status=1; \
-	else echo "idle-power: no clock figures in $(CLOCK_RESULTS), run make clock-report for the document"; fi; \
+	if [ ! -f $(CLOCK_RESULTS) ] || ! $(clock_report_doc); then \
+	    echo "idle-power: $(CLOCK_REPORT_DOC) not refreshed, run make clock-report to put the ratio into it"; \
+	fi; \
 	exit $$status
 
 # Static drop of each level
