@@ -219,7 +219,7 @@ define handoff_session
 	for input in $(3) $(5) $(HANDOFF_VIEWS); do \
 	    [ -f $$input ] || { echo "handoff: FAIL missing $$input"; exit 1; }; \
 	done; \
-	stamp="$$(stat -L -c '%n %Y %s' $(3) $(5) $(HANDOFF_VIEWS) | md5sum)"; \
+	stamp="$$(stat -L -c '%n %y %s' $(3) $(5) $(HANDOFF_VIEWS) | md5sum)"; \
 	if [ "$$(cat $$folder/$(2).stamp 2>/dev/null)" = "$$stamp" ] && ls $$outputs > /dev/null 2>&1; then \
 	    echo "handoff: $(1) $(2) is up to date"; \
 	else \
