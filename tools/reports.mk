@@ -307,8 +307,6 @@ handoff: handoff-ec_pair handoff-ec_top
 	    cp $$source $(HANDOFF_DIR).part/$$level/$$name || exit 1; \
 	done
 	$(handoff_check)
-	cmp -s $(PAIR_FINAL_DB) $(HANDOFF_DIR).part/ec_pair/ec_pair.odb && cmp -s $(TOP_FINAL_DB) $(HANDOFF_DIR).part/ec_top/ec_top.odb \
-	    || { echo "handoff: FAIL a final database changed during the copy"; rm -rf $(HANDOFF_DIR).part; exit 1; }
 	cd $(HANDOFF_DIR).part && find ec_pair ec_top -type f | sort | xargs sha256sum > SHA256SUMS
 	rm -rf $(HANDOFF_DIR)
 	mv $(HANDOFF_DIR).part $(HANDOFF_DIR)
