@@ -42,15 +42,15 @@ endef
 # The router extracts a level again when its final database is newer than
 # the SPEF or is another file. The database is checked here and never named
 # as a prerequisite, so that no report can start the layout flow.
-# Arguments: database, folder.
+# Arguments: database, folder, LEFs.
 define layout_parasitics
 	@if [ ! -f $(1) ]; then echo "parasitics: FAIL missing $(1)"; exit 1; fi
-	@stamp="$(1) $$(cat $(REPO)/flow/common/parasitics.tcl $(REPO)/flow/common/wire_corners.tcl | md5sum)"; \
+	@stamp="$(1) $$(cat $(REPO)/flow/common/parasitics.tcl $(REPO)/flow/common/wire_corners.tcl $(REPO)/flow/common/extract.tcl | md5sum)"; \
 	if [ $(2)/slow.spef -nt $(1) ] && [ $(2)/typ.spef -nt $(1) ] && [ $(2)/fast.spef -nt $(1) ] && [ "$$(cat $(2)/database 2>/dev/null)" = "$$stamp" ]; then \
 	    echo "parasitics: $(2) is up to date with $(1)"; \
 	else \
 	    mkdir -p $(2) && rm -f $(2)/database && \
-	    PARASITICS_DB=$(1) PARASITICS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PARASITICS_TECH_LEF=$(TECH_LEF) \
+	    PARASITICS_DB=$(1) PARASITICS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PARASITICS_LEFS="$(3)" \
 	    PARASITICS_CORNERS="slow typ fast" \
 	    PARASITICS_OUT=$(2) $(PNR_RUN) $(REPO)/flow/common/parasitics.tcl > $(2)/parasitics.log 2>&1 \
 	    || { tail -20 $(2)/parasitics.log; exit 1; }; \
@@ -60,10 +60,10 @@ define layout_parasitics
 endef
 
 parasitics-ec_pair:
-	$(call layout_parasitics,$(PAIR_FINAL_DB),$(PAIR_PARASITICS))
+	$(call layout_parasitics,$(PAIR_FINAL_DB),$(PAIR_PARASITICS),$(TECH_LEF) $(STD_LEF) $(PAIR_SRAM_LEF))
 
 parasitics-ec_top:
-	$(call layout_parasitics,$(TOP_FINAL_DB),$(TOP_PARASITICS))
+	$(call layout_parasitics,$(TOP_FINAL_DB),$(TOP_PARASITICS),$(TECH_LEF) $(STD_LEF) $(TOP_SRAM_LEF) $(PAIR_ABSTRACT)/ec_pair.lef)
 
 parasitics: parasitics-ec_pair parasitics-ec_top
 
