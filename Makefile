@@ -96,8 +96,8 @@ signoff:
 	$(MAKE) --no-print-directory abstract-ec_pair
 	$(MAKE) --no-print-directory final-ec_top
 	status=0; \
-	signoff run signoff/ec_pair.toml || status=1; \
-	signoff run signoff/ec_top.toml || status=1; \
+	signoff run signoff/ec_pair.toml --out $(BUILD)/signoff_pair || status=1; \
+	signoff run signoff/ec_top.toml --out $(BUILD)/signoff_top || status=1; \
 	$(MAKE) --no-print-directory scan-sim-ec_pair SCAN_PAIR_NETLIST=$(FINAL_PAIR_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory scan-sim-ec_top SCAN_PAIR_NETLIST=$(FINAL_PAIR_NETLIST) \
 	    SCAN_TOP_NETLIST=$(FINAL_TOP_NETLIST) || status=1; \
@@ -181,7 +181,7 @@ timing-ec_pair:
 # of the constraints without set_driving_cell, which would put the slow
 # library's driver into every arc.
 abstract-ec_pair: export ABSTRACT_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-abstract-ec_pair: export ABSTRACT_TECH_LEF = $(TECH_LEF)
+abstract-ec_pair: export ABSTRACT_LEFS = $(TECH_LEF) $(STD_LEF) $(PAIR_SRAM_LEF)
 abstract-ec_pair:
 	mkdir -p $(PAIR_ABSTRACT)
 	test -f $(PAIR_ECO_RESULTS)/6_final.odb || $(MAKE) --no-print-directory final-ec_pair
@@ -273,12 +273,13 @@ include tools/equiv.mk
 PAIR_ECO_RESULTS = $(PAIR_WORK)/results/ihp-sg13g2/ec_pair/eco
 eco-ec_pair: $(PAIR_ECO_RESULTS)/6_1_fill.odb
 
-$(PAIR_ECO_RESULTS)/6_1_fill.odb: $(PAIR_RESULTS)/6_final.odb flow/common/eco.tcl flow/common/wire_corners.tcl
+$(PAIR_ECO_RESULTS)/6_1_fill.odb: $(PAIR_RESULTS)/6_final.odb flow/common/eco.tcl flow/common/wire_corners.tcl \
+    flow/common/extract.tcl
 	mkdir -p $(PAIR_ECO_RESULTS)
 	ECO_DB=$(PAIR_RESULTS)/6_final.odb ECO_OUT=$@ ECO_OUT_SDC=$(PAIR_ECO_RESULTS)/6_1_fill.sdc \
 	    ECO_SDC=$(REPO)/constraints/ec_pair.sdc ECO_SLOW_LIBS="$(STD_SLOW_LIB) $(PAIR_SRAM_SLOW)" \
 	    ECO_FAST_LIBS="$(STD_FAST_LIB) $(PAIR_SRAM_FAST)" ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	    ECO_TECH_LEF=$(TECH_LEF) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	    ECO_LEFS="$(TECH_LEF) $(STD_LEF) $(PAIR_SRAM_LEF)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	    $(PNR_RUN) flow/common/eco.tcl > $(PAIR_ECO_RESULTS)/eco.log 2>&1 \
 	    || (tail -30 $(PAIR_ECO_RESULTS)/eco.log; exit 1)
 	grep -A1 "^eco:\|worst slack" $(PAIR_ECO_RESULTS)/eco.log

@@ -17,7 +17,7 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # only that way.
 if {[info exists ::env(ABSTRACT_RCX_RULES)]} {
     source [file join [file dirname [info script]] wire_corners.tcl]
-    write_corner_spefs $::env(ABSTRACT_RCX_RULES) $::env(ABSTRACT_TECH_LEF) $out/$design $corner
+    extract_corner_spefs $::env(ABSTRACT_LEFS) $::env(ABSTRACT_RCX_RULES) $out/$design $corner
     read_spef $out/$design.$corner.spef
     puts "abstract: extracted parasitics of the routed partition at the $corner corner"
 } else {

@@ -21,7 +21,7 @@ source [file join [file dirname [info script]] wire_corners.tcl]
 scale_layer_parasitics $::env(FLOW_HOME)/platforms/ihp-sg13g2
 proc eco_extract {} {
   set stem [file rootname $::env(ECO_OUT)]
-  write_corner_spefs $::env(ECO_RCX_RULES) $::env(ECO_TECH_LEF) $stem {slow fast}
+  extract_corner_spefs $::env(ECO_LEFS) $::env(ECO_RCX_RULES) $stem {slow fast}
   foreach corner {slow fast} {
     read_spef -corner $corner $stem.$corner.spef
   }

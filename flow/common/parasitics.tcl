@@ -4,7 +4,7 @@ read_db $::env(PARASITICS_DB)
 
 # Extract the wires and write each corner's SPEF
 source [file join [file dirname [info script]] wire_corners.tcl]
-write_corner_spefs $::env(PARASITICS_RULES) $::env(PARASITICS_TECH_LEF) \
+extract_corner_spefs $::env(PARASITICS_LEFS) $::env(PARASITICS_RULES) \
   [file join $::env(PARASITICS_OUT) nominal] $::env(PARASITICS_CORNERS)
 
 # Name each file by its corner alone

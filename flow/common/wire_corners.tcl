@@ -29,45 +29,32 @@ proc scale_layer_parasitics {platform_dir} {
   }
 }
 
-# Restore the kit's layer values
-# The platform's estimate script writes its own per-micron values into the
-# database, five times the kit's sheet resistance on Metal2 and a tenth of
-# its cut resistance, which extraction would then use. Each routing layer
-# gets back the technology LEF's resistance and capacitance, and each cut
-# layer its resistance.
-proc restore_layer_values {tech_lef} {
-  set in [open $tech_lef]
-  set layer ""
-  set restored 0
-  foreach line [split [read $in] "\n"] {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-      set layer [[ord::get_db_tech] findLayer $name]
-    } elseif {[regexp {^\s*END\s+\S+\s*$} $line]} {
-      set layer ""
-    } elseif {$layer eq "" || $layer eq "NULL"} {
-      continue
-    } elseif {[regexp {^\s*RESISTANCE\s+(RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> sheet ohms]} {
-      $layer setResistance $ohms
-      incr restored
-    } elseif {[regexp {^\s*CAPACITANCE\s+CPERSQDIST\s+([0-9.eE+-]+)\s*;} $line -> farads]} {
-      $layer setCapacitance $farads
-    } elseif {[regexp {^\s*EDGECAPACITANCE\s+([0-9.eE+-]+)\s*;} $line -> farads]} {
-      $layer setEdgeCapacitance $farads
+# Extract once and write one SPEF for each corner
+# The router's database holds the platform's estimate values in its layers,
+# and its extractor splits ground and coupling capacitance otherwise than
+# sign-off's. The layout is therefore written as DEF and extracted, as
+# sign-off does, in a session of OpenROAD that reads the kit's LEFs.
+set ::wire_corners_dir [file dirname [file normalize [info script]]]
+proc extract_corner_spefs {lefs rules stem corners} {
+  write_def $stem.def
+  set ::env(EXTRACT_LEFS) $lefs
+  set ::env(EXTRACT_DEF) $stem.def
+  set ::env(EXTRACT_RULES) $rules
+  set ::env(EXTRACT_STEM) $stem
+  set ::env(EXTRACT_CORNERS) $corners
+  exec openroad -exit -no_splash -threads 4 [file join $::wire_corners_dir extract.tcl] \
+    > $stem.extract.log 2>@1
+  foreach corner $corners {
+    if {![file exists $stem.$corner.spef]} {
+      error "wire corners: extraction wrote no $stem.$corner.spef, see $stem.extract.log"
     }
-  }
-  close $in
-  if {$restored == 0} {
-    error "wire corners: no layer resistance found in $tech_lef"
+    puts "wire corners: $stem.$corner.spef"
   }
 }
 
-# Extract once and write one SPEF for each corner
+# Write the corners' copies of a nominal SPEF
 # Only the header's capacitance unit differs between the corners' files.
-proc write_corner_spefs {rules tech_lef stem corners} {
-  restore_layer_values $tech_lef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  write_spef $stem.spef
+proc write_scaled_spefs {stem corners} {
   set in [open $stem.spef]
   set text [read $in]
   close $in

@@ -134,12 +134,13 @@ EC_TOP_ECO_RESULTS = $(EC_TOP_WORK)/results/ihp-sg13g2/ec_top/eco
 EC_TOP_LIB_DIR = $(EC_TOP_PLATFORM_DIR)/lib
 EC_TOP_SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 $(EC_TOP_ECO_RESULTS)/6_1_fill.odb: $(EC_TOP_RESULTS)/6_final.odb $(EC_TOP_ROOT)/flow/common/eco.tcl \
-  $(EC_TOP_ROOT)/flow/common/wire_corners.tcl $(addprefix $(EC_TOP_HOOKS)/,eco_trunks.tcl eco_hub.tcl)
+  $(EC_TOP_ROOT)/flow/common/wire_corners.tcl $(EC_TOP_ROOT)/flow/common/extract.tcl \
+  $(addprefix $(EC_TOP_HOOKS)/,eco_trunks.tcl eco_hub.tcl)
 	mkdir -p $(EC_TOP_ECO_RESULTS)
 	ECO_DB=$(EC_TOP_RESULTS)/6_final.odb ECO_OUT=$@ ECO_OUT_SDC=$(EC_TOP_ECO_RESULTS)/6_1_fill.sdc ECO_SDC=$(EC_TOP_SDC) \
 	  ECO_SLOW_LIBS="$(EC_TOP_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(EC_TOP_SRAM_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(EC_PAIR_LIB_SLOW)" \
 	  ECO_FAST_LIBS="$(EC_TOP_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(EC_TOP_SRAM_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib $(EC_PAIR_LIB_FAST)" \
-	  ECO_RCX_RULES=$(EC_TOP_PLATFORM_DIR)/rcx_patterns.rules ECO_TECH_LEF=$(EC_TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  ECO_RCX_RULES=$(EC_TOP_PLATFORM_DIR)/rcx_patterns.rules ECO_LEFS="$(EC_TOP_LEFS)" \
 	  ECO_BEFORE_REPAIR=$(EC_TOP_HOOKS)/eco_trunks.tcl ECO_AFTER_REPAIR=$(EC_TOP_HOOKS)/eco_hub.tcl \
 	  EC_TOP_FLOW_DIR=$(EC_TOP_FLOW_DIR) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  $(PNR_RUN) $(EC_TOP_ROOT)/flow/common/eco.tcl > $(EC_TOP_ECO_RESULTS)/eco.log 2>&1 \
