@@ -286,7 +286,9 @@ handoff-ec_top: parasitics-ec_top
 # Check and collect the views
 # A view that is missing, empty or older than its level's final database
 # fails, and nothing is collected. The check runs again after the copy,
-# because a layout can land while the views are written or copied.
+# because a layout can land while the views are written or copied. The
+# timing views must also keep the corners' order of voltage and clock tree
+# delay, which a view written with several corners loaded did not.
 define handoff_check
 	@failed=0; \
 	for entry in $(addprefix ec_pair:$(PAIR_FINAL_DB):,$(HANDOFF_PAIR_VIEWS)) $(addprefix ec_top:$(TOP_FINAL_DB):,$(HANDOFF_TOP_VIEWS)); do \
@@ -300,6 +302,9 @@ endef
 
 handoff: handoff-ec_pair handoff-ec_top
 	$(handoff_check)
+	$(PYTHON) $(REPO)/scripts/check_timing_views.py \
+	    --views ec_pair $(foreach corner,$(HANDOFF_CORNERS),$(PAIR_ABSTRACT)/ec_pair_$(corner).lib) \
+	    --views ec_top $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ec_top/ec_top_$(corner).lib)
 	rm -rf $(HANDOFF_DIR).part
 	mkdir -p $(HANDOFF_DIR).part/ec_pair $(HANDOFF_DIR).part/ec_top
 	@for entry in $(addprefix ec_pair:,$(HANDOFF_PAIR_VIEWS)) $(addprefix ec_top:,$(HANDOFF_TOP_VIEWS)); do \
