@@ -87,6 +87,8 @@ foreach copy $copies {
 # Check the annotation
 # A driver with loads but no extracted wire means that a SPEF does not
 # belong to the netlist. Drivers without loads have no wire and are left out.
+# An input port is looked up by its net, because the timer gives a port's
+# pin no net.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set unannotated {}
@@ -94,10 +96,16 @@ foreach line [split [sta::redirect_string_end] \n] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} continue
     set pin [get_pins -quiet $name]
+    set net NULL
+    if {[llength $pin] == 1} {
+        set net [$pin net]
+    } elseif {[llength [get_ports -quiet $name]] == 1 && [llength [get_nets -quiet $name]] == 1} {
+        set net [get_nets -quiet $name]
+    }
     set loads 1
-    if {[llength $pin] == 1 && [$pin net] ne "NULL"} {
+    if {$net ne "NULL" && $net ne ""} {
         set loads 0
-        set pins [[$pin net] connected_pin_iterator]
+        set pins [$net connected_pin_iterator]
         while {[$pins has_next]} {
             set other [$pins next]
             if {[$other is_leaf] && ![$other is_driver]} { incr loads }
