@@ -72,6 +72,9 @@ foreach line [split [sta::redirect_string_end] \n] {
             if {[$other is_leaf] && ![$other is_driver]} { incr loads }
         }
         $pins finish
+    } elseif {[llength $pin] == 0 && [llength [get_ports -quiet $name]] == 1} {
+        # Count an input port's loads on its own net
+        set loads [llength [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]]
     }
     if {$loads} { lappend unannotated $name }
 }
