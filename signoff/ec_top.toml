@@ -33,6 +33,7 @@ name = "ec_pair"
 lef = "build/ec_pair/abstract/ec_pair.lef"
 gds = "build/ec_pair/ec_pair.gds"
 lib = { slow = "build/ec_pair/abstract/ec_pair_slow.lib", typical = "build/ec_pair/abstract/ec_pair_typ.lib", fast = "build/ec_pair/abstract/ec_pair_fast.lib" }
+report = "build/signoff_pair/report.json"
 
 # Write-data and address bits that no register reads
 # Registers are word-aligned, penable carries nothing that psel does not,
