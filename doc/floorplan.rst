@@ -13,7 +13,7 @@ derives their sizes. The intent is in the *Design specification* (sections
 Floorplan, Clocking, Power grid and DFT). Where the built layout departs from
 it, the reason is given here.
 
-Figures of the present top build are those of the run record ec_top_route_2.
+Figures of the present top build are those of the run record ec_top_route_3.
 Each table names the report that it is taken from.
 
 Partition
@@ -38,17 +38,18 @@ takes the frame control, the load port and the replica sum.
    * - core height
      - (cell area after scan / 0.52 + area of the four SRAMs) / core width,
        rounded up to rows of 3.78 um
-     - 1,126.44 um
+     - 1,130.22 um
    * - die
      - core with 4.8 um at each side and 3.78 um at top and bottom
-     - 947.52 x 1,134.00 um
+     - 947.52 x 1,137.78 um
    * - datapath bands
      - (core height - 4 SRAM heights - 15 um gap) / 2
-     - 281.8 um
+     - 283.7 um
 
-The generator's log (``ec_pair_floorplan.log``) gives 18,177 cells, 3,350
-flops and 349,129 um2 after scan, which fill 52.0% of the core beside the
-SRAMs.
+The generator's log (``ec_pair_floorplan.log``) gives 18,190 cells, 3,350
+flops and 349,568 um2 after scan, which fill 51.8% of the core beside the
+SRAMs. The partition grew by one row when its outputs were sized for the top's
+wires (see Partition outputs below).
 
 .. list-table::
    :header-rows: 1
@@ -58,13 +59,13 @@ SRAMs.
      - lower-left corner (um)
    * - u_lane0.u_sram.u_macro
      - R0
-     - 239.52, 992.88
+     - 239.52, 996.66
    * - u_lane1.u_sram.u_macro
      - MX
-     - 239.52, 574.14
+     - 239.52, 576.24
    * - u_lane2.u_sram.u_macro
      - R0
-     - 239.52, 422.52
+     - 239.52, 424.20
    * - u_history.u_sram.u_macro
      - MX
      - 239.52, 3.78
@@ -120,7 +121,7 @@ from the hub's area.
      - value
    * - partition
      - from its LEF
-     - 947.52 x 1,134.00 um
+     - 947.52 x 1,137.78 um
    * - channel between partitions
      - the specification's limit
      - 40 um
@@ -144,16 +145,16 @@ from the hub's area.
      - nothing runs there
      - 20 um
    * - height
-     - 40 + 1,134 + 40 + 1,134 + 30, rounded up to rows of 3.78 um
-     - 2,381.40 um
+     - 40 + 1,137.78 + 40 + 1,137.78 + 30, rounded up to rows of 3.78 um
+     - 2,388.96 um
    * - notch
-     - x from 40 + 947.52 + 40 + 947.52 + 30, y from 40 + 1,134 + 40
-     - x >= 2,005.04, y >= 1,214 um
+     - x from 40 + 947.52 + 40 + 947.52 + 30, y from 40 + 1,137.78 + 40
+     - x >= 2,005.04, y >= 1,217.78 um
    * - width
      - 40 + hub + 40 + 947.52 + 40 + 947.52 + 20, rounded up to sites
      - 2,035.04 um + hub
 
-The hub is as tall as the bottom arm's partitions (1,134 um). Its width is the
+The hub is as tall as the bottom arm's partitions (1,137.78 um). Its width is the
 largest of three:
 
 * the width that holds the top's cells at the target utilization (52%),
@@ -181,9 +182,9 @@ would have to be wider.
    * - cell area
      - 531,706 um2, 612,556 um2 after scan
    * - hub
-     - 1,400.16 x 1,134.00 um, set by the cells at 52% (1,399.7 um)
+     - 1,395.36 x 1,137.78 um, set by the cells at 52% (1,395.0 um)
    * - die
-     - 3,435.36 x 2,381.40 um (8.181 mm2 for the bounding box)
+     - 3,430.56 x 2,388.96 um (8.196 mm2 for the bounding box)
    * - notch
      - 41.6% of the width, 49.0% of the height
 
@@ -203,23 +204,23 @@ Blocks
      - pin corner faces
    * - u_pair0
      - MY
-     - 40, 1214
+     - 40, 1217.78
      - the hub's top edge, across channel A
    * - u_pair1
      - R0
-     - 1027.52, 1214
+     - 1027.52, 1217.78
      - the hub's top edge, across channel A
    * - u_pair2
      - MX
-     - hub + 80, 40 (1480.16, 40)
+     - hub + 80, 40 (1475.36, 40)
      - the hub's top-right corner
    * - u_pair3
      - R0
-     - hub + 1067.52, 40 (2467.68, 40)
+     - hub + 1067.52, 40 (2462.88, 40)
      - the bottom margin
    * - hub fence
      -
-     - 40, 40 to hub + 40, 1174 (1440.16, 1174)
+     - 40, 40 to hub + 40, 1177.78 (1435.36, 1177.78)
      -
 
 Channel A runs between u_pair0 and u_pair1, channel B between u_pair1 and
@@ -231,53 +232,98 @@ The hub
 The hub is an exclusive region that holds all standard cells of the netlist.
 The port buffers join it when they are made, and tree, repair and diode cells
 that land inside it join it at each later stage. Cells outside it stay in the
-margins and channels, which are rows too.
+margins and channels, which are rows too. A repair cell that lands outside
+the hub although every other pin of its nets lies inside is moved to the
+centre of those pins and joins the hub (``hub_gather`` in
+``flow/ec_top/hub_cells.tcl``, run after placement, after the tree's repair
+and in the ECO). Without it, hold buffers of the SRAM inputs stood in the
+margin 130 um below g_sram[0], and their nets ran round the stack's end.
 
 Inside the hub, a strip of 100 um along the left edge takes the ports, the
 clk_dsp root and the regional gates, and a strip of 120 um along the top edge
 takes the partition interfaces. The four trainer SRAMs stand as two facing
-pairs at the hub's inner end, with a lane of 80 um (79.74 um in
-``2_1_floorplan.log``) between the stack and the hub's right edge. The stack
-stands at the inner end because an SRAM blocks Metal1 to Metal4, and at the
-left end it would wall the port strip off from the rest of the hub.
+pairs at the hub's inner end, with a lane of 80 um between the stack and the
+hub's right edge. The stack stands at the inner end because an SRAM blocks
+Metal1 to Metal4, and at the left end it would wall the port strip off from
+the rest of the hub.
 
 .. list-table::
    :header-rows: 1
 
-   * - SRAM (from the bottom)
+   * - SRAM (from the bottom, ``2_1_floorplan.log``)
      - orientation
      - lower-left corner (um)
      - pins face
-   * - u_trainer.g_sram[0]
+   * - u_trainer.g_sram[0] (A, low half of w)
      - MX
-     - 575.52, 45.00
+     - 571.14, 45.00
      - up, into the lower datapath band
-   * - u_trainer.g_sram[1]
+   * - u_trainer.g_sram[1] (B, high half of w)
      - R0
-     - 575.52, 423.22
+     - 571.14, 488.86
      - down, into the lower datapath band
-   * - u_trainer.g_sram[2]
+   * - u_trainer.g_sram[2] (k, capture)
      - MX
-     - 575.52, 552.00 (10 um above g_sram[1], back to back)
+     - 571.14, 617.64 (10 um above g_sram[1], back to back)
      - up, into the upper datapath band
-   * - u_trainer.g_sram[3]
+   * - u_trainer.g_sram[3] (g, capture)
      - R0
-     - 575.52, 930.22
+     - 571.14, 934.00
      - down, into the upper datapath band
 
-Each datapath band is 259.4 um tall. The lane carries the nets and the trunk
-that leave towards u_pair2 and u_pair3. ``flow/ec_top/floorplan.tcl`` covers
-it with a soft placement blockage, because the placer had filled it with
-converter FIFO registers and global routing overflowed there (run record
-ec_top_route_1). Placement stays out of the lane and repair buffers may
-still go in.
+The two bands share 522.7 um of height. The lower band faces the SRAMs of A,
+B and both halves of w, and carries most of the datapath's nets out of its
+left end, where global routing overflowed at an even split. It takes 62% of
+the height (325.1 um) and the upper band the rest (197.6 um), which the
+generator's ``--lower-band`` option sets (``EC_TOP_LOWER_BAND``). The run
+record ec_top_route_3 gives the global routes of the splits that were tried.
 
-Before placement, ``flow/ec_top/sram_registers.tcl`` fixes the register that
-captures each trainer SRAM's A_DOUT bit on the rows in front of that pin,
-because the SRAM's clock to output leaves little of the period for the wire.
-Neighbouring bits alternate between the first two free rows, since a scan
-flop is wider than the pin pitch. The floorplan places 256 read registers
+The lane carries the nets and the trunk that leave towards u_pair2 and
+u_pair3. ``flow/ec_top/floorplan.tcl`` covers it with a soft placement
+blockage, because the placer had filled it with converter FIFO registers and
+global routing overflowed there (run record ec_top_route_1). Placement stays
+out of the lane and repair buffers may still go in.
+
+Before placement, ``flow/ec_top/sram_registers.tcl`` fixes two kinds of cell
+in front of the SRAM pins. The register that captures each A_DOUT bit stands
+on the rows in front of its pin, because the SRAM's clock to output leaves
+little of the period for the wire. Neighbouring bits alternate between the
+first two free rows, since a scan flop is wider than the pin pitch. The tie
+cell of each byte-mask and test pin stands on the nearest row in front of
+its pin where it overlaps no fixed cell, and is dont_touch so that repair
+leaves it there. Left to the flow, a third of the 824 tie cells ended in the
+margins above and below the stack, repair tied their pins again with cells
+that followed them, and the lower band's left end overflowed (run record
+ec_top_route_3). The floorplan places 256 read registers and 824 tie cells
 (``2_3_floorplan_tapcell.log``).
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The hub's clk_dsp reset leaves the synchronizer u_reset_dsp through its test
+bypass mux and reaches 4,977 registers of the hub and the trainer. Repair had
+strung it into chains of up to 45 buffers in series, which missed recovery at
+the trainer's registers by 0.075 ns. After global placement,
+``flow/ec_top/reset_tree.tcl`` builds a tree from the registers up: it halves
+the loads along the longer side of their spread until each group holds at
+most 8, the library's fanout limit, puts a buffer at the centre of each group
+(sg13g2_buf_4 at the leaves, sg13g2_buf_8 above), and repeats on the buffers'
+inputs until the mux drives 8 or fewer. The present build has 713 buffers in
+4 levels (``3_3_place_gp.log``). The tree is timed as data, and recovery and
+removal are met at both corners in both modes (run record ec_top_route_3).
+The partitions release rst_dsp_n through their own synchronizers.
+
+Partition outputs
+~~~~~~~~~~~~~~~~~
+
+Every ec_pair output drives a top-level wire to the hub or to a repeater.
+ec_pair's constraints load each output with 120 fF, which is 500 um of
+Metal3 or Metal5 at the slow corner's capacitance (0.2 fF/um with the 1.12
+scale) and one input, and hold it to the top's 0.59 ns transition limit, so
+the partition's output drivers are sized for that wire. A top net that is
+longer gets repeaters from the top's repair, placed on the sign-off wires by
+the ECO. With 15 fF on each output, 89 partition and top nets had missed the
+limit at the slow corner (run record ec_top_route_2).
 
 Pins
 ----
@@ -342,8 +388,10 @@ congestion of the first routed top lay in channel A.
 
 The channel check (``make channels-ec_top``) counts the nets that the global
 route of the placed top puts across a cut near the hub end of each channel,
-and fails at 60%. It was not run on the present build, so the figures above
-are the generator's estimates.
+and fails at 60%. On the present build it finds channel A at 45% (74 nets on
+166 tracks) and channel B at 77% (147 nets on 190 tracks), above the
+generator's estimates, and the margins and the channel between u_pair2 and
+u_pair3 at 16% to 46% (``ec_top_channels.txt``).
 
 Utilization
 -----------
@@ -400,11 +448,48 @@ The SRAM grid's halo (4 um) stays inside the row cut (5 um), or the rails next
 to an SRAM lose their vias. The notch has no rows and an obstruction on every
 routing layer, so no strap enters it.
 
-The flow's static analysis of the routed top (``6_report.log``) gives a
-worst drop of 84.3 mV (7.0%) on VDD and 28.5 mV on VSS at 70.7 mW. That is
-well over the 15 mV per rail that the specification allows the top. The
-sign-off command's drop check is the judge, and its result is in the run
-record ec_top_route_2.
+Static drop
+~~~~~~~~~~~
+
+The specification allows 30 mV of static drop per rail from the chip's
+supply to a cell, shared between the levels because their drops add. Each
+level's locked limit is 1.25% of 1.2 V, 15 mV, and the sign-off command
+measures each level against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level (sign-off ``ir`` check, run record ec_top_route_3)
+     - VDD
+     - VSS
+   * - ec_pair, fed at its 12 and 13 TopMetal1 supply pins
+     - 1.04 mV
+     - 1.06 mV
+   * - ec_top, fed at its 82 and 83 TopMetal2 supply pins
+     - 1.68 mV
+     - 1.56 mV
+   * - sum, against 30 mV
+     - 2.72 mV
+     - 2.62 mV
+
+The sign-off command feeds each net over the level's supply pins on their
+highest layer, with the power of the testbench's workload at the typical
+corner, and counts each copy of ec_pair with its own run's power (37.2 mW).
+The chip must therefore feed the block on every TopMetal2 strap, each of
+which is a supply pin along its whole length, and hold the straps at the
+supply: the block's share of the 30 mV is its own drop below them, and the
+chip's grid above them is outside it.
+
+The flow's own analysis at the end of the layout (``6_report.log`` of the
+ECO's variant) assumes a different feed and load. It feeds each net from
+virtual bumps of 70 um every 140 um on TopMetal2, one bump in three for each
+net, at the slow corner with the timer's default activity, and counts the
+partitions only through their timing views. It gives 8.3 mV on VDD and 4.3
+mV on VSS at 42.8 mW on the present top, and 4.9 mV and 12.4 mV on ec_pair.
+The 84.3 mV that this chapter quoted before came from the same analysis of an
+earlier build, which was not kept, so the cause of that figure was not
+established. The flow's figure is an estimate of a sparser feed, and the
+sign-off figure is the one that holds for the feed that the chip gives.
 
 Clock structure
 ---------------
@@ -518,7 +603,7 @@ Clock results
 
 The clock tree hook reports these figures in ``4_1_cts.log`` (lines starting
 ``clock tree:`` and ``clock balance:``), at the slow corner with placement
-wires. The SRAM offsets are against the partition registers' 4.368 ns.
+wires and the partition's view.
 
 .. list-table::
    :header-rows: 1
@@ -528,21 +613,15 @@ wires. The SRAM offsets are against the partition registers' 4.368 ns.
    * - loads on the root
      - 5 regional gates and 1,804 ungated registers
    * - pre-gate trunk
-     - 4 delay stages, gate outputs at 2.059 ns
+     - 3 delay stages, gate outputs at 1.967 ns
    * - partition registers
-     - 4.368 ns, of which 0.484 ns inside the partition
+     - 4.243 ns, of which 0.880 ns inside the partition
    * - ungated registers
-     - 4.330 ns after 2 pad stages
+     - 4.287 ns after 4 pad stages
    * - trainer registers
-     - 4.347 ns after 3 pad stages
-   * - u_trainer.g_sram[0] A_CLK
-     - 4.128 ns, 0.240 ns early
-   * - u_trainer.g_sram[1] A_CLK
-     - 4.371 ns, not early
-   * - u_trainer.g_sram[2] A_CLK
-     - 3.979 ns, 0.389 ns early
-   * - u_trainer.g_sram[3] A_CLK
-     - 4.167 ns, 0.201 ns early
+     - 4.211 ns after 2 pad stages
+   * - trainer SRAM clock pins
+     - 3.926 to 4.260 ns
 
 .. list-table::
    :header-rows: 1
@@ -554,43 +633,37 @@ wires. The SRAM offsets are against the partition registers' 4.368 ns.
      - skew
    * - clk_dsp_free
      - 1,804
-     - 282
-     - 0.916 to 0.967 ns
-     - 0.051 ns
+     - 321
+     - 1.039 to 1.107 ns
+     - 0.068 ns
    * - clk_dsp_trainer
      - 3,181
-     - 484
-     - 1.115 to 1.711 ns
-     - 0.596 ns
+     - 622
+     - 1.642 to 1.851 ns
+     - 0.209 ns
    * - clk_afe
      - 510
-     - 97
-     - 1.124 to 1.156 ns
-     - 0.032 ns
+     - 88
+     - 1.162 to 1.170 ns
+     - 0.008 ns
    * - pclk
      - 79
-     - 19
-     - 1.331 to 1.336 ns
+     - 15
+     - 1.423 to 1.426 ns
      - 0.004 ns
 
-The trainer's tree misses the 0.3 ns of skew that was asked, at 0.596 ns, and
-its largest slew at a register is 0.579 ns. g_sram[1] is not taken early.
-
-The clock report (``make clock-report``) measures the built tree on the routed
-top at the slow corner with extracted wires, across both levels. On the
-present build it finds the gate outputs at 1.986 to 2.084 ns and the latest
-clk_dsp register at 4.456 ns, both within their targets. It misses two:
-
-.. list-table::
-   :header-rows: 1
-
-   * - target (clock report)
-     - present build
-   * - clk_dsp skew over both levels, at most 0.6 ns
-     - 0.747 ns. u_pair3's registers arrive at 3.743 ns (mean), about
-       0.4 ns before those of the other partitions (4.135 to 4.171 ns)
-   * - SRAM clock at most 0.5 ns early
-     - u_trainer.g_sram[2] 0.541 ns early
+The clock report (``make clock-report``, generated into the *Clock report*)
+measures the built tree on the routed levels at the slow corner with
+sign-off's wires, flat across both levels. On the present build every clock
+target is met: the gate outputs stand at 1.881 to 1.911 ns, the partitions'
+clock pins at 2.927 to 3.010 ns, clk_dsp's insertion delay is 4.339 ns and
+its skew over both levels 0.479 ns, 90.2% of the clk_dsp registers are behind
+a regional gate, and the trainer SRAMs' clocks are 0.267 to 0.428 ns early.
+The partitions' registers arrive at 3.91 to 3.94 ns (mean), 0.28 ns before
+the top's (4.19 ns). The balance padded the top's trees to the partition
+clock pins at 3.36 ns on placement wires, and the routed trunks reach them at
+2.93 to 3.01 ns. The ECO trims the trunks only to each other, so that
+difference stays within the skew target rather than being removed.
 
 Scan chains
 -----------
@@ -641,10 +714,9 @@ that a partition output drives, and beside each gate that a top input port
 drives. Clock ports and the dont_touch trunk nets are left out. The present
 build has 559 diodes (``5_1_grt.log``).
 
-Global routing does not fit the adjusted capacity. The overflow stands at
-several hundred tracks after each step of the stage, all of it on gcell edges
-that still have free tracks, and almost all of it on the horizontal layers
-(Metal3 and Metal5).
+Global routing comes within 65 tracks of the adjusted capacity, all of it on
+gcell edges that still have free tracks, and almost all of it on the
+horizontal layers (Metal3 and Metal5).
 
 .. list-table::
    :header-rows: 1
@@ -653,36 +725,50 @@ that still have free tracks, and almost all of it on the horizontal layers
      - gcell edges over the adjusted capacity
      - tracks over
    * - first route
-     - 427
-     - 637
+     - 49
+     - 65
    * - after the repair of slew, capacitance and fanout
-     - 566
-     - 875
+     - 59
+     - 73
    * - after the setup and hold repair
-     - 580
-     - 886
+     - 86
+     - 98
    * - after power recovery
-     - 548
-     - 841
+     - 52
+     - 68
 
-The run record ec_top_route_1 had 578 tracks over. The tightest gcells,
-(561.6, 388.8) to (590.4, 417.6) um, are at the left mouth of the lower
-datapath band beside g_sram[1], at 126% of what detailed routing can fill, and
-1.1% of the die is above 100%. Detailed routing still finishes with no
-violation. It repairs 123 antenna violations with jumpers on the way and
-leaves none (``5_2_route.log``).
+The run record ec_top_route_2 had 1,398 tracks over, at the left end of the
+lower band, where the SRAM ties and the repair cells that followed them had
+run their nets round the stack. The tightest gcells are now (1468.8, 1209.6)
+to (1497.6, 1238.4) um, where channel B meets the hub's top-right corner, at
+118% of what detailed routing can fill, and 0.8% of the die is above 100%.
+That corner carries the converter bus and u_pair2's top-edge pins into the
+hub, and the channel check puts channel B at 77% of its tracks (147 nets on
+190, ``ec_top_channels.txt``). The rest lies in one column of the lower band
+under a TopMetal1 strap, whose via stacks to every rail take some of the
+horizontal tracks. Detailed routing finishes with no violation, and repairs
+75 antenna violations with jumpers on the way (``5_2_route.log``).
 
 Timing ECO
 ----------
 
-The routed and filled top is repaired once more with extracted wires
-(``flow/ec_top/eco.tcl``). The extraction rules are nominal, so both corners
-see the same wires. Sign-off takes the slow corner's wires at 1.12 times the
-nominal capacitance, so the ECO repairs slew and capacitance with margins of
-25% and 20%, setup with 0.1 ns and hold with 0.05 ns. It legalizes the new
-cells into the hub, routes again only the nets whose pins were added or moved,
-and fills the rows again. The final reports and the GDS are written from its
-result.
+The routed and filled top is repaired once more on sign-off's wires
+(``flow/common/eco.tcl``, with the top's hooks ``eco_trunks.tcl`` and
+``eco_hub.tcl``). The layout is written as DEF and extracted in an OpenROAD
+session from the kit's LEFs, and each corner reads its own SPEF, with the
+slow corner's capacitance at 1.12 times nominal and the fast corner's at 0.88
+(``flow/common/wire_corners.tcl``, ``extract.tcl``). The ECO trims the
+partitions' trunks on these wires, repairs slew and capacitance with 5% in
+hand, setup and hold with 0.05 ns, and slew once more after the hold
+buffers. It gathers stray cells into the hub, routes again only the nets
+whose pins were added or moved, and fills the rows again. The final reports
+and the GDS are written from its result. The partition has the same ECO
+without the top's hooks.
+
+Placement and global routing estimate the wires with the platform's layer
+values, each corner's capacitance scaled the same way
+(``flow/common/layer_parasitics.tcl``). The run record ec_top_route_3
+compares one path's slack in the flow and at sign-off at both corners.
 
 Running the flow
 ----------------
@@ -726,10 +812,10 @@ The outline and the steps are written under ``build/ec_top/floorplan``.
 Present state
 -------------
 
-The present top build (run record ec_top_route_2) ran from the floorplan to
-the GDS, with the timing ECO, against the routed abstract of ec_pair with the
-present pin split. The channel check and the pictures were not run on it.
-Timing and sign-off results are in that record. These targets are not met:
+The present build (run record ec_top_route_3) ran both levels from their
+netlists to the GDS, with the timing ECOs, and through the full sign-off
+command. Setup, hold, recovery, removal, transition and every clock target
+are met. These targets are not met:
 
 .. list-table::
    :header-rows: 1
@@ -738,20 +824,9 @@ Timing and sign-off results are in that record. These targets are not met:
      - present build
      - source
    * - channel B under 60% of its tracks
-     - 72% (estimate)
-     - ``ec_top_outline.txt``
+     - 77% (147 nets on 190 tracks)
+     - ``ec_top_channels.txt``
    * - global route within the adjusted capacity
-     - 841 tracks over on 548 gcell edges, all with free tracks
+     - 65 tracks over on 49 gcell edges at the first route, 68 on 52 after
+       its repairs, all with free tracks
      - ``5_1_grt.log``
-   * - skew of the trainer's tree at most 0.3 ns
-     - 0.596 ns
-     - ``4_1_cts.log``
-   * - clk_dsp skew over both levels at most 0.6 ns
-     - 0.747 ns
-     - clock report
-   * - SRAM clock at most 0.5 ns early
-     - 0.541 ns (u_trainer.g_sram[2])
-     - clock report
-   * - static drop of the top at most 15 mV a rail
-     - 84.3 mV on VDD (the flow's analysis)
-     - ``6_report.log``

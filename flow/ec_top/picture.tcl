@@ -21,6 +21,14 @@ gui::set_display_controls "Layers/TopMetal1" visible false
 gui::set_display_controls "Layers/TopMetal2" visible false
 gui::set_display_controls "Misc/Regions" visible true
 
+# Hide the signal wires of a routed layout on request
+# Over the hub they cover the cells and the congestion marks.
+if {[info exists ::env(EC_TOP_PICTURE_WIRES)] && !$::env(EC_TOP_PICTURE_WIRES)} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
+}
+
 # Mark the congested gcells
 # The router's congestion report has the layout of a DRC report, so it is
 # read in as markers.
