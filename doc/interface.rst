@@ -151,6 +151,39 @@ All ports are synchronous to ``clk_dsp`` and registered next to the pin.
 A broadcast that arrives while a frame runs is ignored and sets STATUS.overrun.
 The hub never sends one, because frames are at least 104 cycles apart.
 
+Port timing
+~~~~~~~~~~~
+
+The outputs of ec_pair follow the inputs at fixed edges. In the table, edge
+``t0`` is the edge that samples ``bc_valid = 1`` for a frame, and edge ``T``
+the edge that takes a load-port transfer. An output is given at the edge after
+which it shows the value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - timing
+   * - rep_valid
+     - 1 after edge ``t0 + 96`` for one cycle
+   * - rep_data
+     - the frame's replica from edge ``t0 + 96``, held until the next rep_valid
+   * - pair_ready
+     - 0 after edges ``t0 + 2`` to ``t0 + 96``, and 1 from edge ``t0 + 97``
+       when no load is pending and no other frame runs
+   * - pair_ready after reset
+     - 1 after the 12th edge that samples ``rst_dsp_n = 1``
+   * - ld_rvalid, register read
+     - 1 after edge ``T + 2`` for one cycle
+   * - ld_rvalid, coefficient read
+     - 1 after edge ``T + 8`` when no frame runs and no word is queued,
+       otherwise between ``T + 2`` and ``T + 128``
+   * - ld_rdata
+     - the answer while ld_rvalid is 1, held until the next answer
+
+A broadcast taken at an edge up to ``t0 + 90 + D`` is ignored as above, and one
+taken from edge ``t0 + 91 + D`` on starts the next frame.
+
 Load-port map
 ~~~~~~~~~~~~~
 
@@ -216,11 +249,30 @@ frame may return the value before or after that frame's update.
 
 Words are stored in the order in which their byte 3 was taken. A word is never
 stored at the edge at which a frame reads the same coefficient: it is held for
-one cycle, so that frame reads the old value. Apart from this, when a word is
-stored during a frame, whether that frame's filter uses the old or the new
-value is free and not fixed to the cycle at any port, because it depends on
-the words still queued and on the position of the frame. Every later frame
-uses the new value.
+one cycle, so that frame reads the old value. A frame uses a word exactly when
+the word is stored before the edge at which the frame reads its coefficient.
+For coefficient ``i`` that edge is ``t0 + 4 + k``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - taps
+     - ``k``
+   * - echo, ``i = 0`` to ``83``
+     - ``i``
+   * - echo, ``i = 84`` to ``167``
+     - ``i - 84``
+   * - NEXT, ``i = 168 + 24s + m``
+     - ``s (24 + D) + m``
+
+The edge that stores a word is not fixed at any port, because it depends on
+the words still queued and on the traffic of the history memory, but it is
+bounded. A word whose byte 3 is taken at edge ``T`` while ``q`` words are
+queued ahead of it is stored no later than edge ``T + 20 + 2q``. While a frame
+that updates runs, the bound counts from the edge after its last write instead
+of ``T``. So a frame uses a word taken ``20 + 2q`` or more edges before the
+frame reads its coefficient, and never one taken at or after that edge. Every
+later frame uses the new value.
 
 ec_top ports
 ------------
