@@ -52,3 +52,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Testbench of the partition at its own ports
+[[extra_bench]]
+top = "ec_pair_tb"
+files = ["tb/ec_pair_tb.sv"]
+plusargs = ["+test=registers", "+test=frames", "+test=loads", "+test=loads +seed=2", "+test=saturation"]
