@@ -270,7 +270,7 @@ the words still queued and on the traffic of the history memory, but it is
 bounded. A word whose byte 3 is taken at edge ``T`` while ``q`` words are
 queued ahead of it is stored no later than edge ``T + 20 + 2q``. While a frame
 that updates runs, the bound counts from the edge after its last write instead
-of ``T``. So a frame uses a word taken ``20 + 2q`` or more edges before the
+of ``T``. So a frame uses a word taken more than ``20 + 2q`` edges before the
 frame reads its coefficient, and never one taken at or after that edge. Every
 later frame uses the new value.
 
