@@ -114,7 +114,7 @@ specification*. A row stays open until its test or run has landed and passed.
        both channels under 60% of their tracks.
      - Global route of ec_top with no overflow, with its congestion map and
        layout picture in the run record.
-     - open: global route of ec_top still exceeds its adjusted capacity by several hundred tracks
+     - open: run record ec_top_route_3 leaves 65 tracks over the adjusted capacity at the first global route (from 1,398), where channel B meets the hub, and channel B at 77% of its tracks against 60%; detailed routing is clean, and the congestion pictures before and after are in that record
    * - R9
      - Padding the trunks to equal delay passes the +/- 0.2 ns at the gates
        straight to the flops. Gates at 1.8 and 2.2 ns with a partition tree

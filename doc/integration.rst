@@ -363,7 +363,7 @@ own clock.
 
 The longest chain sets the shift length of a pattern at 2,491 cycles. The
 top's chain lengths are those that the stitching reported in the run record
-ec_top_route_2 (``3_3_place_gp.log``), and the partition's are from the same
+ec_top_route_3 (``3_3_place_gp.log``), and the partition's are from the same
 record. They add up to the registers of the netlist (5,570 at the top and
 3,350 in each partition), which the RTL freeze fixes, but the split between
 chains 0 and 1 follows the placement.
@@ -399,22 +399,28 @@ chains hold registers only.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels, once each is newer than
-its level's final layout. For ec_top they are the GDS (with the partitions
-and SRAMs merged in), the final netlist, the slow and fast SPEF, and the
-three constraint files (the layout mode and its functional and shift
-wrappers). For ec_pair they are its GDS, its LEF, its slow, typical and fast
-timing views, its netlist, SPEF and constraints. No LEF or timing view of
-ec_top itself is written yet, so a chip-level abstract must be made from the
-GDS and the netlist.
+``make handoff`` builds the views of both levels from their final layouts,
+each newer than its level's final database, and lists them in
+``build/handoff/SHA256SUMS``. For each level you get the layout database,
+the GDS (ec_top's with the partitions and SRAMs merged in), a LEF, timing
+views at the slow, typical and fast corners (each written in a session of its
+own from its corner's SPEF), the netlist with and without supply pins, SPEF at
+the three corners, and the func and shift constraints as written by the
+timer with the tree built. ec_top's LEF blocks every routing layer over its
+whole bounding box, the notch included, so the notch must be cut out of it
+for a chip that places the analog front end there. The database is in the
+router's own format.
 
 Open items
 ----------
 
-The sign-off misses of ec_top, listed in ``signoff/pending``, are the rows
-marked open in `Present figures`_: setup and recovery at the slow corner,
-transition, global route, the channel estimate and the mutant scores. The
-*Design review* table keeps these rows open:
+The items that ``signoff/pending`` lists are the rows marked open in
+`Present figures`_: the mutant score of ec_top (25 of 30 against 26), the
+global route of ec_top (65 tracks over its adjusted capacity, all with free
+tracks, detailed routing clean), channel B at 77% of its tracks, and a frame
+spacing that ec_pair mishandles but the hub never produces (frames closer
+than 95 cycles, where the hub keeps at least 104). The *Design review* table
+keeps these rows open:
 
 .. list-table::
    :header-rows: 1
@@ -423,39 +429,24 @@ transition, global route, the channel estimate and the mutant scores. The
    * - row
      - fault
      - what is still missing
-   * - R3
-     - response tails solved into another pair's coefficients
-     - the training run checks the loaded taps against the channel within
-       its bounds, not against the trainer model's coefficients
-   * - R4
-     - stale FIFO data after a reset of one domain
-     - the rst_afe_n part of the resets run does not check ready and valid
-       during rst_afe_n
    * - R8
      - congestion in the channels next to the hub
-     - global route still exceeds its adjusted capacity (see `Present
-       figures`_)
-   * - R10
-     - utilization of the hub and of the L
-     - the floorplan check in CI runs only on ec_pair
-   * - S1
-     - repeated slips left unaligned
-     - no run forces repeated underflows or an overflow
+     - global route still exceeds its adjusted capacity, and channel B its
+       60% (see `Present figures`_)
    * - S2
      - a gate closed in mid-frame
-     - no run observes that the frame ends before the gate closes
+     - no port shows a regional gate, so no run observes that the frame ends
+       before the gate closes
 
 Present figures
 ---------------
 
 Figures of the latest recorded runs, each from the run named. Update this
-table when a run record lands. The layout figures of ec_top are those of the
-run record ec_top_route_2 (its GDS after the timing ECO and the full sign-off
-command), and those of ec_pair are from its sign-off, as the project's table
-of targets and results gives them. Figures that rest on the partition's
-abstract or timing views are marked as estimates. The sign-off timing of
-ec_top times each partition through its timing view, and the flat timing
-reads the netlists and wires of both levels.
+table when a run record lands. The layout figures are those of the run record
+ec_top_route_3 (both levels rebuilt from their netlists, the timing ECOs on
+sign-off's wires, and the full sign-off command on each level). The sign-off
+timing of ec_top times each partition through its timing view, and the flat
+timing reads the netlists and wires of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -468,126 +459,104 @@ reads the netlists and wires of both levels.
      - run and source
    * - ec_top bounding box
      - at most 8.25 mm2
-     - 3,435.36 x 2,381.40 um, 8.181 mm2
+     - 3,430.56 x 2,388.96 um, 8.196 mm2
      - met
-     - ec_top_route_2, floorplan generator
+     - ec_top_route_3, floorplan generator
    * - notch
      -
-     - x from 2,005.04 um, y from 1,214.00 um (41.6% of the width, 49.0%
+     - x from 2,005.04 um, y from 1,217.78 um (41.6% of the width, 49.0%
        of the height)
      -
-     - ec_top_route_2, floorplan generator
+     - ec_top_route_3, floorplan generator
    * - ec_pair outline
      - at most 1.085 mm2
-     - 947.52 x 1,134.00 um, 1.074 mm2
+     - 947.52 x 1,137.78 um, 1.078 mm2
      - met
-     - sign-off of ec_pair
-   * - setup, functional, slow corner
+     - ec_top_route_3, sign-off of ec_pair
+   * - setup, hold, recovery and removal, every corner and mode
      - at least 0
-     - -0.463 ns on 3 trainer SRAM input paths (u_trainer.group[2] to
-       g_sram[0] A_DIN[28])
-     - open
-     - ec_top_route_2, sign-off
-   * - recovery, functional, slow corner
+     - ec_top setup +0.333 ns (recovery) and +0.392 ns (clk_dsp), hold +0.069 ns; ec_pair setup +0.844 ns, hold +0.090 ns
+     - met
+     - ec_top_route_3, sign-off of both levels
+   * - transition, capacitance and fanout
+     - 0.59 ns, and Liberty's limits
+     - no miss at either level
+     - met
+     - ec_top_route_3, sign-off of both levels
+   * - flat timing over both levels, sign-off's wires
      - at least 0
-     - -0.075 ns on 4 trainer registers
-     - open
-     - ec_top_route_2, sign-off
-   * - hold, every corner and mode
-     - at least 0
-     - +0.030 ns
+     - setup +0.333 ns and hold +0.076 ns slow, hold +0.034 ns fast
      - met
-     - ec_top_route_2, sign-off record
-   * - transition
-     - 0.59 ns, SRAM inputs 0.38 ns at the fast corner
-     - 89 nets over at the slow corner (worst u_pair2/rep_data[14],
-       0.890 ns), 2 SRAM inputs over at the fast corner (worst 0.401 ns)
-     - open
-     - ec_top_route_2, sign-off
-   * - flat timing over both levels, nominal wires
-     - at least 0
-     - setup +0.106 ns, hold +0.054 ns
+     - ec_top_route_3, ``make flat-timing``
+   * - clk_dsp insertion delay and skew, both levels
+     - at most 5.1 ns and 0.6 ns
+     - 4.339 ns and 0.479 ns
      - met
-     - ec_top_route_2, flat timing
-   * - clk_dsp insertion delay to the latest register, both levels
-     - at most 5.1 ns
-     - 4.164 ns
-     - met
-     - ec_top_route_2, clock report
-   * - clk_dsp skew, both levels
-     - at most 0.6 ns
-     - 0.356 ns
-     - met
-     - ec_top_route_2, clock report
-   * - mean clk_dsp register arrival, placement wires (estimate)
+     - ec_top_route_3, *Clock report*
+   * - partition clock pins
      -
-     - 4.049 ns in the partitions, 4.023 ns ungated, 4.065 ns in the trainer
+     - 2.927 to 3.010 ns from the clk_dsp port
      -
-     - ec_top_route_2, clock tree step (``4_1_cts.log``)
+     - ec_top_route_3, *Clock report*
    * - regional gate outputs
      - 2.0 +/- 0.2 ns
-     - 1.970 to 2.000 ns
+     - 1.881 to 1.911 ns
      - met
-     - ec_top_route_2, clock report
+     - ec_top_route_3, *Clock report*
    * - clk_afe insertion delay and skew
      - at most 3.0 and 0.6 ns
-     - 1.199 ns and 0.024 ns
+     - 1.301 ns and 0.020 ns
      - met
-     - ec_top_route_2, clock report
+     - ec_top_route_3, *Clock report*
    * - pclk insertion delay and skew
      - at most 3.0 and 0.6 ns
-     - 1.147 ns and 0.007 ns
+     - 1.158 ns and 0.006 ns
      - met
-     - ec_top_route_2, clock report
+     - ec_top_route_3, *Clock report*
    * - trainer SRAM clocks ahead of the registers
      - at most 0.5 ns
-     - 0.238 to 0.341 ns
+     - 0.267 to 0.428 ns
      - met
-     - ec_top_route_2, clock report
-   * - static IR drop, ec_top (estimate)
-     - at most 15 mV per rail
-     - passes the sign-off command's 1.25%; the flow's analysis gives
-       13.1 mV on VDD and 11.1 mV on VSS
+     - ec_top_route_3, *Clock report*
+   * - static IR drop per rail, both levels added
+     - at most 30 mV
+     - 2.72 mV on VDD and 2.62 mV on VSS (ec_pair 1.04 and 1.06 mV, ec_top
+       1.68 and 1.56 mV, fed on every supply pin)
      - met
-     - ec_top_route_2, sign-off and ``6_report.log`` of the ECO
-   * - static IR drop, ec_pair
-     - at most 15 mV per rail
-     - 0.93 mV
-     - met
-     - sign-off of ec_pair
-   * - power
+     - ec_top_route_3, sign-off of both levels
+   * - power at the workload, typical corner
      -
-     - 159.7 mW for ec_top, 36.0 mW for one ec_pair
+     - 164.1 mW for ec_top, 37.2 mW for one ec_pair
      -
-     - sign-off records of both levels
+     - ec_top_route_3, sign-off of both levels
    * - idle standard-cell power, all pairs down
      - at most 15% of full load
-     - 10.5%
+     - 9.7% (11.97 mW against 123.4 mW)
      - met
-     - run before the last ECO of ec_top_route_2
+     - ec_top_route_3, ``make idle-power``
    * - global route
      - no overflow
-     - 1,398 tracks over the adjusted capacity on 892 gcell edges, all
-       with free tracks; detailed routing clean
+     - 65 tracks over the adjusted capacity on 49 gcell edges at the first
+       route, all with free tracks; detailed routing clean
      - open
-     - ec_top_route_2
-   * - channel track use next to the hub (estimate)
+     - ec_top_route_3
+   * - channel track use next to the hub
      - at most 60%
-     - 72% between u_pair1 and u_pair2, 43% between u_pair0 and u_pair1
+     - 77% between u_pair1 and u_pair2, 45% between u_pair0 and u_pair1
      - open
-     - ec_top_route_2, floorplan generator
+     - ec_top_route_3, ``make channels-ec_top``
    * - DRC and LVS
      - clean
-     - clean
+     - clean at both levels, with the kit's main rules as at a release
      - met
-     - ec_top_route_2, sign-off
-   * - scan shift simulation
-     - every chain passes
-     - 12 chains pass on the routed netlists
+     - ec_top_route_3, sign-off of both levels
+   * - scan shift and four-state reset simulations
+     - every chain and check passes
+     - 2 and 12 chains, 533 and 2,526 checks, on the routed netlists
      - met
-     - ec_top_route_2
+     - ec_top_route_3
    * - mutants caught
-     - at least 85%
-     - 25 of 30 in ec_pair, 23 of 30 in ec_top
+     - at least 26 of 30
+     - 26 of 30 in ec_pair, 25 of 30 in ec_top
      - open
-     - ``signoff/pending``
+     - ec_top_route_3, sign-off of both levels

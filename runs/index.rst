@@ -56,6 +56,24 @@ violations before sign-off's decks. Area is the die.
      - 1,398
      - 0
      - 8.181
+   * - :doc:`ec_top_route_3`
+     - ec_pair
+     - GDS, timing ECO, full sign-off
+     - +0.844
+     - 0
+     - +0.090
+     - 15
+     - 0
+     - 1.078
+   * - :doc:`ec_top_route_3`
+     - ec_top
+     - GDS, timing ECO, full sign-off
+     - +0.333
+     - 0
+     - +0.069
+     - 65
+     - 0
+     - 8.196
 
 Records
 -------
@@ -67,3 +85,4 @@ Records
    ec_pair_route_2
    ec_top_route_1
    ec_top_route_2
+   ec_top_route_3
