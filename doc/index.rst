@@ -15,3 +15,4 @@ integration guide is for the chip team that places ec_top.
    floorplan
    integration
    design_review
+   release_1_0
