@@ -415,7 +415,7 @@ Open items
 ----------
 
 The items that ``signoff/pending`` lists are the rows marked open in
-`Present figures`_: the mutant score of ec_top (25 of 30 against 26), the
+`Present figures`_: the mutant score of ec_top (24 to 25 of 30 against 26), the
 global route of ec_top (65 tracks over its adjusted capacity, all with free
 tracks, detailed routing clean), channel B at 77% of its tracks, and a frame
 spacing that ec_pair mishandles but the hub never produces (frames closer
@@ -557,6 +557,6 @@ timing reads the netlists and wires of both levels.
      - ec_top_route_3
    * - mutants caught
      - at least 26 of 30
-     - 26 of 30 in ec_pair, 25 of 30 in ec_top
+     - 26 of 30 in ec_pair, 24 to 25 of 30 in ec_top
      - open
      - ec_top_route_3, sign-off of both levels

@@ -32,7 +32,7 @@ What is closed
 What is open
 ------------
 
-* ec_top's mutants: 25 of 30 caught against 26. The survivors change nothing
+* ec_top's mutants: 24 to 25 of 30 caught against 26. The survivors change nothing
   at the top's ports (``signoff/pending``).
 * Global route of ec_top: 65 tracks over the adjusted capacity at the first
   route, where channel B meets the hub. Detailed routing is clean.

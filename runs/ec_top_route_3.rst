@@ -156,8 +156,9 @@ Sign-off
    PASS  lvs          11 of 11 items passed
    PASS  drc          3 of 3 items passed
    PASS  rtl          7 of 7 items passed
-   OPEN  mutants      25 of 30 caught (83.3%, at least 85)
-   SIGNOFF OPEN ec_top (not signed off): 28 passed; open: mutants, levels
+   OPEN  mutants      24 of 30 caught (80.0%, at least 85)
+   PASS  levels       ec_pair says PASS
+   SIGNOFF OPEN ec_top (not signed off): 29 passed; open: mutants
 
 Figures
 -------
@@ -189,6 +190,11 @@ Figures
    * - router DRC violations
      - 0
      - 0
+
+The top's lines are those of its second run, made after ec_pair's PASS. Its
+first run, on the same layout, caught 25 of 30 mutants and left levels open,
+because it read ec_pair's earlier OPEN run. Which mutants a proof settles
+within its time differs between runs on a loaded machine.
 
 The project's own checks on the final layouts all pass: flat timing (func
 setup +0.333 ns and hold +0.076 ns slow, hold +0.034 ns fast), the clock
