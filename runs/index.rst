@@ -86,3 +86,4 @@ Records
    ec_top_route_1
    ec_top_route_2
    ec_top_route_3
+   release_1_0
