@@ -2,7 +2,6 @@
 """Clock report document."""
 
 import argparse
-import datetime
 import hashlib
 import os
 import re
@@ -51,9 +50,15 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def stamp(path):
-    moment = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
-    return moment.strftime("%Y-%m-%d %H:%M UTC")
+# Hash the wires without the date that the extractor writes into the header,
+# so that the page changes only when a wire does
+def wire_checksum(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for line in handle:
+            if not line.startswith(b"*DATE "):
+                digest.update(line)
+    return digest.hexdigest()
 
 
 def capacitance_scale(spef):
@@ -158,11 +163,11 @@ def main():
             raise ReportError(f"{database} is newer than the clock figures in {args.results}")
         scale = capacitance_scale(spef)
         source_rows.append([level, "database", f"``{shown(database)}``",
-                            f"{stamp(database)}, SHA-256 ``{checksum(database)[:16]}``"])
+                            f"SHA-256 ``{checksum(database)[:16]}``"])
         source_rows.append([level, "netlist", f"``{shown(netlist)}``",
-                            f"{stamp(netlist)}, SHA-256 ``{checksum(netlist)[:16]}``"])
+                            f"SHA-256 ``{checksum(netlist)[:16]}``"])
         source_rows.append([level, "wires", f"``{shown(spef)}``",
-                            f"{stamp(spef)}, SHA-256 ``{checksum(spef)[:16]}``, "
+                            f"SHA-256 ``{wire_checksum(spef)[:16]}`` without the header date, "
                             f"capacitance {scale:.2f} times the extracted value"])
 
     # Idle power, if it was run on the same netlists and wires
@@ -393,7 +398,7 @@ def main():
             "routed netlists and the same wires as above. For the idle case the five",
             "regional gates are stopped, and everything that they and the constant inputs",
             f"hold still gets no toggles ({held[0]} registers and SRAMs, {held[1]} drivers).",
-            f"It was measured by ``make idle-power`` ({stamp(args.power)}), over",
+            "It was measured by ``make idle-power``, over",
             f"{float(duration):.1f} us of activity on {drivers} drivers.",
             "",
         ]
@@ -420,10 +425,9 @@ def main():
         ", ".join(f"``{os.path.basename(path)}``" for path in libraries) + ".",
         "Each level's wires were extracted from its final database by",
         "``make parasitics`` and scaled to the slow corner.",
-        f"The clock figures were measured on {stamp(args.results)}.",
         "",
     ]
-    lines += table(["level", "file", "path", "date and checksum"], source_rows, [10, 10, 50, 30])
+    lines += table(["level", "file", "path", "checksum"], source_rows, [10, 10, 50, 30])
 
     text = "\n".join(lines).rstrip("\n") + "\n"
     partial = args.output + ".part"
