@@ -318,6 +318,35 @@ products are rounded one per cycle in cycles 0 to 8, the capture sample is
 read in cycle 0, and the chain ``eps``, ``Ef``, ``phi1``, ``phi2``, ``kappa``,
 denominator, ``rho`` and ``sigma`` follows.
 
+The divider takes its operands in a cycle in which ``start`` is 1, which the
+program gives only while the divider is idle. The divider is busy from the
+edge that takes the operands, forms one quotient bit at each of the next 31
+edges, and raises ``done`` for the cycle before the 32nd edge. At that edge
+the scalar unit writes the quotient into its target and the divider becomes
+idle. This is the only write of a quotient, so the target keeps it until its
+next division or until the trainer is idle again. A step starts three
+divisions, and each quotient is used 33 cycles after its start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - start, scalar cycle
+     - written at the end of scalar cycle
+     - first used in scalar cycle
+   * - ``phi1``
+     - 15
+     - 47
+     - 48, for ``kappa1``
+   * - ``phi2``
+     - 48
+     - 80
+     - 81, for ``kappa2``
+   * - ``rho``
+     - 90
+     - 122
+     - 123, for ``sigma1``
+
 A step therefore takes ``128 + 8 + P ceil(133 / COLUMNS) + 4`` cycles, with
 the group period ``P``. The table is printed by the trainer model
 (``python3 model/trainer_model.py``):
@@ -539,6 +568,11 @@ the bound, and prints the cycle table. It exits with 1 when a check fails. A
 run with noise of -40 to 40 (``--noise 40``) fails the bound check, as it
 should. ``coefficients(capture, window)`` in the model returns the 240 words
 for any capture, and ``make_capture`` builds the capture of the model channel.
+
+In every run of the top's testbench, ``make checkers`` binds a checker to the
+trainer that holds the divider to the start, busy, done and write timing of
+Pass schedule and to the quotient of Number format, and fails a quotient that
+is written again after its result was taken.
 
 The fixed-point model is bit-exact to the RTL. In simulation the RTL loaded the
 same 960 bytes as the model, and TRAIN_CYCLES equal to the cycle table, at
