@@ -265,6 +265,7 @@ early-ec_pair:
 include tools/tools.mk
 include tools/sim.mk
 include tools/equiv.mk
+include tools/checkers.mk
 -include tools/reports.mk
 -include flow/ec_top/ec_top.mk
 
