@@ -99,3 +99,21 @@ xcheck-faults:
 	@! ( $(call reset_sim,ec_top,$(TOP_RESET_SOURCES),ec_top_reset_tb,$(SIM_DIR)/faults,+no_reset) )
 	grep -q "is unknown" $(SIM_DIR)/faults/ec_top.log
 	@echo "xcheck-faults: both runs failed on unknown outputs"
+
+# Regional gate checker on the RTL, one run of the top's testbench
+# Arguments: plusargs of the run, folder.
+# The run starts from the project's root, where the testbench finds its
+# data, with the first clock's period last as in sign-off. It passes on a
+# clean exit with BENCH PASS as the last line.
+GATE_MODELS = $(addprefix -v ,$(SRAM_MODELS)) $(REPO)/tests/reset_x/sg13g2_slgcp_1.sv
+GATE_BENCH = $(addprefix $(REPO)/tb/,ec_bench_pkg.sv ec_top_tb.sv ec_top_gate_checker.sv)
+GATE_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+gate_sim = mkdir -p $(2) && \
+	printf '%s\n' -DFUNCTIONAL $(GATE_MODELS) $(abspath $(TOP_RTL)) $(GATE_BENCH) > $(2)/files.f && \
+	log=$(2)/$$(echo '$(1)' | tr -d '+' | tr ' =' ',-').log && \
+	echo "check-gates: $(1), log in $$log" && \
+	{ $(SIM_RUN) -f $(2)/files.f --top ec_top_tb --timescale 1ns/1ps $(1) +period_ns=$(GATE_PERIOD_NS) > $$log 2>&1; \
+	    status=$$?; grep -E "^(gate checker|BENCH|ERROR|%Error)|\] error:" $$log | sed -E "s|^ERROR: [^ ]+:[0-9]+: |ERROR: |" | cut -c1-300; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "check-gates: PASS $(1)"; \
+	    else echo "check-gates: FAIL $(1), exit $$status, see $$log"; false; fi; }
