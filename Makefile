@@ -47,7 +47,7 @@ PAIR_FLOORPLAN := $(PAIR_DIR)/floorplan
 PAIR_PLACED_DEF := $(PAIR_DIR)/ec_pair_placed.def
 PAIR_ABSTRACT := $(PAIR_DIR)/abstract
 
-.PHONY: all ci ci-layout ci-function ci-function-pair ci-function-top signoff synth-ec_pair synth-ec_top floorplan-ec_pair place-ec_pair cts-ec_pair timing-ec_pair \
+.PHONY: all ci ci-layout ci-function drc-extra drc-extra-ec_pair drc-extra-ec_top ci-function-pair ci-function-top signoff synth-ec_pair synth-ec_top floorplan-ec_pair place-ec_pair cts-ec_pair timing-ec_pair \
 	route-ec_pair final-ec_pair eco-ec_pair abstract-ec_pair picture-ec_pair check-floorplan early-ec_pair ci-function early-ec_top model
 
 all: place-ec_pair abstract-ec_pair synth-ec_top
@@ -103,9 +103,23 @@ signoff:
 	    SCAN_TOP_NETLIST=$(FINAL_TOP_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xcheck xcheck-netlist SCAN_PAIR_NETLIST=$(FINAL_PAIR_NETLIST) \
 	    SCAN_TOP_NETLIST=$(FINAL_TOP_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory checkers || status=1; \
 	$(MAKE) --no-print-directory clock-report flat-timing idle-power || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+# DRC with the kit's extra rules
+# Sign-off leaves the extra rules out of a release of over 10,000 cells. Each
+# level's final GDS gets them once, from a configuration that differs from
+# the released one only there, into a folder of its own. The top takes
+# hours, so neither run is part of make signoff.
+drc-extra: drc-extra-ec_pair drc-extra-ec_top
+
+drc-extra-ec_pair:
+	signoff run signoff/ec_pair_extra_rules.toml --only drc --out $(BUILD)/drc_extra_pair
+
+drc-extra-ec_top:
+	signoff run signoff/ec_top_extra_rules.toml --only drc --out $(BUILD)/drc_extra_top
 
 # Testbench and mutants at both levels
 ci-function: ci-function-pair ci-function-top
@@ -257,6 +271,16 @@ check-floorplan-faults:
 	@$(call floorplan_fault,moved_pin,--move-pin clk_dsp,[0-9]+ ports on the left edge beside the hub .*clk_dsp)
 	@$(call floorplan_fault,wide_channel,--shift u_pair1 20,channel u_pair0 to u_pair1 )
 	@echo "check-floorplan-faults: all three faults found"
+
+# Regional clock gates against the interface specification
+# One run of the top's testbench with the gate checker bound in, on the RTL,
+# for example make check-gates GATE_RUN='+test=pair_updown'.
+GATE_RUN ?= +test=regs
+GATE_DIR = $(BUILD)/gates
+
+.PHONY: check-gates
+check-gates:
+	@$(call gate_sim,$(GATE_RUN),$(GATE_DIR))
 
 # Early sign-off of the placed partition
 early-ec_pair:
