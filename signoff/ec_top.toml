@@ -35,6 +35,36 @@ gds = "build/ec_pair/ec_pair.gds"
 lib = { slow = "build/ec_pair/abstract/ec_pair_slow.lib", typical = "build/ec_pair/abstract/ec_pair_typ.lib", fast = "build/ec_pair/abstract/ec_pair_fast.lib" }
 report = "build/signoff_pair/report.json"
 
+# Regional clock gates
+# The same runs with the gate checker bound to the gate cells, the SRAM
+# macros and the top's ports, which are all that the mutant runs' flat copy
+# of the design keeps. The main testbench stays at the ports.
+[[extra_bench]]
+top = "ec_top_tb"
+files = ["tb/ec_bench_pkg.sv", "tb/ec_top_tb.sv", "tb/ec_top_gate_checker.sv"]
+plusargs = ["+test=workload", "+test=train", "+test=d2", "+test=d4 +afe_ns=50.1", "+test=late +afe_ns=49.9", "+test=resets", "+test=pair_updown", "+test=slip", "+test=regs", "+test=slips", "+test=train_restart", "+test=random_start +verilator+rand+reset+2 +verilator+seed+7"]
+
+# Faults that the project's own checks must find
+[[fault]]
+patch = "tests/cases/faults/gate_hold_stuck.patch"
+command = "make check-gates GATE_RUN='+test=regs'"
+says = "GATE is 1 where the gate must be off"
+
+[[fault]]
+patch = "tests/cases/faults/gate_test_enable_tied.patch"
+command = "make check-gates GATE_RUN='+test=regs'"
+says = "SCE is 1 with test_mode 0"
+
+[[fault]]
+patch = "tests/cases/faults/replica_valid_late.patch"
+command = "make checkers CHECKERS_TEST=d4"
+says = "u_pair3.u_port_checker: no rep_valid after edge"
+
+[[fault]]
+patch = "tests/cases/faults/divider_running_stuck.patch"
+command = "make checkers CHECKERS_TEST=train_restart"
+says = "so phi1 is written again"
+
 # Write-data and address bits that no register reads
 # Registers are word-aligned, penable carries nothing that psel does not,
 # and no register field sits at write-data bits 13 to 15 or 26 to 31.
