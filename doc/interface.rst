@@ -520,6 +520,13 @@ therefore finishes first. An enable that turns on does not wait for
 ``pair_ready``. Every regional gate is held on while ``rst_dsp_n`` is asserted
 and for 8 cycles after its release.
 
+The trainer's gate turns on at once with a TRAIN_CTRL write that starts a
+training, at least 4 cycles before the hub switches to the pattern. It stays
+on until the training has ended, with done or refused, and then turns off
+once the hub has waited 4 cycles and the trainer is idle. A start that is
+refused at once, because its pair is down or a training runs, leaves the
+gate as it is.
+
 Training
 ~~~~~~~~
 
