@@ -164,7 +164,7 @@ specification*. A row stays open until its test or run has landed and passed.
      - A testbench run that clears a pair's bit in the cycle after a broadcast
        and sets it again, checking that the frame ends before the gate closes
        and that the pair comes back up.
-     - open: testbench run +test=pair_updown takes an adapting pair down by writes that land within 24 cycles after a broadcast, and the taps then match the model with that frame either complete or not started, never in part, and the pair returns to full cancellation. No port shows a regional gate, and a frame stopped by its gate would finish once the gate opens again, so no run can observe the gate close after the frame
+     - closed: the gate checker watches every regional gate's cell and every SRAM clock pin in each run of the top's testbench (the extra testbench of ec_top's sign-off, and ``make check-gates``). In run +test=pair_updown it reports pair 1 cleared by a CTRL write from cycle 66465 to 66479 while a frame ran, which ended at cycle 66526 (its last SRAM access) before the gate closed at cycle 66535, and the taps then match the model with that frame complete or not started and the pair returns to full cancellation (run record release_1_1). The checker fails a gate that blocks a clock edge while an SRAM enable is 1, and the faults gate_hold_stuck and gate_test_enable_tied show it failing
    * - S3
      - An error in flight across a restart is paired with the first output of
        the new link, so every later error is applied one symbol off and LMS

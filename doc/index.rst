@@ -16,3 +16,4 @@ integration guide is for the chip team that places ec_top.
    integration
    design_review
    release_1_0
+   release_1_1

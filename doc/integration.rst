@@ -415,12 +415,13 @@ Open items
 ----------
 
 The items that ``signoff/pending`` lists are the rows marked open in
-`Present figures`_: the mutant score of ec_top (24 to 25 of 30 against 26), the
-global route of ec_top (65 tracks over its adjusted capacity, all with free
-tracks, detailed routing clean), channel B at 77% of its tracks, and a frame
-spacing that ec_pair mishandles but the hub never produces (frames closer
-than 95 cycles, where the hub keeps at least 104). The *Design review* table
-keeps these rows open:
+`Present figures`_: the global route of ec_top (65 tracks over its adjusted
+capacity, all with free tracks, detailed routing clean), channel B at 77% of
+its tracks, and a frame spacing that ec_pair mishandles but the hub never
+produces (frames closer than 95 cycles, where the hub keeps at least 104).
+The mutants that survive at each level are listed there too, with the
+sequence that keeps each from every port. The *Design review* table keeps
+this row open:
 
 .. list-table::
    :header-rows: 1
@@ -433,10 +434,6 @@ keeps these rows open:
      - congestion in the channels next to the hub
      - global route still exceeds its adjusted capacity, and channel B its
        60% (see `Present figures`_)
-   * - S2
-     - a gate closed in mid-frame
-     - no port shows a regional gate, so no run observes that the frame ends
-       before the gate closes
 
 Present figures
 ---------------
@@ -531,9 +528,9 @@ timing reads the netlists and wires of both levels.
      - ec_top_route_3, sign-off of both levels
    * - idle standard-cell power, all pairs down
      - at most 15% of full load
-     - 9.7% (11.97 mW against 123.4 mW)
+     - 9.7% (11.96 mW against 123.4 mW)
      - met
-     - ec_top_route_3, ``make idle-power``
+     - release_1_1, ``make idle-power``
    * - global route
      - no overflow
      - 65 tracks over the adjusted capacity on 49 gcell edges at the first
@@ -547,16 +544,19 @@ timing reads the netlists and wires of both levels.
      - ec_top_route_3, ``make channels-ec_top``
    * - DRC and LVS
      - clean
-     - clean at both levels, with the kit's main rules as at a release
+     - clean at both levels, with the kit's main rules as the sign-off's
+       release bar sets them at this size, and clean with the extra rules
+       too in a run of their own on each level's final GDS
      - met
-     - ec_top_route_3, sign-off of both levels
+     - ec_top_route_3, sign-off of both levels, release_1_1 (extra rules)
    * - scan shift and four-state reset simulations
      - every chain and check passes
      - 2 and 12 chains, 533 and 2,526 checks, on the routed netlists
      - met
      - ec_top_route_3
    * - mutants caught
-     - at least 26 of 30
-     - 26 of 30 in ec_pair, 24 to 25 of 30 in ec_top
-     - open
-     - ec_top_route_3, sign-off of both levels
+     - at least 26 of 30, and 14 of 20 in control logic
+     - ec_pair 26 of 30 and 19 of 20, ec_top 27 of 30 (26 where one
+       equivalence proof does not end) and 18 of 20
+     - met
+     - release_1_1, sign-off of both levels

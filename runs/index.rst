@@ -87,3 +87,4 @@ Records
    ec_top_route_2
    ec_top_route_3
    release_1_0
+   release_1_1
