@@ -124,14 +124,14 @@ configurations only in ``[decks] extra_rules = true``:
 
    ec_pair_extra_rules: PASS  drc  3 of 3 items passed, 2447 s
         ran 862 KLayout rules
+   ec_top_extra_rules: PASS  drc  3 of 3 items passed, 9906 s
+        ran 862 KLayout rules
 
-The top's run with the extra rules on this run's GDS was still running when
-this record was written. Its earlier run, on the GDS of the working build
-of commit ``8777749``, whose layout this run rebuilt, passed:
-
-.. code-block:: text
-
-   ec_top_extra_rules: PASS  drc  3 of 3 items passed, 9494 s
+Both runs found every shape of the database in the GDS. The top's run
+takes ec_pair and the SRAM as black boxes, as the released check does, so
+the partition's GDS is judged by its own run; neither run checked density.
+An earlier run of the top's extra rules, on the working build of commit
+``8777749`` with the same layout, had passed too (9,494 s).
 
 CI
 --
