@@ -308,3 +308,6 @@ $(PAIR_ECO_RESULTS)/6_1_fill.odb: $(PAIR_RESULTS)/6_final.odb flow/common/eco.tc
 	    $(PNR_RUN) flow/common/eco.tcl > $(PAIR_ECO_RESULTS)/eco.log 2>&1 \
 	    || (tail -30 $(PAIR_ECO_RESULTS)/eco.log; exit 1)
 	grep -A1 "^eco:\|worst slack" $(PAIR_ECO_RESULTS)/eco.log
+
+# Functional ECO of ec_pair, on a patched copy of the sources
+include eco/eco.mk
