@@ -149,7 +149,9 @@ All ports are synchronous to ``clk_dsp`` and registered next to the pin.
      - one pulse with the replica of each frame
 
 A broadcast that arrives while a frame runs is ignored and sets STATUS.overrun.
-The hub never sends one, because frames are at least 104 cycles apart.
+Every broadcast that is accepted starts a frame and gives exactly one replica
+pulse, however soon after the last frame it comes. The hub keeps frames at
+least 104 cycles apart, so it never sends a broadcast that is ignored.
 
 Port timing
 ~~~~~~~~~~~
@@ -181,8 +183,27 @@ which it shows the value.
    * - ld_rdata
      - the answer while ld_rvalid is 1, held until the next answer
 
-A broadcast taken at an edge up to ``t0 + 90 + D`` is ignored as above, and one
-taken from edge ``t0 + 91 + D`` on starts the next frame.
+The partition answers a broadcast taken at edge ``t1`` after the frame of edge
+``t0`` as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``t1``
+     - result
+   * - ``t0 + 1`` to ``t0 + 90 + D``
+     - ignored, STATUS.overrun set. The running frame and its replica are
+       not changed.
+   * - ``t0 + 91 + D`` or later
+     - accepted. It starts the next frame, which gives exactly one
+       rep_valid, after edge ``t1 + 96``. This holds also while the replica
+       of frame ``t0`` is still being formed (``t1`` up to ``t0 + 95``),
+       whose rep_valid follows edge ``t0 + 96`` as usual. pair_ready is then
+       0 after edges ``t0 + 2`` to ``t1 + 96``.
+
+The ec_pair layout of releases 1.0 and 1.1 gives no replica for a frame
+accepted up to edge ``t0 + 94``. The functional ECO of release 1.2 mends it
+(*Design review*, row S6).
 
 Load-port map
 ~~~~~~~~~~~~~
