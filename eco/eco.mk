@@ -59,3 +59,38 @@ eco-function-ec_pair: $(ECO_FUNCTION_RESULTS)/6_1_fill.odb
 	$(call layout_flow,$(REPO)/flow/ec_pair/config.mk,$(PAIR_WORK),$(PAIR_FLOW_VARIABLES) FLOW_VARIANT=eco_function) do-6_report do-gds
 	$(call layout_def,$(ECO_FUNCTION_RESULTS)/6_final.odb,$(ECO_PAIR_DIR)/ec_pair_final.def,$(ECO_PAIR_DIR)/ec_pair_final.v)
 	cp $(ECO_FUNCTION_RESULTS)/6_final.gds $(ECO_PAIR_DIR)/ec_pair.gds
+
+# Views of the patched partition for the top
+# As for the released partition, each corner's timing view is written in a
+# session of its own from the constraints without set_driving_cell.
+ECO_PAIR_ABSTRACT = $(ECO_PAIR_DIR)/abstract
+
+.PHONY: abstract-ec_pair_eco
+abstract-ec_pair_eco: export ABSTRACT_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+abstract-ec_pair_eco: export ABSTRACT_LEFS = $(TECH_LEF) $(STD_LEF) $(PAIR_SRAM_LEF)
+abstract-ec_pair_eco:
+	mkdir -p $(ECO_PAIR_ABSTRACT)
+	test -f $(ECO_FUNCTION_RESULTS)/6_final.odb || $(MAKE) --no-print-directory eco-function-ec_pair
+	grep -v set_driving_cell constraints/ec_pair.sdc > $(ECO_PAIR_ABSTRACT)/ec_pair_abstract.sdc
+	$(call layout_abstract,$(ECO_FUNCTION_RESULTS)/6_final.odb,slow,$(STD_SLOW_LIB) $(PAIR_SRAM_SLOW),$(ECO_PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(ECO_PAIR_ABSTRACT))
+	$(call layout_abstract,$(ECO_FUNCTION_RESULTS)/6_final.odb,typ,$(STD_TYP_LIB) $(PAIR_SRAM_TYP),$(ECO_PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(ECO_PAIR_ABSTRACT))
+	$(call layout_abstract,$(ECO_FUNCTION_RESULTS)/6_final.odb,fast,$(STD_FAST_LIB) $(PAIR_SRAM_FAST),$(ECO_PAIR_ABSTRACT)/ec_pair_abstract.sdc,$(ECO_PAIR_ABSTRACT))
+	ls $(ECO_PAIR_ABSTRACT)/ec_pair.lef $(ECO_PAIR_ABSTRACT)/ec_pair_slow.lib $(ECO_PAIR_ABSTRACT)/ec_pair_typ.lib $(ECO_PAIR_ABSTRACT)/ec_pair_fast.lib
+
+# Top with the patched partition
+# The top's routed layout stays as released. Only its GDS is merged again,
+# in a variant of its own, with the patched partition's GDS and LEF.
+ECO_TOP_DIR = $(BUILD)/ec_top_eco
+ECO_TOP_RESULTS = $(EC_TOP_WORK)/results/ihp-sg13g2/ec_top/eco_pair
+ECO_TOP_VARIABLES = FLOW_VARIANT=eco_pair EC_PAIR_GDS=$(ECO_PAIR_DIR)/ec_pair.gds EC_PAIR_LEF=$(ECO_PAIR_ABSTRACT)/ec_pair.lef \
+	EC_PAIR_LIB_SLOW=$(ECO_PAIR_ABSTRACT)/ec_pair_slow.lib EC_PAIR_LIB_TYP=$(ECO_PAIR_ABSTRACT)/ec_pair_typ.lib \
+	EC_PAIR_LIB_FAST=$(ECO_PAIR_ABSTRACT)/ec_pair_fast.lib
+
+.PHONY: gds-ec_top_eco
+gds-ec_top_eco:
+	test -f $(EC_TOP_ECO_RESULTS)/6_final.def || $(MAKE) --no-print-directory final-ec_top
+	test -f $(ECO_PAIR_ABSTRACT)/ec_pair.lef || $(MAKE) --no-print-directory abstract-ec_pair_eco
+	mkdir -p $(ECO_TOP_RESULTS) $(EC_TOP_WORK)/logs/ihp-sg13g2/ec_top/eco_pair $(ECO_TOP_DIR)
+	cp $(EC_TOP_ECO_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
+	$(EC_TOP_FLOW) $(ECO_TOP_VARIABLES) do-gds
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_DIR)/ec_top.gds
