@@ -232,13 +232,15 @@ define handoff_session
 endef
 
 # Views of each level, as source:name in the hand-off folder
-HANDOFF_PAIR_VIEWS = $(PAIR_FINAL_DB):ec_pair.odb $(PAIR_DIR)/ec_pair.gds:ec_pair.gds \
+HANDOFF_PAIR_GDS ?= $(PAIR_DIR)/ec_pair.gds
+HANDOFF_TOP_GDS ?= $(TOP_DIR)/ec_top.gds
+HANDOFF_PAIR_VIEWS = $(PAIR_FINAL_DB):ec_pair.odb $(HANDOFF_PAIR_GDS):ec_pair.gds \
 	$(PAIR_ABSTRACT)/ec_pair.lef:ec_pair.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(PAIR_ABSTRACT)/ec_pair_$(corner).lib:ec_pair_$(corner).lib) \
 	$(HANDOFF_WORK)/ec_pair/ec_pair.v:ec_pair.v $(HANDOFF_WORK)/ec_pair/ec_pair_power.v:ec_pair_power.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(PAIR_PARASITICS)/$(corner).spef:ec_pair_$(corner).spef) \
 	$(HANDOFF_WORK)/ec_pair/ec_pair_func.sdc:ec_pair_func.sdc $(HANDOFF_WORK)/ec_pair/ec_pair_shift.sdc:ec_pair_shift.sdc
-HANDOFF_TOP_VIEWS = $(TOP_FINAL_DB):ec_top.odb $(TOP_DIR)/ec_top.gds:ec_top.gds \
+HANDOFF_TOP_VIEWS = $(TOP_FINAL_DB):ec_top.odb $(HANDOFF_TOP_GDS):ec_top.gds \
 	$(HANDOFF_WORK)/ec_top/ec_top.lef:ec_top.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ec_top/ec_top_$(corner).lib:ec_top_$(corner).lib) \
 	$(HANDOFF_WORK)/ec_top/ec_top.v:ec_top.v $(HANDOFF_WORK)/ec_top/ec_top_power.v:ec_top_power.v \
