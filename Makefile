@@ -89,6 +89,8 @@ ci-step-%:
 
 # Full build and sign-off of both levels
 # Every step runs, and the target fails at the end if any of them failed.
+# The functional ECO of ec_pair and the sign-off of both patched levels
+# follow the released build.
 FINAL_PAIR_NETLIST = $(PAIR_DIR)/ec_pair_final.v
 FINAL_TOP_NETLIST = $(TOP_DIR)/ec_top_final.v
 signoff:
@@ -106,6 +108,7 @@ signoff:
 	$(MAKE) --no-print-directory checkers || status=1; \
 	$(MAKE) --no-print-directory clock-report flat-timing idle-power || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # DRC with the kit's extra rules
