@@ -29,9 +29,10 @@ synth-ec_pair_eco: $(ECO_PAIR_NETLIST)
 
 # Cones of the registers that the patch changes
 # The released netlists come with the released layout, which is built
-# first where it is missing.
+# first where it is missing. Where they exist they are prerequisites, so
+# that a rebuilt release is patched again.
 ECO_CONES = $(ECO_PAIR_DIR)/cones
-$(ECO_CONES)/cones.tcl: $(ECO_PAIR_NETLIST) scripts/eco_cones.py
+$(ECO_CONES)/cones.tcl: $(ECO_PAIR_NETLIST) scripts/eco_cones.py $(wildcard $(PAIR_DIR)/ec_pair_final.v)
 	test -f $(PAIR_DIR)/ec_pair_final.v || $(MAKE) --no-print-directory final-ec_pair
 	mkdir -p $(ECO_CONES)
 	$(PYTHON) scripts/eco_cones.py --liberty $(STD_SLOW_LIB) --liberty $(PAIR_SRAM_SLOW) \
@@ -43,7 +44,9 @@ $(ECO_CONES)/cones.tcl: $(ECO_PAIR_NETLIST) scripts/eco_cones.py
 # they touch are routed again. The result is the fill step of a variant of
 # its own, from which the flow writes the final reports and the GDS.
 ECO_FUNCTION_RESULTS = $(PAIR_WORK)/results/ihp-sg13g2/ec_pair/eco_function
-$(ECO_FUNCTION_RESULTS)/6_1_fill.odb: $(ECO_CONES)/cones.tcl flow/ec_pair/eco_function.tcl
+$(ECO_FUNCTION_RESULTS)/6_1_fill.odb: $(ECO_CONES)/cones.tcl flow/ec_pair/eco_function.tcl \
+    $(wildcard $(PAIR_ECO_RESULTS)/6_final.odb)
+	test -f $(PAIR_ECO_RESULTS)/6_final.odb || $(MAKE) --no-print-directory final-ec_pair
 	mkdir -p $(ECO_FUNCTION_RESULTS)
 	ECO_DB=$(PAIR_ECO_RESULTS)/6_final.odb ECO_CONES=$(ECO_CONES)/cones.tcl ECO_OUT=$@ \
 	    ECO_OUT_SDC=$(ECO_FUNCTION_RESULTS)/6_1_fill.sdc ECO_REPORT=$(ECO_PAIR_DIR)/eco_function.txt \
@@ -94,3 +97,63 @@ gds-ec_top_eco:
 	cp $(EC_TOP_ECO_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
 	$(EC_TOP_FLOW) $(ECO_TOP_VARIABLES) do-gds
 	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_DIR)/ec_top.gds
+
+# Reports across the levels with the patched partition
+# The reports of the release run again with the ECO's layout, netlist and
+# parasitics in place of the released partition's, in folders of their own.
+# The clock report page is written there too, and the committed one stays
+# with the released layout.
+ECO_REPORT_VARIABLES = PAIR_FINAL_DB=$(ECO_FUNCTION_RESULTS)/6_final.odb PAIR_PARASITICS=$(ECO_PAIR_DIR)/parasitics \
+	REPORT_PAIR_NETLIST=$(ECO_PAIR_DIR)/ec_pair_final.v PAIR_ABSTRACT=$(ECO_PAIR_ABSTRACT) \
+	REPORTS_DIR=$(BUILD)/reports_eco REPORTS_WORK=$(BUILD)/reports_work_eco \
+	CLOCK_REPORT_DOC=$(BUILD)/reports_eco/clock_report.rst
+
+.PHONY: reports-ec_pair_eco
+reports-ec_pair_eco:
+	status=0; \
+	$(MAKE) --no-print-directory clock-report $(ECO_REPORT_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory flat-timing $(ECO_REPORT_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory idle-power $(ECO_REPORT_VARIABLES) || status=1; \
+	exit $$status
+
+# Hand-off views with the patched partition
+# ec_pair's views come from the ECO's layout and ec_top's GDS is merged with
+# it. The rest of ec_top is as released. A note in the folder names the
+# patched views.
+ECO_HANDOFF_DIR = $(BUILD)/handoff_eco
+
+.PHONY: handoff-ec_pair_eco
+handoff-ec_pair_eco:
+	$(MAKE) --no-print-directory handoff $(ECO_REPORT_VARIABLES) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	    HANDOFF_PAIR_GDS=$(ECO_PAIR_DIR)/ec_pair.gds HANDOFF_TOP_GDS=$(ECO_TOP_DIR)/ec_top.gds
+	printf '%s\n' "Release 1.2: ec_pair with the functional ECO of the frame spacing" \
+	    "Patched: every view in ec_pair/, written from $(ECO_FUNCTION_RESULTS)/6_final.odb" \
+	    "Patched: ec_top/ec_top.gds, the released top merged with the patched ec_pair" \
+	    "As released: every other view in ec_top/" > $(ECO_HANDOFF_DIR)/PATCHED
+	cat $(ECO_HANDOFF_DIR)/PATCHED
+
+# Scan shift and four-state reset runs on the patched netlist
+.PHONY: sim-ec_pair_eco
+sim-ec_pair_eco:
+	status=0; \
+	$(MAKE) --no-print-directory scan-sim-ec_pair SIM_DIR=$(BUILD)/dft_eco SCAN_PAIR_NETLIST=$(ECO_PAIR_DIR)/ec_pair_final.v || status=1; \
+	$(MAKE) --no-print-directory scan-sim-ec_top SIM_DIR=$(BUILD)/dft_eco SCAN_PAIR_NETLIST=$(ECO_PAIR_DIR)/ec_pair_final.v \
+	    SCAN_TOP_NETLIST=$(FINAL_TOP_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist SIM_DIR=$(BUILD)/dft_eco SCAN_PAIR_NETLIST=$(ECO_PAIR_DIR)/ec_pair_final.v \
+	    SCAN_TOP_NETLIST=$(FINAL_TOP_NETLIST) || status=1; \
+	exit $$status
+
+# Release 1.2 on top of the released build
+# Every step runs, and the target fails at the end if any of them failed.
+.PHONY: signoff-eco
+signoff-eco:
+	$(MAKE) --no-print-directory eco-function-ec_pair
+	$(MAKE) --no-print-directory abstract-ec_pair_eco
+	$(MAKE) --no-print-directory gds-ec_top_eco
+	status=0; \
+	signoff run signoff/ec_pair_eco.toml --out $(BUILD)/signoff_pair_eco || status=1; \
+	signoff run signoff/ec_top_eco.toml --out $(BUILD)/signoff_top_eco || status=1; \
+	$(MAKE) --no-print-directory sim-ec_pair_eco || status=1; \
+	$(MAKE) --no-print-directory reports-ec_pair_eco || status=1; \
+	$(MAKE) --no-print-directory handoff-ec_pair_eco || status=1; \
+	exit $$status
