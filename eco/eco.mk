@@ -157,3 +157,14 @@ signoff-eco:
 	$(MAKE) --no-print-directory reports-ec_pair_eco || status=1; \
 	$(MAKE) --no-print-directory handoff-ec_pair_eco || status=1; \
 	exit $$status
+
+# Picture of the new cells and the nets routed again
+.PHONY: picture-ec_pair_eco
+picture-ec_pair_eco:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(STD_LEF) $(PAIR_SRAM_LEF)" \
+	    PICTURE_DEF=$(ECO_PAIR_DIR)/ec_pair_final.def PICTURE_OUT=$(ECO_PAIR_DIR)/ec_pair_eco.png \
+	    PICTURE_CELLS="$$(sed -n '/^cells added/,/^cells removed/ s/^  \([^ ]*\) .*/\1/p' $(ECO_PAIR_DIR)/eco_function.txt)" \
+	    PICTURE_NETS="$$(sed -n '/^nets rerouted/,$$ s/^  //p' $(ECO_PAIR_DIR)/eco_function.txt)" \
+	    openroad -gui -no_splash -threads 4 flow/ec_pair/eco_picture.tcl > $(ECO_PAIR_DIR)/picture.log 2>&1 \
+	    || (tail -20 $(ECO_PAIR_DIR)/picture.log; exit 1)
+	grep "^picture:" $(ECO_PAIR_DIR)/picture.log
