@@ -411,17 +411,23 @@ whole bounding box, the notch included, so the notch must be cut out of it
 for a chip that places the analog front end there. The database is in the
 router's own format.
 
+Release 1.2 patches ec_pair by a functional ECO on its routed layout
+(*Design review*, row S6). ``make handoff-ec_pair_eco`` writes the hand-off
+views with the patched partition into ``build/handoff_eco``: every ec_pair
+view and ec_top's GDS come from the patched layout, and the rest of ec_top is
+as released. The file ``PATCHED`` in that folder names the patched views.
+The partition's LEF and pins are unchanged, and its timing views differ from
+the released ones by 1.3 ps at most.
+
 Open items
 ----------
 
 The items that ``signoff/pending`` lists are the rows marked open in
 `Present figures`_: the global route of ec_top (65 tracks over its adjusted
-capacity, all with free tracks, detailed routing clean), channel B at 77% of
-its tracks, and a frame spacing that ec_pair mishandles but the hub never
-produces (frames closer than 95 cycles, where the hub keeps at least 104).
-The mutants that survive at each level are listed there too, with the
-sequence that keeps each from every port. The *Design review* table keeps
-this row open:
+capacity, all with free tracks, detailed routing clean) and channel B at 77%
+of its tracks. The mutants that survive at each level are listed there too,
+with the sequence that keeps each from every port. The *Design review* table
+keeps this row open:
 
 .. list-table::
    :header-rows: 1
