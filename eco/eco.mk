@@ -4,7 +4,6 @@ ECO_PATCH := eco/ec_pair_frame_spacing.patch
 ECO_SRC = $(BUILD)/eco/src
 ECO_PAIR_DIR = $(BUILD)/ec_pair_eco
 ECO_PAIR_RTL = $(addprefix $(ECO_SRC)/,$(PAIR_RTL))
-ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 ECO_PAIR_NETLIST = $(ECO_PAIR_DIR)/synth/ec_pair.v
 
 .PHONY: eco-source synth-ec_pair_eco

@@ -334,9 +334,23 @@ def main():
     print(f"eco_cones: {len(new_cells)} cells to copy, {len(joined)} laid-out nets joined, written to {args.tcl}")
 
 
+def run(status):
+    try:
+        main()
+    except SystemExit as error:
+        status.append(error.code)
+    except BaseException:
+        status.append(1)
+        raise
+
+
+# Deep cones need a deep stack, which only a thread of its own gets. Its exit
+# status is passed on, because a thread's own exit ends only the thread.
 if __name__ == "__main__":
     sys.setrecursionlimit(1000000)
     threading.stack_size(512 * 1024 * 1024)
-    thread = threading.Thread(target=main)
+    status = []
+    thread = threading.Thread(target=run, args=(status,))
     thread.start()
     thread.join()
+    sys.exit(status[0] if status else 0)
