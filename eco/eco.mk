@@ -116,9 +116,9 @@ reports-ec_pair_eco:
 	exit $$status
 
 # Hand-off views with the patched partition
-# ec_pair's views come from the ECO's layout and ec_top's GDS is merged with
-# it. The rest of ec_top is as released. A note in the folder names the
-# patched views.
+# ec_pair's views come from the ECO's layout, ec_top's GDS is merged with it
+# and ec_top's timing views are written with its views. The rest of ec_top
+# is as released. A note in the folder names the patched views.
 ECO_HANDOFF_DIR = $(BUILD)/handoff_eco
 
 .PHONY: handoff-ec_pair_eco
@@ -128,6 +128,7 @@ handoff-ec_pair_eco:
 	printf '%s\n' "Release 1.2: ec_pair with the functional ECO of the frame spacing" \
 	    "Patched: every view in ec_pair/, written from $(ECO_FUNCTION_RESULTS)/6_final.odb" \
 	    "Patched: ec_top/ec_top.gds, the released top merged with the patched ec_pair" \
+	    "Patched: ec_top/ec_top_*.lib, timed with the patched ec_pair's views" \
 	    "As released: every other view in ec_top/" > $(ECO_HANDOFF_DIR)/PATCHED
 	cat $(ECO_HANDOFF_DIR)/PATCHED
 
