@@ -414,8 +414,9 @@ router's own format.
 Release 1.2 patches ec_pair by a functional ECO on its routed layout
 (*Design review*, row S6). ``make handoff-ec_pair_eco`` writes the hand-off
 views with the patched partition into ``build/handoff_eco``: every ec_pair
-view and ec_top's GDS come from the patched layout, and the rest of ec_top is
-as released. The file ``PATCHED`` in that folder names the patched views.
+view and ec_top's GDS come from the patched layout, ec_top's timing views are
+written with the patched partition's views, and the rest of ec_top is as
+released. The file ``PATCHED`` in that folder names the patched views.
 The partition's LEF and pins are unchanged, and its timing views differ from
 the released ones by 1.3 ps at most.
 
