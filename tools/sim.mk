@@ -117,3 +117,18 @@ gate_sim = mkdir -p $(2) && \
 	    status=$$?; grep -E "^(gate checker|BENCH|ERROR|%Error)|\] error:" $$log | sed -E "s|^ERROR: [^ ]+:[0-9]+: |ERROR: |" | cut -c1-300; \
 	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "check-gates: PASS $(1)"; \
 	    else echo "check-gates: FAIL $(1), exit $$status, see $$log"; false; fi; }
+
+# The partition's testbench on a routed netlist
+# The netlist's scan outputs carry the last flop of each chain, which the
+# testbench expects at 0 as the RTL ties them, so a copy ties them low.
+# Arguments: netlist, folder, testbench, plusargs of each run.
+pair_netlist_bench = mkdir -p $(2) && \
+	sed -e '/^ *output \[1:0\] scan_out;/ s/$$/\n wire [1:0] scan_chain_out;\n assign scan_out = 2'"'"'b00;/' \
+	    -e '/^ *output/! s/\([(, ]\)scan_out\[/\1scan_chain_out[/g' $(1) > $(2)/ec_pair.v && \
+	grep -q "assign scan_out = 2'b00;" $(2)/ec_pair.v && \
+	printf '%s\n' -DFUNCTIONAL $(addprefix -v ,$(NETLIST_MODELS)) $(2)/ec_pair.v $(3) > $(2)/files.f && \
+	{ status=0; for run in $(4); do \
+	    if $(SIM_RUN) -f $(2)/files.f --top ec_pair_tb -nospecify --timescale 1ns/1ps $$(echo $$run | tr ',' ' ') \
+	        > $(2)/$$run.log 2>&1 && grep -q "^BENCH PASS" $(2)/$$run.log; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	    echo "netlist bench: $(notdir $(2)) $$run $$verdict, $$(grep -c '^ERROR' $(2)/$$run.log) errors shown"; \
+	done; test $$status -eq 0; }
