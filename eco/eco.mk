@@ -132,7 +132,7 @@ handoff-ec_pair_eco:
 	    "As released: every other view in ec_top/" > $(ECO_HANDOFF_DIR)/PATCHED
 	cat $(ECO_HANDOFF_DIR)/PATCHED
 
-# Scan shift and four-state reset runs on the patched netlist
+# Scan shift, four-state reset and testbench runs on the patched netlist
 .PHONY: sim-ec_pair_eco
 sim-ec_pair_eco:
 	status=0; \
@@ -141,6 +141,7 @@ sim-ec_pair_eco:
 	    SCAN_TOP_NETLIST=$(FINAL_TOP_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xcheck-netlist SIM_DIR=$(BUILD)/dft_eco SCAN_PAIR_NETLIST=$(ECO_PAIR_DIR)/ec_pair_final.v \
 	    SCAN_TOP_NETLIST=$(FINAL_TOP_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory bench-ec_pair_eco || status=1; \
 	exit $$status
 
 # Release 1.2 on top of the released build
@@ -168,3 +169,15 @@ picture-ec_pair_eco:
 	    openroad -gui -no_splash -threads 4 flow/ec_pair/eco_picture.tcl > $(ECO_PAIR_DIR)/picture.log 2>&1 \
 	    || (tail -20 $(ECO_PAIR_DIR)/picture.log; exit 1)
 	grep "^picture:" $(ECO_PAIR_DIR)/picture.log
+
+# The partition's testbench on the patched and the released routed netlists
+# Every run must pass on the patched netlist, and the spacing run must fail
+# on the released one, which shows that it sees the fault.
+ECO_BENCH = $(ECO_SRC)/tb/ec_pair_tb.sv
+ECO_BENCH_RUNS = +test=registers +test=frames +test=loads +test=loads,+seed=2 +test=saturation +test=spacing
+
+.PHONY: bench-ec_pair_eco
+bench-ec_pair_eco: $(ECO_SRC)/.patched
+	@$(call pair_netlist_bench,$(ECO_PAIR_DIR)/ec_pair_final.v,$(BUILD)/bench_eco/patched,$(ECO_BENCH),$(ECO_BENCH_RUNS))
+	@! ( $(call pair_netlist_bench,$(FINAL_PAIR_NETLIST),$(BUILD)/bench_eco/released,$(ECO_BENCH),+test=spacing) )
+	@echo "bench-ec_pair_eco: every run passes on the patched netlist, and the spacing run fails on the released one"
