@@ -6,7 +6,9 @@ that makes it fail, the fix now in the plan or the interface, and the test or
 run that must cover it. Rows R1 to R10 are faults of the first plan. Rows S1 to
 S5 were found later in the link start, gate control, error pairing, training
 switch and register reset, and their fixes are in the *Interface
-specification*. A row stays open until its test or run has landed and passed.
+specification*. Row S6 was found in the released partition and is fixed by a
+functional ECO on its routed layout. A row stays open until its test or run
+has landed and passed.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +200,22 @@ specification*. A row stays open until its test or run has landed and passed.
        and checks that APB and the partitions' registers read their reset
        values, with an access in the first cycle after release.
      - closed: testbench run +test=resets (DELAY 4 and STEP set and seen in the partition before rst_dsp_n, all back at reset values after it, with an access at the release)
+   * - S6
+     - A frame that ec_pair accepts 91 + D to 94 edges after the one before
+       gives no replica. The last frame's replica valid clears the replica's
+       busy flag at or after the edge at which the new frame sets it, so the
+       new frame's lane sums are never added, and pair_ready rises while it
+       runs. The hub keeps frames at least 104 cycles apart, so ec_top never
+       shows it.
+     - medium
+     - The valid clears the busy flag only while no frame runs. The fix is a
+       functional ECO on the routed ec_pair of release 1.1, and the
+       *Interface specification* gives the partition's answer at every
+       spacing.
+     - ec_pair's testbench run +test=spacing, which broadcasts at the last
+       edge of each frame and 91 + D to 94 + D edges after it at every D, and
+       the other runs at any spacing, on the patched partition's layout.
+     - closed: testbench run +test=spacing passes in the sign-off of the
+       patched partition, SIGNOFF PASS ec_pair_eco, and on its routed netlist
+       (make bench-ec_pair_eco), and fails on the released RTL and netlist
+       (run record ec_pair_eco_function)
