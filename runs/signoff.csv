@@ -13,6 +13,20 @@ ec_pair,setup_slack_ns,0.843502
 ec_pair,synth_cells,18190
 ec_pair,timed_endpoints,20573
 ec_pair,wire_length_um,1.07193e+06
+ec_pair_eco,bench_sweep_cycles,94
+ec_pair_eco,cell_area_um2,388929
+ec_pair_eco,core_area_um2,1.06006e+06
+ec_pair_eco,die_area_um2,1.07807e+06
+ec_pair_eco,excepted_endpoints,6706
+ec_pair_eco,exceptions,6
+ec_pair_eco,hold_slack_ns,0.090017
+ec_pair_eco,max_delays_ns,47.142
+ec_pair_eco,period_ns,7.142
+ec_pair_eco,power_mw,37.1617
+ec_pair_eco,setup_slack_ns,0.81927
+ec_pair_eco,synth_cells,18194
+ec_pair_eco,timed_endpoints,20573
+ec_pair_eco,wire_length_um,1.07258e+06
 ec_top,bench_sweep_cycles,94
 ec_top,bench_train_columns,1
 ec_top,bench_train_cycles,4130
