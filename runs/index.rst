@@ -74,6 +74,15 @@ violations before sign-off's decks. Area is the die.
      - 65
      - 0
      - 8.196
+   * - :doc:`ec_pair_eco_function`
+     - ec_pair
+     - functional ECO on the routed partition, full sign-off
+     - +0.819
+     - 0
+     - +0.090
+     - not recorded (incremental route of 6 nets)
+     - 0
+     - 1.078
 
 Records
 -------
@@ -88,3 +97,4 @@ Records
    ec_top_route_3
    release_1_0
    release_1_1
+   ec_pair_eco_function
