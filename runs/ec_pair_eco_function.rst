@@ -100,7 +100,8 @@ worked on the released final database:
 
 Every other cell was locked while the new gate was legalized, and only the
 fillers around it were lifted. Outline, pins, clock tree and power grid were
-not touched, and the constraints are the released ones. The whole step
+not touched (the special nets of the final DEF are line for line the
+released ones), and the constraints are the released ones. The whole step
 takes under a minute.
 
 The sign-off command's frozen check against the released final DEF counts
@@ -201,8 +202,12 @@ The top
 
 The partition's LEF written from the ECO's layout equals the released one.
 Its timing views moved by 1.3 ps at most on a port arc (rep_data[9], slow
-corner), so no top path was expected to move and the top's own layout was
-not touched. The top's GDS was merged again with the patched partition
+corner). In a timer session on the released top at the slow corner, the
+paths from the partitions' outputs into the hub kept their slack with either
+set of views (setup +4.15 ns at gen_port[3].u_port.rep_data_in[15], hold
++0.65 ns at gen_port[1].u_port.rep_data_in[4]), and the top's worst setup,
+recovery and hold in sign-off are the released ones to the picosecond. No
+top path moved, so the top's own layout was not touched. The top's GDS was merged again with the patched partition
 (``make gds-ec_top_eco``). With the patched partition
 (``make reports-ec_pair_eco`` and ``make sim-ec_pair_eco``) every project
 check reads as released:
