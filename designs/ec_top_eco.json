@@ -87,7 +87,8 @@
       "+test=slip",
       "+test=regs",
       "+test=slips",
-      "+test=train_restart"
+      "+test=train_restart",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,6 +41,15 @@ gds = "build/ec_pair_eco/ec_pair.gds"
 lib = { slow = "build/ec_pair_eco/abstract/ec_pair_slow.lib", typical = "build/ec_pair_eco/abstract/ec_pair_typ.lib", fast = "build/ec_pair_eco/abstract/ec_pair_fast.lib" }
 report = "build/signoff_pair_eco/report.json"
 
+# Regional clock gates
+# The released top's extra testbench, from the patched copy of the sources:
+# the same runs with the gate checker bound to the gate cells, the SRAM
+# macros and the top's ports.
+[[extra_bench]]
+top = "ec_top_tb"
+files = ["build/eco/src/tb/ec_bench_pkg.sv", "build/eco/src/tb/ec_top_tb.sv", "build/eco/src/tb/ec_top_gate_checker.sv"]
+plusargs = ["+test=workload", "+test=train", "+test=d2", "+test=d4 +afe_ns=50.1", "+test=late +afe_ns=49.9", "+test=resets", "+test=pair_updown", "+test=slip", "+test=regs", "+test=slips", "+test=train_restart", "+test=random_start +verilator+rand+reset+2 +verilator+seed+7"]
+
 # Write-data and address bits that no register reads
 # Registers are word-aligned, penable carries nothing that psel does not,
 # and no register field sits at write-data bits 13 to 15 or 26 to 31.
