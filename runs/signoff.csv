@@ -44,3 +44,20 @@ ec_top,synth_cells,33893
 ec_top,timed_endpoints,34780
 ec_top,train_column_cycles,4130
 ec_top,wire_length_um,3.46975e+06
+ec_top_eco,bench_sweep_cycles,94
+ec_top_eco,bench_train_columns,1
+ec_top_eco,bench_train_cycles,4130
+ec_top_eco,cell_area_um2,759316
+ec_top_eco,core_area_um2,8.19547e+06
+ec_top_eco,die_area_um2,8.19547e+06
+ec_top_eco,excepted_endpoints,12174
+ec_top_eco,exceptions,16
+ec_top_eco,hold_slack_ns,0.069181
+ec_top_eco,max_delays_ns,117.142
+ec_top_eco,period_ns,7.142
+ec_top_eco,power_mw,164.154
+ec_top_eco,setup_slack_ns,0.33301
+ec_top_eco,synth_cells,33893
+ec_top_eco,timed_endpoints,34780
+ec_top_eco,train_column_cycles,4130
+ec_top_eco,wire_length_um,3.46975e+06
