@@ -17,3 +17,4 @@ integration guide is for the chip team that places ec_top.
    design_review
    release_1_0
    release_1_1
+   release_1_2

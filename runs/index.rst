@@ -98,3 +98,4 @@ Records
    release_1_0
    release_1_1
    ec_pair_eco_function
+   release_1_2
