@@ -3,7 +3,9 @@ Release 1.2 (candidate)
 
 Release 1.2 is not tagged yet: the clean ``make signoff`` of run record
 release_1_2 failed the top with the patched partition on its record check
-alone, and has not been repeated with the recorded rows.
+alone. With its rows recorded, a sign-off run of that configuration on
+the same build passed, but the clean ``make signoff`` has not been
+repeated.
 
 Release 1.2 mends a fault of the released ec_pair by a functional ECO on its
 routed layout, as a released block is mended: the partition is not rebuilt.

@@ -73,7 +73,28 @@ on the same build wrote the 17 rows of ``ec_top_eco`` into
 ``runs/signoff.csv`` (9 checks passed, 613 s); they equal the released
 top's rows but for power, 164.154 mW against 164.149. A full sign-off run
 of ``signoff/ec_top_eco.toml`` on the same build, with the rows in place,
-followed: @RERUN@
+followed, with ``-j 12`` into ``build/signoff_top_eco_2`` (2,644 s):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS ec_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+
+So every configuration has passed on the clean build of ``8fe1122``, but
+the patched top's PASS comes from a run after the clean ``make signoff``,
+not from it.
+
+CI
+--
+
+``.ci/run`` with an empty HOME in a clean clone of commit ``cddbc1a``
+ended with ``11 passed, 0 failed`` after 23 minutes 37 seconds (1,417 s),
+over the 20 minutes that CI must keep. It ran beside the sign-off run of
+the top above, which took 12 cores; CI of release 1.1 took 17 minutes 15
+seconds beside a lighter load (run record :doc:`release_1_1`). CI's time on
+an unloaded machine was not measured for this commit.
 
 What is open
 ------------
