@@ -92,9 +92,24 @@ CI
 ``.ci/run`` with an empty HOME in a clean clone of commit ``cddbc1a``
 ended with ``11 passed, 0 failed`` after 23 minutes 37 seconds (1,417 s),
 over the 20 minutes that CI must keep. It ran beside the sign-off run of
-the top above, which took 12 cores; CI of release 1.1 took 17 minutes 15
-seconds beside a lighter load (run record :doc:`release_1_1`). CI's time on
-an unloaded machine was not measured for this commit.
+the top above, which took 12 cores.
+
+``.ci/run`` was then repeated with an empty HOME in a clean clone of
+commit ``2906c29``, alone on the machine. It ended with ``11 passed, 0
+failed`` after 16 minutes 41 seconds (1,001 s), within the 20 minutes. The
+two longest steps run side by side from the start:
+
+.. code-block:: text
+
+   ci: ci-function-pair pass after 306 s
+   ci: ci-function-top pass after 993 s
+   ci: place-ec_pair pass after 81 s
+   ci: check-floorplan pass after 60 s
+   ci: early-ec_top pass after 61 s
+   11 passed, 0 failed
+
+The top's mutants take 990 s of ci-function-top, so CI keeps its limit
+only while the machine is not shared with a sign-off run.
 
 What is open
 ------------
