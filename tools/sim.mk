@@ -132,3 +132,35 @@ pair_netlist_bench = mkdir -p $(2) && \
 	        > $(2)/$$run.log 2>&1 && grep -q "^BENCH PASS" $(2)/$$run.log; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	    echo "netlist bench: $(notdir $(2)) $$run $$verdict, $$(grep -c '^ERROR' $(2)/$$run.log) errors shown"; \
 	done; test $$status -eq 0; }
+
+# Activity window of the workload test
+# Until release 1.1 the top's testbench set its clocks in initial blocks, so
+# clk_afe fell from unknown to 0 at time 0 and the converter strobe counted
+# that edge: every strobe came one clk_afe cycle earlier than it does now.
+# The workload test runs on the RTL twice, once with the testbench as
+# committed and once from a copy whose strobe phase starts one step on, as
+# that edge left it. Each run must end with BENCH PASS; the lines printed
+# give the link start and the end of each run, whose difference is what the
+# edge alone moves in the idle power's activity window.
+WINDOW_DIR = $(BUILD)/activity_window
+WINDOW_SHIFT = s/^    strobe_phase = 0;$$/    strobe_phase = 1;/
+
+.PHONY: activity-window
+activity-window:
+	rm -rf $(WINDOW_DIR) && mkdir -p $(WINDOW_DIR)/committed $(WINDOW_DIR)/shifted
+	sed '$(WINDOW_SHIFT)' tb/ec_top_tb.sv > $(WINDOW_DIR)/shifted/ec_top_tb.sv
+	@test "$$(diff tb/ec_top_tb.sv $(WINDOW_DIR)/shifted/ec_top_tb.sv | grep -c '^>')" = 1 \
+	    || { echo "activity-window: FAIL, the strobe phase's start is not one line of the testbench"; false; }
+	printf '%s\n' -DFUNCTIONAL $(GATE_MODELS) $(abspath $(TOP_RTL)) $(REPO)/tb/ec_bench_pkg.sv \
+	    $(REPO)/tb/ec_top_tb.sv > $(WINDOW_DIR)/committed/files.f
+	sed 's|^$(REPO)/tb/ec_top_tb.sv$$|$(WINDOW_DIR)/shifted/ec_top_tb.sv|' $(WINDOW_DIR)/committed/files.f \
+	    > $(WINDOW_DIR)/shifted/files.f
+	@status=0; for run in committed shifted; do \
+	    $(SIM_RUN) -f $(WINDOW_DIR)/$$run/files.f --top ec_top_tb --timescale 1ns/1ps +test=workload \
+	        > $(WINDOW_DIR)/$$run/sim.log 2>&1 & \
+	done; wait; \
+	for run in committed shifted; do \
+	    log=$(WINDOW_DIR)/$$run/sim.log; \
+	    grep -E "link started|first strobe|outputs checked" $$log | sed "s/^/activity-window: $$run /"; \
+	    if [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then echo "activity-window: FAIL $$run, see $$log"; status=1; fi; \
+	done; exit $$status
