@@ -25,12 +25,12 @@ the committed *Clock report* and found the final databases and extracted
 wires of both levels unchanged, and every clock figure of the page came
 out as committed. The page did change in its idle power table. The
 testbench's common start changed in release 1.1 for +test=random_start (the
-clocks and resets now start from their declarations), and the workload run on the routed
-netlists, which gives the activity, gave 1,055.7 us of activity after its
-470 us of start-up in place of 1,018.0 us; what lengthened the window was
-not traced. Full load reads 123.402 mW of standard cells in place of
-123.424, all pairs down 11.964 mW in place of 11.966, and the ratio stays
-9.7%. The page that this run wrote is the one committed with this record.
+clocks now start from their declarations, and the resets from each test's
+reset sequence), and the workload run on the routed netlists, which gives
+the activity, gave 1,055.7 us of activity after its 470 us of start-up in
+place of 1,018.0 us (traced later, in `The longer activity window`_
+below). Full load reads 123.402 mW of standard cells in place of 123.424,
+all pairs down 11.964 mW in place of 11.966, and the ratio stays 9.7%. The page that this run wrote is the one committed with this record.
 
 Sign-off
 --------
@@ -149,3 +149,41 @@ The project's own global-route and channel targets and the frame-spacing
 miss of ec_pair stay in ``signoff/pending``, as run record
 :doc:`ec_top_route_3` describes them, and the mutant survivors of both
 levels are listed there with the sequence that keeps each from every port.
+
+The longer activity window
+--------------------------
+
+Added after the release; no layout, netlist or figure above changed.
+``make activity-window`` (commit ``59c88e2``, on the frozen RTL) runs the
+workload test twice on the RTL: with the testbench as committed, and from a
+copy whose converter strobe phase starts one step on, which is what release
+1.0's testbench did. That testbench set clk_afe to 0 in an initial block, so
+the clock fell from unknown to 0 at time 0 and the strobe counter took that
+edge as a clk_afe cycle; release 1.1 sets the clocks in their declarations,
+where no edge falls at time 0. The RTL runs end where the routed netlists'
+runs did: at 1,525,699 ns in releases 1.1 and 1.2, and at 1,488.0 us (a
+1,018.0 us window) in release 1.0:
+
+.. code-block:: text
+
+   activity-window: committed [468040 ns] link started
+   activity-window: committed [468040 ns] first strobe 167 cycles after the prefill
+   activity-window: committed [1525699 ns] workload: 1323 outputs checked
+   activity-window: shifted [467990 ns] link started
+   activity-window: shifted [467990 ns] first strobe 160 cycles after the prefill
+   activity-window: shifted [1488046 ns] workload: 1276 outputs checked
+
+The shifted run's log is line for line the log of release 1.0's testbench
+on the same RTL (run by hand from commit ``a866201``'s testbench, same seed,
+and compared with diff). The strobe one clk_afe cycle later starts the link
+50 ns later, so every frame after it stands 50 ns later against the APB
+accesses that follow the traffic, and this phase is the only input that
+differs between the two runs. The tap comparisons after the traffic, which
+read 85 taps over APB (37 of pair 0, 16 of each other pair), took 171.7 us
+in place of 132.7 us; the rest of the test took 246.5 us in place of 247.9
+us.
+The test counts outputs until its last phase ends: 1,323 in place of 1,276,
+and the window is 37.7 us longer. The edge at time 0 was a start-up race of
+the testbench, not a change in the design, and it changed the idle power
+table only through this window and the activity in it.
+
