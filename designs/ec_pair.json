@@ -27,40 +27,21 @@
     "sync": false
   },
   "bench": {
-    "top": "ec_top_tb",
+    "top": "ec_pair_tb",
     "files": [
-      "rtl/common/ec_sram_1p256x64.sv",
-      "rtl/common/ec_train_sequence.sv",
-      "rtl/trainer/ec_trainer.sv",
-      "rtl/trainer/ec_trainer_column.sv",
-      "rtl/trainer/ec_trainer_divider.sv",
-      "rtl/trainer/ec_trainer_mac.sv",
-      "rtl/trainer/ec_trainer_regressor.sv",
-      "rtl/top/ec_hub_apb.sv",
-      "rtl/top/ec_hub_converter.sv",
-      "rtl/top/ec_hub_error.sv",
-      "rtl/top/ec_hub_gates.sv",
-      "rtl/top/ec_hub_link.sv",
-      "rtl/top/ec_hub_port.sv",
-      "rtl/top/ec_hub_receive.sv",
-      "rtl/top/ec_hub_registers.sv",
-      "rtl/top/ec_hub_train.sv",
-      "rtl/top/ec_top.sv",
-      "tb/ec_bench_pkg.sv",
-      "tb/ec_top_tb.sv"
+      "tb/ec_pair_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_pair0",
     "plusargs": [
-      "+test=workload",
-      "+test=slip",
-      "+test=slips",
-      "+test=resets",
-      "+test=pair_updown +pair_shift=3",
-      "+test=regs",
-      "+test=d2"
+      "+test=registers",
+      "+test=frames",
+      "+test=loads",
+      "+test=loads +seed=2",
+      "+test=saturation",
+      "+test=traffic",
+      "+test=traffic +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,40 +27,22 @@
     "sync": false
   },
   "bench": {
-    "top": "ec_top_tb",
+    "top": "ec_pair_tb",
     "files": [
-      "build/eco/src/rtl/common/ec_sram_1p256x64.sv",
-      "build/eco/src/rtl/common/ec_train_sequence.sv",
-      "build/eco/src/rtl/trainer/ec_trainer.sv",
-      "build/eco/src/rtl/trainer/ec_trainer_column.sv",
-      "build/eco/src/rtl/trainer/ec_trainer_divider.sv",
-      "build/eco/src/rtl/trainer/ec_trainer_mac.sv",
-      "build/eco/src/rtl/trainer/ec_trainer_regressor.sv",
-      "build/eco/src/rtl/top/ec_hub_apb.sv",
-      "build/eco/src/rtl/top/ec_hub_converter.sv",
-      "build/eco/src/rtl/top/ec_hub_error.sv",
-      "build/eco/src/rtl/top/ec_hub_gates.sv",
-      "build/eco/src/rtl/top/ec_hub_link.sv",
-      "build/eco/src/rtl/top/ec_hub_port.sv",
-      "build/eco/src/rtl/top/ec_hub_receive.sv",
-      "build/eco/src/rtl/top/ec_hub_registers.sv",
-      "build/eco/src/rtl/top/ec_hub_train.sv",
-      "build/eco/src/rtl/top/ec_top.sv",
-      "build/eco/src/tb/ec_bench_pkg.sv",
-      "build/eco/src/tb/ec_top_tb.sv"
+      "build/eco/src/tb/ec_pair_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_pair0",
     "plusargs": [
-      "+test=workload",
-      "+test=slip",
-      "+test=slips",
-      "+test=resets",
-      "+test=pair_updown +pair_shift=3",
-      "+test=regs",
-      "+test=d2"
+      "+test=registers",
+      "+test=frames",
+      "+test=loads",
+      "+test=loads +seed=2",
+      "+test=saturation",
+      "+test=traffic",
+      "+test=traffic +seed=2",
+      "+test=spacing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,10 +27,6 @@ sdc = ["constraints/ec_pair_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# In the testbench's trainer, around the partition under test
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
 # Reset synchronizer
 # In shift the wrapper selects the raw reset port, which is held inactive,
 # so the entry covers the functional mode.
@@ -55,12 +51,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
-
-# Testbench of the partition at its own ports
-[[extra_bench]]
-top = "ec_pair_tb"
-files = ["build/eco/src/tb/ec_pair_tb.sv"]
-plusargs = ["+test=registers", "+test=frames", "+test=loads", "+test=loads +seed=2", "+test=saturation", "+test=spacing"]
 
 # Against the released routed partition
 [frozen]
