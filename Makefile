@@ -98,8 +98,34 @@ signoff:
 	$(MAKE) --no-print-directory abstract-ec_pair
 	$(MAKE) --no-print-directory final-ec_top
 	status=0; \
-	signoff run signoff/ec_pair.toml --out $(BUILD)/signoff_pair || status=1; \
-	signoff run signoff/ec_top.toml --out $(BUILD)/signoff_top || status=1; \
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-ec_pair signoff-plain-ec_pair SIGNOFF_JOBS=7 || status=1; \
+	$(MAKE) --no-print-directory -j3 --output-sync=target signoff-ec_top signoff-plain-ec_top project-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# Sign-off runs
+# Each level is signed off at the release bars, where only its own
+# testbench counts for mutants and coverage, and by the plain run of
+# release 1.2, where the extra testbenches count too. Both runs of a level
+# go side by side, each into its own folder.
+SIGNOFF_JOBS ?= 5
+
+.PHONY: signoff-ec_pair signoff-plain-ec_pair signoff-ec_top signoff-plain-ec_top project-checks
+signoff-ec_pair:
+	signoff run signoff/ec_pair.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_pair
+
+signoff-plain-ec_pair:
+	signoff run signoff/ec_pair.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_plain_pair
+
+signoff-ec_top:
+	signoff run signoff/ec_top.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_top
+
+signoff-plain-ec_top:
+	signoff run signoff/ec_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_plain_top
+
+# Project checks on the released netlists
+project-checks:
+	status=0; \
 	$(MAKE) --no-print-directory scan-sim-ec_pair SCAN_PAIR_NETLIST=$(FINAL_PAIR_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory scan-sim-ec_top SCAN_PAIR_NETLIST=$(FINAL_PAIR_NETLIST) \
 	    SCAN_TOP_NETLIST=$(FINAL_TOP_NETLIST) || status=1; \
@@ -108,7 +134,6 @@ signoff:
 	$(MAKE) --no-print-directory checkers || status=1; \
 	$(MAKE) --no-print-directory clock-report flat-timing idle-power || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # DRC with the kit's extra rules

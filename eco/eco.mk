@@ -152,8 +152,28 @@ signoff-eco:
 	$(MAKE) --no-print-directory abstract-ec_pair_eco
 	$(MAKE) --no-print-directory gds-ec_top_eco
 	status=0; \
-	signoff run signoff/ec_pair_eco.toml --out $(BUILD)/signoff_pair_eco || status=1; \
-	signoff run signoff/ec_top_eco.toml --out $(BUILD)/signoff_top_eco || status=1; \
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-ec_pair_eco signoff-plain-ec_pair_eco SIGNOFF_JOBS=7 || status=1; \
+	$(MAKE) --no-print-directory -j3 --output-sync=target signoff-ec_top_eco signoff-plain-ec_top_eco project-checks-eco || status=1; \
+	exit $$status
+
+# Sign-off runs of the patched levels
+# As for the released levels, at the release bars and plain.
+.PHONY: signoff-ec_pair_eco signoff-plain-ec_pair_eco signoff-ec_top_eco signoff-plain-ec_top_eco project-checks-eco
+signoff-ec_pair_eco:
+	signoff run signoff/ec_pair_eco.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_pair_eco
+
+signoff-plain-ec_pair_eco:
+	signoff run signoff/ec_pair_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_plain_pair_eco
+
+signoff-ec_top_eco:
+	signoff run signoff/ec_top_eco.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_top_eco
+
+signoff-plain-ec_top_eco:
+	signoff run signoff/ec_top_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_plain_top_eco
+
+# Project checks on the patched netlists
+project-checks-eco:
+	status=0; \
 	$(MAKE) --no-print-directory sim-ec_pair_eco || status=1; \
 	$(MAKE) --no-print-directory reports-ec_pair_eco || status=1; \
 	$(MAKE) --no-print-directory handoff-ec_pair_eco || status=1; \
@@ -174,7 +194,7 @@ picture-ec_pair_eco:
 # Every run must pass on the patched netlist, and the spacing run must fail
 # on the released one, which shows that it sees the fault.
 ECO_BENCH = $(ECO_SRC)/tb/ec_pair_tb.sv
-ECO_BENCH_RUNS = +test=registers +test=frames +test=loads +test=loads,+seed=2 +test=saturation +test=spacing
+ECO_BENCH_RUNS = +test=registers +test=frames +test=loads +test=loads,+seed=2 +test=saturation +test=traffic +test=traffic,+seed=2 +test=spacing
 
 .PHONY: bench-ec_pair_eco
 bench-ec_pair_eco: $(ECO_SRC)/.patched
