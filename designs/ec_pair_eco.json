@@ -35,6 +35,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
+      "+test=workload",
       "+test=registers",
       "+test=frames",
       "+test=loads",
