@@ -8,7 +8,7 @@ ec_pair,exceptions,6
 ec_pair,hold_slack_ns,0.090026
 ec_pair,max_delays_ns,47.142
 ec_pair,period_ns,7.142
-ec_pair,power_mw,37.1605
+ec_pair,power_mw,46.814
 ec_pair,setup_slack_ns,0.843502
 ec_pair,synth_cells,18190
 ec_pair,timed_endpoints,20573
@@ -22,7 +22,7 @@ ec_pair_eco,exceptions,6
 ec_pair_eco,hold_slack_ns,0.090017
 ec_pair_eco,max_delays_ns,47.142
 ec_pair_eco,period_ns,7.142
-ec_pair_eco,power_mw,37.1617
+ec_pair_eco,power_mw,46.8155
 ec_pair_eco,setup_slack_ns,0.81927
 ec_pair_eco,synth_cells,18194
 ec_pair_eco,timed_endpoints,20573
@@ -38,7 +38,7 @@ ec_top,exceptions,16
 ec_top,hold_slack_ns,0.069181
 ec_top,max_delays_ns,117.142
 ec_top,period_ns,7.142
-ec_top,power_mw,164.149
+ec_top,power_mw,202.763
 ec_top,setup_slack_ns,0.33301
 ec_top,synth_cells,33893
 ec_top,timed_endpoints,34780
