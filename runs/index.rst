@@ -99,3 +99,4 @@ Records
    release_1_1
    ec_pair_eco_function
    release_1_2
+   release_1_3

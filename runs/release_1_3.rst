@@ -1,0 +1,131 @@
+Release 1.3, sign-off at the release bars
+=========================================
+
+These runs sign off the four configurations with ``--release``, where only
+each level's own testbench counts for mutants and coverage, and plainly as
+release 1.2 did. The layouts are those of release 1.1, rebuilt from the RTL
+by a clean clone of commit ``e64ade4``; no later commit changes an input of
+the layout flow.
+
+.. image:: images/release_1_3_ec_pair_routed.png
+   :width: 480
+
+The routed ec_pair of this build, drawn from its final DEF with
+``flow/common/picture.tcl``.
+
+The candidate run
+-----------------
+
+A clean clone of ``e64ade4`` with an empty build folder ran ``make
+signoff``. Both levels reached GDS in 12 minutes. Both runs of ec_pair then
+failed at gate level, in power, in IR drop, in the sweep goal and in the
+record, because its new own testbench held the scan outputs at 0, which the
+routed netlist drives from the last flop of each chain, and had no workload
+run. The run was stopped there.
+
+.. code-block:: text
+
+   fail final/test=registers: fails from seed1, seed2, seed3, ones: BENCH FAIL 18375 errors, after: ERROR at edge 1130: scan_out 11
+   error run: the workload test=registers fails on the final netlist
+   error bench_sweep_cycles: this run measured no figure bench_sweep_cycles
+   SIGNOFF FAIL ec_pair (not signed off): 25 passed; failed: gatesim, power, ir, goals, record
+
+Commit ``f4e5c9c`` leaves the scan outputs unjudged and adds the run
++test=workload: the coefficients loaded, the history filled, then 500
+frames at D = 4 with adaptation on, 10 edges after each frame's end. It
+prints the sweep figure (94). The partition's power now comes from its own
+workload instead of the top's testbench around u_pair0, and went from
+37.16 mW to 46.81 mW, so ``runs/signoff.csv`` was recorded again with
+``--record``: the partitions' power from ``--only bench,power`` runs, and
+the tops' power from their whole plain runs below, which read it from the
+partitions' reports.
+
+The runs
+--------
+
+Each configuration ran on the candidate's build from a checkout of
+``690e4d0`` with the new figures, with ``--release`` and plainly, two or
+three runs side by side.
+
+Each configuration ran on the candidate's build from a checkout of
+``690e4d0``, with ``--release`` and plainly, two or three runs side by
+side. ec_top's plain run wrote its new power (202.76 mW, four partitions at
+46.81 mW and the top's own 15.51 mW) with ``--record``.
+
+.. code-block:: text
+
+   SIGNOFF PASS ec_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults           (--release)
+   SIGNOFF PASS ec_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults           (plain)
+   SIGNOFF FAIL ec_top (not signed off): 30 passed; failed: mutants, record                   (--release)
+   SIGNOFF PASS ec_top: 31 passed; not applicable: frozen, rebuilt, record                    (plain, --record)
+   SIGNOFF PASS ec_pair_eco: 31 passed; not applicable: rebuilt, levels, faults               (--release)
+   SIGNOFF PASS ec_pair_eco: 31 passed; not applicable: rebuilt, levels, faults               (plain)
+   ir       ec_top 0.177% (at most 1.25), 2.12 mV at u_pair2
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 2 set aside)   (ec_top, --release)
+   86.667 % (at least 85), 26 of 30 caught (5 others proved equivalent, 1 set aside)             (ec_pair, --release)
+
+ec_top's release run also failed its record check, because it started
+while ``runs/signoff.csv`` still held the top's power of a ``--only`` run
+(15.51 mW, without the partitions), which the plain run then recorded
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - mutants at the release bar, before
+     - mutants at the release bar, now
+     - verdict with ``--release``
+     - plain verdict
+   * - ec_pair
+     - 25 of 30, 18 of 20 (FAIL)
+     - 26 of 30, 19 of 20
+     - PASS
+     - PASS
+   * - ec_pair_eco
+     - 25 of 30, 17 of 20
+     - 26 of 30, 19 of 20
+     - PASS
+     - PASS
+   * - ec_top
+     - 24 of 30, 18 of 20 (FAIL)
+     - 25 of 30, 18 of 20
+     - FAIL on mutants
+     - PASS, 27 of 30 and 18 of 20
+   * - ec_top_eco
+     - 25 of 30, 18 of 20
+     - not run
+     - not run
+     - see below
+
+The "before" column is release 1.2's sources: a ``--release`` run of each
+released level on release 1.2's build, and for the patched levels the
+share of their own testbench that release 1.2's plain runs printed.
+
+Attempts on ec_top's survivors
+------------------------------
+
+* ``patience`` from 3 to 10, in a mutant run of the top without its extra
+  testbench: the proof kept its limit of 20 CPU seconds and the set-aside
+  analysis its 42, and the same six survived.
+* Second trainings of pair 3, ``rst_dsp_n`` pulsed 6 to 30 cycles after a
+  bring-up's CTRL write and during a coefficient load, and all four pairs
+  at D = 2, 3 and 4 with a reset and a second bring-up between, on the
+  mutated design: no port differed for mutants 13, 16 and 32.
+* Every output port hashed at each clk_dsp edge with mutant 26 and 27
+  forced on the RTL, in the runs pair_updown, resets, train_restart,
+  random_start, regs and slips: the same as without them.
+
+What is open
+------------
+
+* A ``make signoff`` from a clean checkout of the final commit has not run
+  to its end. The runs above used the candidate's layouts, which that
+  commit rebuilds the same, and the sources of ``690e4d0``.
+* ec_top_eco was not run at the release bar. Its plain run with
+  ``--record``, for its new power, had not ended when this record was
+  written, so its row in ``runs/signoff.csv`` is not yet renewed.
+* ec_top misses the release bar on mutants, as the README says.
+* CI was run once on ``e64ade4``, beside the candidate run and niced:
+  ``11 passed, 0 failed`` after 1,530 s. It was not timed alone.
