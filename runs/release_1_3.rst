@@ -97,7 +97,7 @@ again.
      - 25 of 30, 18 of 20
      - not run
      - not run
-     - see below
+     - PASS (``--record``)
 
 The "before" column is release 1.2's sources: a ``--release`` run of each
 released level on release 1.2's build, and for the patched levels the
@@ -124,8 +124,8 @@ What is open
   to its end. The runs above used the candidate's layouts, which that
   commit rebuilds the same, and the sources of ``690e4d0``.
 * ec_top_eco was not run at the release bar. Its plain run with
-  ``--record``, for its new power, had not ended when this record was
-  written, so its row in ``runs/signoff.csv`` is not yet renewed.
+  ``--record`` gave ``SIGNOFF PASS ec_top_eco: 30 passed; not applicable:
+  frozen, rebuilt, faults, record`` and renewed its power (202.77 mW).
 * ec_top misses the release bar on mutants, as the README says.
 * CI was run once on ``e64ade4``, beside the candidate run and niced:
   ``11 passed, 0 failed`` after 1,530 s. It was not timed alone.

@@ -55,7 +55,7 @@ ec_top_eco,exceptions,16
 ec_top_eco,hold_slack_ns,0.069181
 ec_top_eco,max_delays_ns,117.142
 ec_top_eco,period_ns,7.142
-ec_top_eco,power_mw,164.154
+ec_top_eco,power_mw,202.769
 ec_top_eco,setup_slack_ns,0.33301
 ec_top_eco,synth_cells,33893
 ec_top_eco,timed_endpoints,34780
