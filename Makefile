@@ -89,18 +89,34 @@ ci-step-%:
 
 # Full build and sign-off of both levels
 # Every step runs, and the target fails at the end if any of them failed.
-# The functional ECO of ec_pair and the sign-off of both patched levels
-# follow the released build.
+# Both levels are built, the functional ECO of ec_pair is applied, and the
+# sign-off runs go in two rounds: the four partition runs side by side, then
+# the four top runs beside the project's own checks, since a top run reads
+# its partition's report. Each run has SIGNOFF_JOBS jobs (3), so that a
+# round keeps about 12 of the 15 cores busy.
 FINAL_PAIR_NETLIST = $(PAIR_DIR)/ec_pair_final.v
 FINAL_TOP_NETLIST = $(TOP_DIR)/ec_top_final.v
 signoff:
 	$(MAKE) --no-print-directory final-ec_pair
 	$(MAKE) --no-print-directory abstract-ec_pair
 	$(MAKE) --no-print-directory final-ec_top
+	$(MAKE) --no-print-directory eco-function-ec_pair
+	$(MAKE) --no-print-directory abstract-ec_pair_eco
+	$(MAKE) --no-print-directory gds-ec_top_eco
 	status=0; \
-	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-ec_pair signoff-plain-ec_pair SIGNOFF_JOBS=7 || status=1; \
-	$(MAKE) --no-print-directory -j3 --output-sync=target signoff-ec_top signoff-plain-ec_top project-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory -j4 --output-sync=target SIGNOFF_JOBS=3 \
+	    signoff-ec_pair signoff-plain-ec_pair signoff-ec_pair_eco signoff-plain-ec_pair_eco || status=1; \
+	$(MAKE) --no-print-directory -j5 --output-sync=target SIGNOFF_JOBS=3 \
+	    signoff-ec_top signoff-plain-ec_top signoff-ec_top_eco signoff-plain-ec_top_eco project-checks-all || status=1; \
+	exit $$status
+
+# The project's own checks on the released and the patched netlists, one
+# after the other, since they share folders of the build
+.PHONY: project-checks-all
+project-checks-all:
+	status=0; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	$(MAKE) --no-print-directory project-checks-eco || status=1; \
 	exit $$status
 
 # Sign-off runs
