@@ -164,3 +164,36 @@ activity-window:
 	    grep -E "link started|first strobe|outputs checked" $$log | sed "s/^/activity-window: $$run /"; \
 	    if [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then echo "activity-window: FAIL $$run, see $$log"; status=1; fi; \
 	done; exit $$status
+
+# One run of a level's testbench at RTL
+# BENCH_DESIGN is the description whose RTL and testbench files the run
+# reads (design.json or one in designs/), BENCH_RUN the run's plusargs and
+# BENCH_PERIOD_NS the clk_dsp period, which goes last as in sign-off and
+# defaults to the description's first clock. A description of the patched
+# sources names the copy in build/eco/src, so that copy is brought up to
+# date first. The run starts from the project's root, where the testbench
+# finds its data, and passes on a clean exit with BENCH PASS as the last line.
+BENCH_DESIGN ?= design.json
+BENCH_RUN ?= +test=workload
+BENCH_DIR ?= $(BUILD)/bench
+BENCH_PERIOD_NS ?= $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(BENCH_DESIGN))
+bench_json = $(shell $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); print($(1))' $(BENCH_DESIGN))
+BENCH_TOP = $(call bench_json,design["bench"]["top"])
+BENCH_SOURCES = $(call bench_json," ".join(design["files"] + design["bench"]["files"]))
+BENCH_RUN_DIR = $(BENCH_DIR)/$(basename $(notdir $(BENCH_DESIGN)))_$(BENCH_PERIOD_NS)ns
+
+.PHONY: bench-rtl
+bench-rtl:
+	@if grep -q "build/eco/src" $(BENCH_DESIGN); then $(MAKE) --no-print-directory eco-source > /dev/null; fi
+	@mkdir -p $(BENCH_RUN_DIR)
+	@printf '%s\n' -DFUNCTIONAL $(GATE_MODELS) $(BENCH_SOURCES) > $(BENCH_RUN_DIR)/files.f
+	@log=$(BENCH_RUN_DIR)/$$(echo '$(BENCH_RUN)' | sed -e 's/^+//' -e 's/ +/,/g').log; \
+	echo "bench: $(BENCH_TOP) of $(BENCH_DESIGN), $(BENCH_RUN) at $(BENCH_PERIOD_NS) ns, log in $$log"; \
+	start=$$(date +%s); \
+	$(SIM_RUN) -f $(BENCH_RUN_DIR)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps $(BENCH_RUN) +period_ns=$(BENCH_PERIOD_NS) \
+	    > $$log 2>&1; status=$$?; \
+	grep -E "^(FIGURE|BENCH|ERROR|%Error)|\] error:|converter phases" $$log | cut -c1-300 | head -20; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "bench: PASS $(BENCH_RUN) at $(BENCH_PERIOD_NS) ns after $$seconds s"; \
+	else echo "bench: FAIL $(BENCH_RUN) at $(BENCH_PERIOD_NS) ns, exit $$status after $$seconds s, see $$log"; false; fi
