@@ -330,6 +330,81 @@ check-gates:
 early-ec_pair:
 	signoff run signoff/ec_pair.toml --early $(PAIR_PLACED_DEF) --out $(BUILD)/early_pair
 
+# Routed levels that the reports below read
+# ROUTED_BUILD may name another build folder, which is only read.
+ROUTED_BUILD ?= $(BUILD)
+ROUTED_SRAM_LIBS = $(SRAM_DIR)/lib
+ROUTED_DB_ec_pair = $(ROUTED_BUILD)/ec_pair/orfs/results/ihp-sg13g2/ec_pair/eco/6_final.odb
+ROUTED_DB_ec_top = $(ROUTED_BUILD)/ec_top/orfs/results/ihp-sg13g2/ec_top/eco/6_final.odb
+ROUTED_SPEF_ec_pair = $(ROUTED_BUILD)/ec_pair/orfs/results/ihp-sg13g2/ec_pair/eco/6_1_fill
+ROUTED_SPEF_ec_top = $(ROUTED_BUILD)/ec_top/orfs/results/ihp-sg13g2/ec_top/eco/6_1_fill
+ROUTED_LIBS_ec_pair_slow = $(STD_SLOW_LIB) $(PAIR_SRAM_SLOW)
+ROUTED_LIBS_ec_pair_fast = $(STD_FAST_LIB) $(PAIR_SRAM_FAST)
+ROUTED_LIBS_ec_top_slow = $(STD_SLOW_LIB) $(ROUTED_SRAM_LIBS)/$(TOP_SRAM)_slow_1p08V_125C.lib \
+	$(ROUTED_BUILD)/ec_pair/abstract/ec_pair_slow.lib
+ROUTED_LIBS_ec_top_fast = $(STD_FAST_LIB) $(ROUTED_SRAM_LIBS)/$(TOP_SRAM)_fast_1p32V_m55C.lib \
+	$(ROUTED_BUILD)/ec_pair/abstract/ec_pair_fast.lib
+
+# Released constraints before and after a change of the constraint files
+# The constraints of CONSTRAINTS_BASE and those of CONSTRAINTS_AFTER are
+# timed on the routed levels of ROUTED_BUILD in the two sign-off modes and
+# the layout flow's mode, at the slow and fast corners. The target fails
+# unless every report is the same.
+CONSTRAINTS_BASE ?= c52cf4d
+CONSTRAINTS_AFTER ?= constraints
+COMPARE_DIR = $(BUILD)/constraints_compare
+COMPARE_MODES = func shift layout
+COMPARE_CASES = $(foreach level,ec_pair ec_top,$(foreach mode,$(COMPARE_MODES),$(foreach corner,slow fast,$(level)_$(mode)_$(corner))))
+
+# Arguments: before or after, level, mode, corner.
+define compare_case
+	@echo "compare-constraints: $(1) $(2) $(3) $(4)"
+	@env -u SDC_GRADE -u SDC_MODE -u SIGNOFF_MODE \
+	    CONSTRAINT_TIMING_DB=$(ROUTED_DB_$(2)) CONSTRAINT_TIMING_LIBS="$(ROUTED_LIBS_$(2)_$(4))" \
+	    CONSTRAINT_TIMING_SDC=$(COMPARE_DIR)/$(1)/constraints/$(2)$(if $(filter layout,$(3)),,_$(3)).sdc \
+	    CONSTRAINT_TIMING_SPEF=$(ROUTED_SPEF_$(2)).$(4).spef CONSTRAINT_TIMING_OUT=$(COMPARE_DIR)/$(1)/$(2)_$(3)_$(4).txt \
+	    $(PNR_RUN) scripts/constraint_timing.tcl > $(COMPARE_DIR)/$(1)/$(2)_$(3)_$(4).log 2>&1 \
+	    || { tail -20 $(COMPARE_DIR)/$(1)/$(2)_$(3)_$(4).log; exit 1; }
+
+endef
+
+.PHONY: compare-constraints
+compare-constraints:
+	rm -rf $(COMPARE_DIR)
+	mkdir -p $(COMPARE_DIR)/before $(COMPARE_DIR)/after
+	git archive $(CONSTRAINTS_BASE) constraints | tar -x -C $(COMPARE_DIR)/before
+	cp -r $(CONSTRAINTS_AFTER)/. $(COMPARE_DIR)/after/constraints
+	$(foreach version,before after,$(foreach level,ec_pair ec_top,$(foreach mode,$(COMPARE_MODES),$(foreach corner,slow fast,$(call compare_case,$(version),$(level),$(mode),$(corner))))))
+	@status=0; for case in $(COMPARE_CASES); do \
+	    if cmp -s $(COMPARE_DIR)/before/$$case.txt $(COMPARE_DIR)/after/$$case.txt; then \
+	        echo "compare-constraints: $$case same"; \
+	    else \
+	        echo "compare-constraints: FAIL $$case differs"; \
+	        diff $(COMPARE_DIR)/before/$$case.txt $(COMPARE_DIR)/after/$$case.txt | head -20; status=1; \
+	    fi; \
+	done; exit $$status
+
+# Partition port budgets measured on the routed levels
+# The partition's side of each budget is read from the routed partition,
+# and the top's side from the routed top through the partition's slow
+# view, both at the slow corner in func mode.
+BUDGET_DIR = $(BUILD)/port_budgets
+
+.PHONY: port-budgets
+port-budgets:
+	mkdir -p $(BUDGET_DIR)
+	env -u SDC_GRADE BUDGET_LEVEL=ec_pair BUDGET_OUT=$(BUDGET_DIR)/ec_pair.txt BUDGET_DB=$(ROUTED_DB_ec_pair) \
+	    BUDGET_LIBS="$(ROUTED_LIBS_ec_pair_slow)" BUDGET_SDC=$(REPO)/constraints/ec_pair_func.sdc \
+	    BUDGET_SPEF=$(ROUTED_SPEF_ec_pair).slow.spef \
+	    $(PNR_RUN) scripts/port_budgets.tcl > $(BUDGET_DIR)/ec_pair.log 2>&1 || { tail -20 $(BUDGET_DIR)/ec_pair.log; exit 1; }
+	grep "^port_budgets: partition" $(BUDGET_DIR)/ec_pair.log
+	env -u SDC_GRADE BUDGET_LEVEL=ec_top BUDGET_OUT=$(BUDGET_DIR)/ec_top.txt BUDGET_DB=$(ROUTED_DB_ec_top) \
+	    BUDGET_INSERTION=$$(awk '$$1 == "insertion" { print $$2 }' $(BUDGET_DIR)/ec_pair.txt) \
+	    BUDGET_LIBS="$(ROUTED_LIBS_ec_top_slow)" BUDGET_SDC=$(REPO)/constraints/ec_top_func.sdc \
+	    BUDGET_SPEF=$(ROUTED_SPEF_ec_top).slow.spef \
+	    $(PNR_RUN) scripts/port_budgets.tcl > $(BUDGET_DIR)/ec_top.log 2>&1 || { tail -20 $(BUDGET_DIR)/ec_top.log; exit 1; }
+	grep "^port_budgets: top" $(BUDGET_DIR)/ec_top.log
+
 include tools/tools.mk
 include tools/sim.mk
 include tools/equiv.mk

@@ -17,9 +17,26 @@ if {$sdc_mode ni {func shift layout}} {
     error "ec_pair.sdc: unknown mode $sdc_mode"
 }
 
+# Select the grade
+# The 140 MHz grade is the default. The 160 MHz grade's mode files set
+# sdc_grade, and its layout flow sets SDC_GRADE. The grades differ only in
+# clk_dsp's functional period and in the port budgets below.
+if {![info exists sdc_grade]} {
+    if {[info exists ::env(SDC_GRADE)]} {
+        set sdc_grade $::env(SDC_GRADE)
+    } else {
+        set sdc_grade 140
+    }
+}
+if {$sdc_grade ni {140 160}} {
+    error "ec_pair.sdc: unknown grade $sdc_grade"
+}
+
 # clk_dsp
 if {$sdc_mode eq "shift"} {
     set dsp_period 40.0
+} elseif {$sdc_grade eq "160"} {
+    set dsp_period 6.25
 } else {
     set dsp_period 7.142
 }
@@ -61,27 +78,37 @@ set_timing_derate -late 1.05 -net_delay
 # 7.142 ns, 0.2 ns is uncertainty, 4.6 ns is left to the hub (clock to
 # output, repeaters along up to 2.5 mm of channel, skew between the levels
 # and the hub's setup) and 2.342 ns to the partition's pin-side buffer and
-# register. Budgets count from the mean clock arrival of the partition.
+# register. At 6.25 ns the hub keeps 3.7 ns before an input and 3.1 ns
+# after an output, and the partition 2.35 and 2.95 ns, split from the
+# routed top's delays (Floorplan and clock structure, section "Port
+# budgets"). Budgets count from the mean clock arrival of the partition.
+if {$sdc_grade eq "160"} {
+    set hub_input 3.7
+    set hub_output 3.1
+} else {
+    set hub_input 4.6
+    set hub_output 4.6
+}
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_dsp]
 set data_inputs [get_ports {bc_* ld_sel ld_valid ld_write ld_addr* ld_wdata*}]
 set data_outputs [get_ports {ld_rvalid ld_rdata* pair_ready rep_*}]
-set_input_delay {*}$outside -max 4.6 $data_inputs
+set_input_delay {*}$outside -max $hub_input $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
-set_output_delay {*}$outside -max 4.6 $data_outputs
+set_output_delay {*}$outside -max $hub_output $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs
 
 # Scan ports
 # The chains run on clk_dsp and leave through a register next to the pin.
-set_input_delay {*}$outside -max 4.6 [get_ports scan_in*]
+set_input_delay {*}$outside -max $hub_input [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 4.6 [get_ports scan_out*]
+set_output_delay {*}$outside -max $hub_output [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # Free test controls in layout
 # scan_en is timed like a clk_dsp input so that it gets a buffer tree.
 if {$sdc_mode eq "layout"} {
-    set_input_delay {*}$outside -max 4.6 [get_ports scan_en]
+    set_input_delay {*}$outside -max $hub_input [get_ports scan_en]
     set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
     set_input_delay 0.0 -clock clk_dsp [get_ports test_mode]
     # Bound test_mode to one cycle: it changes only while the clocks are stopped.

@@ -1,4 +1,5 @@
 # ec_pair shift mode
 
 set sdc_mode shift
+set sdc_grade 140
 source [file join [file dirname [info script]] ec_pair.sdc]

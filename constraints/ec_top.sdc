@@ -17,6 +17,21 @@ if {$sdc_mode ni {func shift layout}} {
     error "ec_top.sdc: unknown mode $sdc_mode"
 }
 
+# Select the grade
+# The 140 MHz grade is the default. The 160 MHz grade's mode files set
+# sdc_grade, and its layout flow sets SDC_GRADE. The grades differ only in
+# clk_dsp's functional period.
+if {![info exists sdc_grade]} {
+    if {[info exists ::env(SDC_GRADE)]} {
+        set sdc_grade $::env(SDC_GRADE)
+    } else {
+        set sdc_grade 140
+    }
+}
+if {$sdc_grade ni {140 160}} {
+    error "ec_top.sdc: unknown grade $sdc_grade"
+}
+
 # Clocks
 # Scan shift runs all three clocks at 25 MHz.
 if {$sdc_mode eq "shift"} {
@@ -24,7 +39,7 @@ if {$sdc_mode eq "shift"} {
     set afe_period 40.0
     set apb_period 40.0
 } else {
-    set dsp_period 7.142
+    set dsp_period [expr {$sdc_grade eq "160" ? 6.25 : 7.142}]
     set afe_period 50.0
     set apb_period 20.0
 }
