@@ -385,16 +385,17 @@ compare-constraints:
 	done; exit $$status
 
 # Partition port budgets measured on the routed levels
-# The partition's side of each budget is read from the routed partition,
-# and the top's side from the routed top through the partition's slow
-# view, both at the slow corner in func mode.
+# The partition's side of each budget is read from the routed partition in
+# the layout flow's mode, where the scan inputs are timed too, and the
+# top's side from the routed top in func mode through the partition's slow
+# view, both at the slow corner.
 BUDGET_DIR = $(BUILD)/port_budgets
 
 .PHONY: port-budgets
 port-budgets:
 	mkdir -p $(BUDGET_DIR)
-	env -u SDC_GRADE BUDGET_LEVEL=ec_pair BUDGET_OUT=$(BUDGET_DIR)/ec_pair.txt BUDGET_DB=$(ROUTED_DB_ec_pair) \
-	    BUDGET_LIBS="$(ROUTED_LIBS_ec_pair_slow)" BUDGET_SDC=$(REPO)/constraints/ec_pair_func.sdc \
+	env -u SDC_GRADE -u SDC_MODE -u SIGNOFF_MODE BUDGET_LEVEL=ec_pair BUDGET_OUT=$(BUDGET_DIR)/ec_pair.txt \
+	    BUDGET_DB=$(ROUTED_DB_ec_pair) BUDGET_LIBS="$(ROUTED_LIBS_ec_pair_slow)" BUDGET_SDC=$(REPO)/constraints/ec_pair.sdc \
 	    BUDGET_SPEF=$(ROUTED_SPEF_ec_pair).slow.spef \
 	    $(PNR_RUN) scripts/port_budgets.tcl > $(BUDGET_DIR)/ec_pair.log 2>&1 || { tail -20 $(BUDGET_DIR)/ec_pair.log; exit 1; }
 	grep "^port_budgets: partition" $(BUDGET_DIR)/ec_pair.log

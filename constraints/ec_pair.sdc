@@ -85,9 +85,13 @@ set_timing_derate -late 1.05 -net_delay
 if {$sdc_grade eq "160"} {
     set hub_input 3.7
     set hub_output 3.1
+    set chain_input 5.25
+    set chain_output 4.55
 } else {
     set hub_input 4.6
     set hub_output 4.6
+    set chain_input 4.6
+    set chain_output 4.6
 }
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_dsp]
@@ -100,9 +104,12 @@ set_output_delay {*}$outside -min 0.0 $data_outputs
 
 # Scan ports
 # The chains run on clk_dsp and leave through a register next to the pin.
-set_input_delay {*}$outside -max $hub_input [get_ports scan_in*]
+# Outside the partition they cross the top from its left edge, whose own
+# scan ports take 3.2 ns, so at 6.25 ns the partition keeps only 0.8 ns
+# after a scan input and 1.5 ns before a scan output.
+set_input_delay {*}$outside -max $chain_input [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $hub_output [get_ports scan_out*]
+set_output_delay {*}$outside -max $chain_output [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # Free test controls in layout

@@ -27,6 +27,7 @@ set groups {
     load_in {input {ld_sel ld_valid ld_write ld_addr* ld_wdata*}}
     load_out {output {ld_rvalid ld_rdata* pair_ready}}
     replica {output {rep_valid rep_data*}}
+    scan_in {input {scan_in*}}
     scan_out {output {scan_out*}}
 }
 

@@ -41,12 +41,25 @@ reason = "the partition's reset is asserted asynchronously and released through 
 
 # Partition ports, registered at both ends
 # The hub keeps 3.7 ns before an input and 3.1 ns after an output of the
-# 6.25 ns cycle (Floorplan and clock structure, section "Port budgets").
+# 6.25 ns cycle, and the top 5.25 and 4.55 ns around the scan chains
+# (Floorplan and clock structure, section "Port budgets").
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 3.7]
 output_ns = [0.0, 3.1]
 driver = "sg13g2_buf_2"
+load_ff = 120
+against = "mean"
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 5.25]
+driver = "sg13g2_buf_2"
+against = "mean"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 4.55]
 load_ff = 120
 against = "mean"
 
