@@ -431,3 +431,6 @@ $(PAIR_ECO_RESULTS)/6_1_fill.odb: $(PAIR_RESULTS)/6_final.odb flow/common/eco.tc
 
 # Functional ECO of ec_pair, on a patched copy of the sources
 include eco/eco.mk
+
+# 160 MHz grade
+include flow/grade_160.mk

@@ -1,0 +1,276 @@
+# 160 MHz grade
+
+# Folders of the grade
+# Each stage of the flow keeps its database in the work folder, and no
+# released folder is written.
+PAIR_160_DIR = $(BUILD)/ec_pair_160
+PAIR_160_NETLIST = $(PAIR_160_DIR)/synth/ec_pair.v
+PAIR_160_FLOORPLAN = $(PAIR_160_DIR)/floorplan
+PAIR_160_WORK = $(PAIR_160_DIR)/orfs
+PAIR_160_RESULTS = $(call layout_results,$(PAIR_160_WORK),ec_pair)
+PAIR_160_LOGS = $(PAIR_160_WORK)/logs/ihp-sg13g2/ec_pair/base
+PAIR_160_ABSTRACT = $(PAIR_160_DIR)/abstract
+PAIR_160_REPORTS = $(PAIR_160_DIR)/reports
+TOP_160_DIR = $(BUILD)/ec_top_160
+TOP_160_NETLIST = $(TOP_160_DIR)/synth/ec_top.v
+TOP_160_GENERATED = $(TOP_160_DIR)/floorplan
+TOP_160_WORK = $(TOP_160_DIR)/orfs
+TOP_160_RESULTS = $(call layout_results,$(TOP_160_WORK),ec_top)
+TOP_160_LOGS = $(TOP_160_WORK)/logs/ihp-sg13g2/ec_top/base
+TOP_160_REPORTS = $(TOP_160_DIR)/reports
+ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+.PHONY: synth-ec_pair_160 floorplan-ec_pair_160 place-ec_pair_160 cts-ec_pair_160 grt-ec_pair_160 abstract-ec_pair_160 \
+	timing-ec_pair_160 congestion-ec_pair_160 picture-ec_pair_160 layout-ec_pair_160 \
+	synth-ec_top_160 floorplan-ec_top_160 place-ec_top_160 cts-ec_top_160 grt-ec_top_160 \
+	timing-ec_top_160 congestion-ec_top_160 picture-ec_top_160 layout-ec_top_160 \
+	bench-ec_pair_160 bench-ec_top_160 early-ec_pair_160 early-ec_top_160
+
+# Synthesis at 6.25 ns
+# The released script and settings read the grade's constraints. The
+# grade is exported to these two targets alone, because a target's
+# exported variables reach its prerequisites too, and a released netlist
+# must never be built with it.
+$(PAIR_160_NETLIST) $(TOP_160_NETLIST): export SDC_GRADE = 160
+
+$(PAIR_160_NETLIST): $(ECO_SRC)/.patched constraints/ec_pair.sdc tools/synth.tcl
+	$(call synthesize,ec_pair,$(ECO_PAIR_RTL),$(REPO)/constraints/ec_pair.sdc,,$(PAIR_SRAM_SLOW),$(TECH_LEF) $(STD_LEF) $(PAIR_SRAM_LEF),$(PAIR_160_DIR)/synth)
+
+$(TOP_160_NETLIST): $(ECO_SRC)/.patched constraints/ec_top.sdc tools/synth.tcl
+	$(call synthesize,ec_top,$(ECO_TOP_RTL),$(REPO)/constraints/ec_top.sdc,ec_pair,$(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib,$(TECH_LEF) $(STD_LEF) $(TOP_SRAM_LEF),$(TOP_160_DIR)/synth)
+
+synth-ec_pair_160: $(PAIR_160_NETLIST)
+
+synth-ec_top_160: $(TOP_160_NETLIST)
+
+# Outline and SRAM column of release 1.3
+# The plan comes from the released netlist, from which release 1.3 took its
+# outline. The grade's netlist is sized beside it, so that its log shows
+# the outline that the grade would ask for.
+PAIR_160_FLOORPLAN_ARGUMENTS = --lef $(TECH_LEF) --lef $(STD_LEF) --lef $(PAIR_SRAM_LEF) --lib $(STD_SLOW_LIB) --lib $(PAIR_SRAM_SLOW)
+
+$(PAIR_160_FLOORPLAN)/ec_pair_floorplan.mk: $(PAIR_NETLIST) $(PAIR_160_NETLIST) flow/floorplan/ec_pair_floorplan.py
+	mkdir -p $(PAIR_160_FLOORPLAN)/grade_netlist
+	openroad -python -exit -no_splash flow/floorplan/ec_pair_floorplan.py --netlist $(PAIR_NETLIST) $(PAIR_160_FLOORPLAN_ARGUMENTS) \
+	    --make-out $@ --tcl-out $(PAIR_160_FLOORPLAN)/ec_pair_floorplan.tcl \
+	    > $(PAIR_160_FLOORPLAN)/ec_pair_floorplan.log 2>&1 || (tail -20 $(PAIR_160_FLOORPLAN)/ec_pair_floorplan.log; exit 1)
+	openroad -python -exit -no_splash flow/floorplan/ec_pair_floorplan.py --netlist $(PAIR_160_NETLIST) $(PAIR_160_FLOORPLAN_ARGUMENTS) \
+	    --make-out $(PAIR_160_FLOORPLAN)/grade_netlist/ec_pair_floorplan.mk --tcl-out $(PAIR_160_FLOORPLAN)/grade_netlist/ec_pair_floorplan.tcl \
+	    > $(PAIR_160_FLOORPLAN)/grade_netlist/ec_pair_floorplan.log 2>&1 || (tail -20 $(PAIR_160_FLOORPLAN)/grade_netlist/ec_pair_floorplan.log; exit 1)
+	grep "^floorplan:" $(PAIR_160_FLOORPLAN)/ec_pair_floorplan.log
+	sed -n 's/^floorplan: /floorplan: grade netlist alone: /p' $(PAIR_160_FLOORPLAN)/grade_netlist/ec_pair_floorplan.log
+
+# ec_pair_160 layout
+# The partition's released settings and hooks, on the grade's netlist and
+# plan, with the grade in the router's environment.
+PAIR_160_FLOW_VARIABLES = EC_PAIR_NETLIST=$(PAIR_160_NETLIST) EC_PAIR_FLOORPLAN=$(PAIR_160_FLOORPLAN) SDC_GRADE=160
+pair_160_layout = $(call layout_stage,$(REPO)/flow/ec_pair/config.mk,$(PAIR_160_WORK),ec_pair,$(PAIR_160_FLOW_VARIABLES),$(1),$(PAIR_160_NETLIST) $(REPO)/constraints/ec_pair.sdc)
+
+floorplan-ec_pair_160: $(PAIR_160_FLOORPLAN)/ec_pair_floorplan.mk
+	$(call pair_160_layout,floorplan)
+
+place-ec_pair_160: floorplan-ec_pair_160
+	$(call pair_160_layout,place)
+	$(call layout_def,$(PAIR_160_RESULTS)/3_place.odb,$(PAIR_160_DIR)/ec_pair_placed.def,$(PAIR_160_DIR)/ec_pair_placed.v)
+
+cts-ec_pair_160: place-ec_pair_160
+	$(call pair_160_layout,cts)
+
+grt-ec_pair_160: cts-ec_pair_160
+	$(call pair_160_layout,grt)
+	$(call layout_def,$(PAIR_160_RESULTS)/5_1_grt.odb,$(PAIR_160_DIR)/ec_pair_grt.def,$(PAIR_160_DIR)/ec_pair_grt.v)
+
+# Views of the globally routed partition
+# Each corner is written in a session of its own, from the grade's
+# constraints without set_driving_cell. The partition has no detailed
+# wires yet, so the views take estimated ones.
+abstract-ec_pair_160:
+	test -f $(PAIR_160_RESULTS)/5_1_grt.odb || $(MAKE) --no-print-directory grt-ec_pair_160
+	mkdir -p $(PAIR_160_ABSTRACT)
+	grep -v set_driving_cell constraints/ec_pair.sdc > $(PAIR_160_ABSTRACT)/ec_pair_abstract.sdc
+	unset ABSTRACT_RCX_RULES; SDC_GRADE=160 \
+	$(call layout_abstract,$(PAIR_160_RESULTS)/5_1_grt.odb,slow,$(STD_SLOW_LIB) $(PAIR_SRAM_SLOW),$(PAIR_160_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_160_ABSTRACT))
+	unset ABSTRACT_RCX_RULES; SDC_GRADE=160 \
+	$(call layout_abstract,$(PAIR_160_RESULTS)/5_1_grt.odb,typ,$(STD_TYP_LIB) $(PAIR_SRAM_TYP),$(PAIR_160_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_160_ABSTRACT))
+	unset ABSTRACT_RCX_RULES; SDC_GRADE=160 \
+	$(call layout_abstract,$(PAIR_160_RESULTS)/5_1_grt.odb,fast,$(STD_FAST_LIB) $(PAIR_SRAM_FAST),$(PAIR_160_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_160_ABSTRACT))
+	ls $(PAIR_160_ABSTRACT)/ec_pair.lef $(PAIR_160_ABSTRACT)/ec_pair_slow.lib $(PAIR_160_ABSTRACT)/ec_pair_typ.lib $(PAIR_160_ABSTRACT)/ec_pair_fast.lib
+
+# Floorplan steps of the grade's top
+# The outline, the macro places, the pins and the fence come from the
+# released netlist, as in release 1.3. The clock cell steps name the gates'
+# enable cells, which synthesis names anew, so they come from the grade's
+# netlist. The outline that the grade's netlist alone would ask for is
+# kept in grade_netlist/ for comparison.
+TOP_160_LEFS = $(TECH_LEF) $(STD_LEF) $(TOP_SRAM_LEF) $(PAIR_160_ABSTRACT)/ec_pair.lef
+TOP_160_FLOORPLAN_ARGUMENTS = $(addprefix --lef ,$(TOP_160_LEFS)) --utilization $(EC_TOP_HUB_UTILIZATION) \
+	--stack $(EC_TOP_SRAM_STACK) --lower-band $(EC_TOP_LOWER_BAND)
+
+# The grade's own runs of the top's targets name this folder as theirs, and
+# there the top's rule for these steps is left alone.
+ifneq ($(EC_TOP_GENERATED),$(TOP_160_GENERATED))
+$(TOP_160_GENERATED)/ec_top_floorplan.tcl: $(TOP_NETLIST) $(TOP_160_NETLIST) $(PAIR_160_ABSTRACT)/ec_pair.lef \
+    flow/floorplan/ec_top_floorplan.py
+	mkdir -p $(TOP_160_GENERATED)/grade_netlist
+	openroad -python -no_splash -threads $(THREADS) -exit flow/floorplan/ec_top_floorplan.py \
+	    --netlist $(TOP_NETLIST) $(TOP_160_FLOORPLAN_ARGUMENTS) --tcl $@ --clock-tcl $(TOP_160_GENERATED)/released_netlist_clock.tcl \
+	    --make $(TOP_160_GENERATED)/ec_top_outline.mk --report $(TOP_160_GENERATED)/ec_top_outline.txt \
+	    > $(TOP_160_GENERATED)/ec_top_floorplan.log 2>&1 || (tail -20 $(TOP_160_GENERATED)/ec_top_floorplan.log; exit 1)
+	openroad -python -no_splash -threads $(THREADS) -exit flow/floorplan/ec_top_floorplan.py \
+	    --netlist $(TOP_160_NETLIST) $(TOP_160_FLOORPLAN_ARGUMENTS) --tcl $(TOP_160_GENERATED)/grade_netlist/ec_top_floorplan.tcl \
+	    --clock-tcl $(TOP_160_GENERATED)/ec_top_clock.tcl --make $(TOP_160_GENERATED)/grade_netlist/ec_top_outline.mk \
+	    --report $(TOP_160_GENERATED)/grade_netlist/ec_top_outline.txt \
+	    > $(TOP_160_GENERATED)/grade_netlist/ec_top_floorplan.log 2>&1 || (tail -20 $(TOP_160_GENERATED)/grade_netlist/ec_top_floorplan.log; exit 1)
+	grep "^die\|^hub\|^utilization" $(TOP_160_GENERATED)/ec_top_outline.txt
+	sed -n 's/^\(hub\|utilization of the hub\)/grade netlist alone, &/p' $(TOP_160_GENERATED)/grade_netlist/ec_top_outline.txt
+endif
+
+# ec_top_160 layout
+# The top's released targets run on the grade's netlist, views and
+# floorplan steps, in the grade's folders. The -o keeps the top's own rule
+# from deriving the outline again from the grade's netlist.
+TOP_160_VARIABLES = EC_TOP_BUILD=$(TOP_160_DIR) EC_TOP_WORK=$(TOP_160_WORK) EC_TOP_NETLIST=$(TOP_160_NETLIST) \
+	EC_TOP_GENERATED=$(TOP_160_GENERATED) EC_PAIR_ABSTRACT=$(PAIR_160_ABSTRACT) EC_PAIR_LEF=$(PAIR_160_ABSTRACT)/ec_pair.lef \
+	EC_PAIR_LIB_SLOW=$(PAIR_160_ABSTRACT)/ec_pair_slow.lib EC_PAIR_LIB_TYP=$(PAIR_160_ABSTRACT)/ec_pair_typ.lib \
+	EC_PAIR_LIB_FAST=$(PAIR_160_ABSTRACT)/ec_pair_fast.lib EC_TOP_THREADS=$(THREADS) SDC_GRADE=160 \
+	-o $(TOP_160_GENERATED)/ec_top_floorplan.tcl
+top_160_layout = $(MAKE) --no-print-directory $(1) $(TOP_160_VARIABLES)
+
+floorplan-ec_top_160: $(TOP_160_GENERATED)/ec_top_floorplan.tcl
+	$(call top_160_layout,floorplan-ec_top)
+
+place-ec_top_160: floorplan-ec_top_160
+	$(call top_160_layout,place-ec_top)
+	$(call layout_def,$(TOP_160_RESULTS)/3_place.odb,$(TOP_160_DIR)/ec_top_placed.def,$(TOP_160_DIR)/ec_top_placed.v)
+
+cts-ec_top_160: place-ec_top_160
+	$(call top_160_layout,cts-ec_top)
+
+grt-ec_top_160: cts-ec_top_160
+	$(call top_160_layout,grt-ec_top)
+	$(call layout_def,$(TOP_160_RESULTS)/5_1_grt.odb,$(TOP_160_DIR)/ec_top_grt.def,$(TOP_160_DIR)/ec_top_grt.v)
+
+# Timing of the placed and globally routed stages
+# One session for each stage, mode and corner, with the wire estimates
+# that the flow uses at that stage. The summary collects WNS, TNS and the
+# failing endpoints of every session.
+GRADE_160_LIBS_ec_pair_slow = $(STD_SLOW_LIB) $(PAIR_SRAM_SLOW)
+GRADE_160_LIBS_ec_pair_fast = $(STD_FAST_LIB) $(PAIR_SRAM_FAST)
+GRADE_160_LIBS_ec_top_slow = $(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(PAIR_160_ABSTRACT)/ec_pair_slow.lib
+GRADE_160_LIBS_ec_top_fast = $(STD_FAST_LIB) $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(PAIR_160_ABSTRACT)/ec_pair_fast.lib
+GRADE_160_STAGE_DB_place = 3_place.odb
+GRADE_160_STAGE_DB_grt = 5_1_grt.odb
+
+# Arguments: level, results folder, report folder, stage, mode, corner,
+# constraints of the mode without its mode, Liberty files.
+define stage_timing
+	@echo "timing: $(1) $(4) $(5) $(6)"
+	@STAGE_NAME=$(4) STAGE_CORNER=$(6) STAGE_DB=$(2)/$(GRADE_160_STAGE_DB_$(4)) STAGE_LIBS="$(8)" \
+	    STAGE_SDC=$(REPO)/constraints/$(7)_$(5).sdc STAGE_OUT=$(3)/$(4)_$(5)_$(6) \
+	    $(PNR_RUN) flow/common/stage_timing.tcl > $(3)/$(4)_$(5)_$(6).log 2>&1 \
+	    || { tail -20 $(3)/$(4)_$(5)_$(6).log; exit 1; }
+	@printf '%-6s %-6s %-5s %s\n' $(4) $(5) $(6) "$$(paste -sd ',' $(3)/$(4)_$(5)_$(6).summary.txt)" | tee -a $(3)/timing_summary.txt
+
+endef
+grade_160_timing_all = $(foreach stage,place grt,$(foreach mode,func shift,$(foreach corner,slow fast,\
+	$(call stage_timing,$(1),$(2),$(3),$(stage),$(mode),$(corner),$(1)_160,$(GRADE_160_LIBS_$(1)_$(corner))))))
+
+timing-ec_pair_160:
+	mkdir -p $(PAIR_160_REPORTS)
+	rm -f $(PAIR_160_REPORTS)/timing_summary.txt
+	$(call grade_160_timing_all,ec_pair,$(PAIR_160_RESULTS),$(PAIR_160_REPORTS))
+
+timing-ec_top_160:
+	mkdir -p $(TOP_160_REPORTS)
+	rm -f $(TOP_160_REPORTS)/timing_summary.txt
+	$(call grade_160_timing_all,ec_top,$(TOP_160_RESULTS),$(TOP_160_REPORTS))
+
+# The same reports on the stages of a released build
+# The released constraints on ROUTED_BUILD's databases of the same stages,
+# for comparison with the grade.
+RELEASE_TIMING_DIR = $(BUILD)/release_stage_timing
+release_timing_all = $(foreach stage,place grt,$(foreach mode,func shift,$(foreach corner,slow fast,\
+	$(call stage_timing,$(1),$(ROUTED_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base,$(RELEASE_TIMING_DIR)/$(1),$(stage),$(mode),$(corner),$(1),$(ROUTED_LIBS_$(1)_$(corner))))))
+
+.PHONY: timing-release-ec_pair timing-release-ec_top
+timing-release-ec_pair timing-release-ec_top: timing-release-%:
+	mkdir -p $(RELEASE_TIMING_DIR)/$*
+	rm -f $(RELEASE_TIMING_DIR)/$*/timing_summary.txt
+	$(call release_timing_all,$*)
+
+# Global route overflow per layer
+# Every congestion table of the global route stage is kept, from the first
+# route to the last repair, with the overflow lines before each.
+# Arguments: log, report.
+grade_160_congestion = sed -n -e '/GRT-9010\|GRT-9011/p' -e '/GRT-0096\] Final congestion report/,/^Total/p' $(1) > $(2) && \
+	grep -q "^Total" $(2) && cat $(2)
+
+congestion-ec_pair_160:
+	mkdir -p $(PAIR_160_REPORTS)
+	$(call grade_160_congestion,$(PAIR_160_LOGS)/5_1_grt.log,$(PAIR_160_REPORTS)/congestion_layers.txt)
+
+congestion-ec_top_160:
+	mkdir -p $(TOP_160_REPORTS)
+	$(call grade_160_congestion,$(TOP_160_LOGS)/5_1_grt.log,$(TOP_160_REPORTS)/congestion_layers.txt)
+
+# Pictures of the globally routed levels
+# The layout alone, and the same with the first route's congested gcells
+# marked.
+# Arguments: LEFs, DEF, congestion report, picture stem.
+define grade_160_pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_OUT=$(4).png \
+	    openroad -exit -no_splash flow/common/picture.tcl > $(4).log 2>&1 || (tail -20 $(4).log; exit 1)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_MARKERS=$(strip $(3)) PICTURE_OUT=$(4)_congestion.png \
+	    openroad -gui -no_splash -threads $(THREADS) flow/common/congestion_picture.tcl \
+	    > $(4)_congestion.log 2>&1 || (tail -20 $(4)_congestion.log; exit 1)
+	grep -h "^picture:" $(4).log $(4)_congestion.log
+endef
+
+picture-ec_pair_160:
+	$(call grade_160_pictures,$(TECH_LEF) $(STD_LEF) $(PAIR_SRAM_LEF),$(PAIR_160_DIR)/ec_pair_grt.def,\
+	    $(PAIR_160_WORK)/reports/ihp-sg13g2/ec_pair/base/congestion.rpt,$(PAIR_160_DIR)/ec_pair_160_grt)
+
+picture-ec_top_160:
+	$(call grade_160_pictures,$(TOP_160_LEFS),$(TOP_160_DIR)/ec_top_grt.def,\
+	    $(TOP_160_WORK)/reports/ihp-sg13g2/ec_top/base/congestion.rpt,$(TOP_160_DIR)/ec_top_160_grt)
+
+# Every stage and report of a level, one after the other
+layout-ec_pair_160:
+	$(MAKE) --no-print-directory grt-ec_pair_160
+	$(MAKE) --no-print-directory abstract-ec_pair_160
+	$(MAKE) --no-print-directory timing-ec_pair_160
+	$(MAKE) --no-print-directory congestion-ec_pair_160
+	$(MAKE) --no-print-directory picture-ec_pair_160
+
+layout-ec_top_160:
+	$(MAKE) --no-print-directory grt-ec_top_160
+	$(MAKE) --no-print-directory timing-ec_top_160
+	$(MAKE) --no-print-directory congestion-ec_top_160
+	$(MAKE) --no-print-directory picture-ec_top_160
+
+# Sign-off checks of the grade that need no layout
+# The testbench runs at 6.25 ns, and the constraints on the synthesized
+# netlists.
+GRADE_160_SIGNOFF_JOBS ?= 3
+
+bench-ec_pair_160: $(ECO_SRC)/.patched
+	signoff run signoff/ec_pair_160.toml --only lock,design,bench -j $(GRADE_160_SIGNOFF_JOBS) --out $(BUILD)/bench_pair_160
+
+bench-ec_top_160: $(ECO_SRC)/.patched
+	signoff run signoff/ec_top_160.toml --only lock,design,bench -j $(GRADE_160_SIGNOFF_JOBS) --out $(BUILD)/bench_top_160
+
+early-ec_pair_160: $(PAIR_160_NETLIST)
+	signoff run signoff/ec_pair_160.toml --early $(PAIR_160_NETLIST) -j $(GRADE_160_SIGNOFF_JOBS) --out $(BUILD)/early_pair_160
+
+early-ec_top_160: $(TOP_160_NETLIST)
+	signoff run signoff/ec_top_160.toml --early $(TOP_160_NETLIST) -j $(GRADE_160_SIGNOFF_JOBS) --out $(BUILD)/early_top_160
+
+# Pictures of the run record
+# The top's globally routed pictures, scaled down for the document.
+GRADE_160_IMAGES = runs/images/grade_160_ec_top_grt.png runs/images/grade_160_ec_top_congestion.png
+
+.PHONY: images-ec_top_160
+images-ec_top_160:
+	convert $(TOP_160_DIR)/ec_top_160_grt.png -resize 640x -colors 64 runs/images/grade_160_ec_top_grt.png
+	convert $(TOP_160_DIR)/ec_top_160_grt_congestion.png -resize 640x -colors 64 runs/images/grade_160_ec_top_congestion.png
+	ls -l $(GRADE_160_IMAGES)
