@@ -47,35 +47,42 @@ PAIR_FLOORPLAN := $(PAIR_DIR)/floorplan
 PAIR_PLACED_DEF := $(PAIR_DIR)/ec_pair_placed.def
 PAIR_ABSTRACT := $(PAIR_DIR)/abstract
 
-.PHONY: all ci ci-layout ci-function drc-extra drc-extra-ec_pair drc-extra-ec_top ci-function-pair ci-function-top signoff synth-ec_pair synth-ec_top floorplan-ec_pair place-ec_pair cts-ec_pair timing-ec_pair \
+.PHONY: all ci ci-pair-grade ci-layout ci-function drc-extra drc-extra-ec_pair drc-extra-ec_top ci-function-pair ci-function-top signoff synth-ec_pair synth-ec_top floorplan-ec_pair place-ec_pair cts-ec_pair timing-ec_pair \
 	route-ec_pair final-ec_pair eco-ec_pair abstract-ec_pair picture-ec_pair check-floorplan early-ec_pair ci-function early-ec_top model
 
 all: place-ec_pair abstract-ec_pair synth-ec_top
 
 # Checks run on every landing
-# The testbench runs of the two levels and the layout checks go side by
-# side, because the mutant runs take most of the time. The layout flow's
-# own make is not safe in parallel, so the layout checks run one job at a
-# time. Every step runs whatever the steps before it gave, and writes its
-# verdict to a file of its own as it ends. The counts are taken from those
-# files, and a step that left none counts as failed.
+# Three lanes run side by side: the top's testbench and mutants, which take
+# most of the time, the partition's and then the 160 MHz grade's steps, and
+# the layout checks. The layout flow's own make is not safe in parallel, so
+# the layout checks run one job at a time. Every step runs whatever the
+# steps before it gave, and writes its verdict to a file of its own as it
+# ends. The counts are taken from those files, and a step that left none
+# counts as failed.
+# The grade's mutants would repeat those of the patched levels, whose RTL
+# it shares, so CI runs only its testbench and its early sign-off.
 CI_VERDICTS = $(BUILD)/ci_verdicts
 CI_FUNCTION_STEPS = ci-function-pair ci-function-top
+CI_GRADE_STEPS = bench-ec_pair_160 early-ec_pair_160 bench-ec_top_160 early-ec_top_160
 CI_LAYOUT_STEPS = place-ec_pair equiv-ec_pair early-ec_pair synth-ec_top check-floorplan check-floorplan-faults \
 	early-ec_top scan-sim-ec_pair xcheck
 
 ci:
 	rm -rf $(CI_VERDICTS)
 	mkdir -p $(CI_VERDICTS)
-	$(MAKE) --no-print-directory -j3 $(addprefix ci-step-,$(CI_FUNCTION_STEPS)) ci-layout
+	$(MAKE) --no-print-directory -j3 ci-step-ci-function-top ci-pair-grade ci-layout
 	@passed=0; failed=0; \
-	for step in $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS); do \
+	for step in $(CI_FUNCTION_STEPS) $(CI_GRADE_STEPS) $(CI_LAYOUT_STEPS); do \
 	    verdict=$$(cat $(CI_VERDICTS)/$$step 2>/dev/null || echo "no verdict"); \
 	    echo "ci: $$step $$verdict"; \
 	    case "$$verdict" in pass*) passed=$$((passed + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-pair-grade:
+	for step in ci-function-pair $(CI_GRADE_STEPS); do $(MAKE) --no-print-directory ci-step-$$step; done
 
 ci-layout:
 	for step in $(CI_LAYOUT_STEPS); do $(MAKE) --no-print-directory ci-step-$$step; done
