@@ -393,6 +393,89 @@ and fails at 60%. On the present build it finds channel A at 45% (74 nets on
 generator's estimates, and the margins and the channel between u_pair2 and
 u_pair3 at 16% to 46% (``ec_top_channels.txt``).
 
+Port budgets
+------------
+
+Every data and scan port of ec_pair is registered at both ends, so a
+transfer takes one
+clk_dsp cycle from a hub register to a partition register or back. The
+cycle less the 0.2 ns of setup uncertainty is split between the top's side
+and the partition's side. The top's side is the hub register's clock to
+output and the top's wire and repeaters up to an input pin, or the wire
+from an output pin and the hub register's setup, each with the skew
+between the hub register and the mean clock arrival of the partition's
+registers. The partition's side is the rest, from its pin to its register
+or back. The partition's constraints set the top's side as the input and
+output delays of its ports (``constraints/ec_pair.sdc``), and its sign-off
+configuration holds them (``[[timing.port]]``).
+
+``make port-budgets`` measures both sides on routed levels at the slow
+corner. The top's side is taken from the routed top in func mode, through
+the partition's slow view, at every pin of the four partitions, and the
+table gives the worst pin of each group. The partition's side is taken
+from the routed partition in the layout flow's mode, in which the scan
+inputs are timed too. Both count from the partition's registers, which
+arrive 1.011 ns after its clock pin. The figures below come from the
+routed levels of the clean release 1.3 build (after their timing ECOs,
+with the ECOs' own extraction).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 26 12
+
+   * - ports
+     - 140 MHz, top / partition (ns)
+     - 160 MHz, top / partition (ns)
+     - top's side measured, of which wire and repeaters (ns)
+     - partition's side measured (ns)
+   * - bc_valid, bc_sym, bc_err, bc_err_ok
+     - 4.6 / 2.342
+     - 3.7 / 2.35
+     - 2.191, 1.574 (u_pair1/bc_err[3])
+     - 0.667
+   * - ld_sel, ld_valid, ld_write, ld_addr, ld_wdata
+     - 4.6 / 2.342
+     - 3.7 / 2.35
+     - 2.060, 1.366 (u_pair3/ld_addr[8])
+     - 0.773
+   * - ld_rvalid, ld_rdata, pair_ready
+     - 4.6 / 2.342
+     - 3.1 / 2.95
+     - 1.444, 1.100 (u_pair2/ld_rdata[2])
+     - 1.284
+   * - rep_valid, rep_data
+     - 4.6 / 2.342
+     - 3.1 / 2.95
+     - 1.559, 1.152 (u_pair3/rep_data[8])
+     - 1.465
+   * - scan_in
+     - 4.6 / 2.342
+     - 5.25 / 0.8
+     - 5.091, 1.436 (u_pair2/scan_in[0])
+     - 0.632
+   * - scan_out
+     - 4.6 / 2.342
+     - 4.55 / 1.5
+     - 4.487, 1.422 (u_pair2/scan_out[1])
+     - 1.403
+
+At 160 MHz the 6.05 ns are split so that both sides keep the same margin
+over the worst measured figure of their direction, rounded to 0.1 ns, or
+to 0.05 ns for the scan ports, whose margin is under 0.2 ns. The data
+ports keep about 1.5 ns on each side in both directions. The scan ports
+keep only about 0.16 ns (scan_in) and 0.08 ns (scan_out) on each side,
+because they pass straight through the top from its left edge, whose own scan ports take
+3.2 ns, to the partitions across the die. At 140 MHz the top's side of a
+scan input already exceeds the partition's 4.6 ns. That budget held only
+because the partition's own side is short. The top's sign-off times these
+paths through the partition's views, which are written in the layout mode
+with scan_en free, so none of them went unchecked.
+
+With the data budgets alone at the scan ports, the first globally routed
+top of the grade missed on three scan_out paths by up to 0.187 ns, because
+the partition's scan_out then took about 2.3 ns of its 2.95 (run record
+grade_160_placed).
+
 Utilization
 -----------
 
