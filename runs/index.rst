@@ -83,6 +83,24 @@ violations before sign-off's decks. Area is the die.
      - not recorded (incremental route of 6 nets)
      - 0
      - 1.078
+   * - :doc:`grade_160_placed`
+     - ec_pair_160
+     - global route
+     - +0.097 (flow)
+     - 0
+     - +0.070 (flow)
+     - 19
+     - not routed
+     - 1.078
+   * - :doc:`grade_160_placed`
+     - ec_top_160
+     - global route
+     - -0.142 (flow)
+     - -9.410
+     - -0.070 (flow)
+     - 26
+     - not routed
+     - 8.196
 
 Records
 -------
@@ -100,3 +118,4 @@ Records
    ec_pair_eco_function
    release_1_2
    release_1_3
+   grade_160_placed
