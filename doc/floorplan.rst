@@ -397,9 +397,9 @@ Port budgets
 ------------
 
 Every data and scan port of ec_pair is registered at both ends, so a
-transfer takes one
-clk_dsp cycle from a hub register to a partition register or back. The
-cycle less the 0.2 ns of setup uncertainty is split between the top's side
+transfer takes one clk_dsp cycle from a hub register to a partition
+register or back. The cycle less the 0.2 ns of setup uncertainty is split
+between the top's side
 and the partition's side. The top's side is the hub register's clock to
 output and the top's wire and repeaters up to an input pin, or the wire
 from an output pin and the hub register's setup, each with the skew

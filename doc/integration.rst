@@ -173,7 +173,7 @@ is inside the block.
      - uncertainty, setup and hold
      - tree inside the block
    * - clk_dsp
-     - 7.142 ns (140 MHz)
+     - 7.142 ns (140 MHz), 6.25 ns (160 MHz) in the 160 MHz grade
      - 40 ns
      - 0.2 ns, 0.05 ns
      - root buffer beside the pin, pre-gate trunk to the five regional gates,
