@@ -26,11 +26,13 @@ datapath band left of the SRAM stack. The layout alone, with its grid, is
 The floorplan
 -------------
 
-Both plans are those of release 1.3: the partition's outline, SRAM column
-and pins, and the top's outline, partition and SRAM places, pins and fence
-come out equal, line for line, to the files of the release 1.3 build. Only
-the top's clock cell steps differ, in the names of the enable inverters that
-synthesis gave the grade's netlist. Each plan is derived from the released
+Both plans are those of release 1.3. The partition's outline and SRAM
+column, and the top's outline, partition and SRAM places, pins and fence,
+are equal line for line to the files of the release 1.3 build, but for the
+netlist's path in the first line of the partition's files. ec_pair_160's
+view has the release's outline and pins. Only the top's clock cell steps
+differ, in the names of the enable inverters that synthesis gave the
+grade's netlist. Each plan is derived from the released
 netlist, and the grade's own netlist is sized beside it:
 
 .. list-table::
