@@ -32,8 +32,8 @@ are equal line for line to the files of the release 1.3 build, but for the
 netlist's path in the first line of the partition's files. ec_pair_160's
 view has the release's outline and pins. Only the top's clock cell steps
 differ, in the names of the enable inverters that synthesis gave the
-grade's netlist. Each plan is derived from the released
-netlist, and the grade's own netlist is sized beside it:
+grade's netlist. Each plan is derived from the released netlist, and the
+grade's own netlist is sized beside it:
 
 .. list-table::
    :header-rows: 1
@@ -206,12 +206,12 @@ with 0.815 ns. Keep the tree as built (dont_touch once it is built), so that
 repair can size its buffers but cannot chain them, before this class comes
 back at the final wires as it did at 140 MHz.
 
-**The trainer's own registers.** Before repair the worst is the written
-words' count from u_trainer.group (29 levels, -2.816 ns). After the repair
+**The trainer's own registers.** Before repair the worst is the path from
+u_trainer.group to u_trainer.written_words (29 levels, -2.816 ns). After the repair
 of the tree stage the worst is the multiplier from u_mac.a_0 to product_1,
 one stage of 40 levels at +0.050 ns, which will lose some of that at the
-final wires. The fix is in the RTL: split the product
-into two registered stages inside u_mac. That adds one cycle to each
+final wires. The fix is in the RTL: split the product into two registered
+stages inside u_mac. That adds one cycle to each
 multiply-accumulate chain, which the trainer's 4,130 column-cycles per
 capture symbol can take against the limit of 8,000, and no port fixes the
 trainer's cycles between its steps. The training run must be measured again
@@ -224,8 +224,10 @@ error buffer's registers are on the ungated tree, whose clock reaches them
 at 3.756 ns (early), 0.71 ns sooner: the ungated and trainer trees, which
 the balance sets to the partitions' latency on placement wires, part by
 about 0.3 ns on the global-route wires, and the 5% derates add 0.4 ns on 4
-ns of insertion. The data then takes 1.94 ns through the port buffer and 13
-levels of the write-slot decode to the 224 enables.
+ns of insertion. The data then takes 1.94 ns through the port buffer and
+14 cells to the enable multiplexer of the register: the take condition, the
+write slot, and the inverters and buffers that carry it to the 224
+enables.
 
 .. code-block:: text
 
@@ -244,14 +246,17 @@ The error is still written at the edge that samples it, so the deadline
 before the read of receive vector m + D - 1 does not move.
 
 **Trainer to SRAM A_DIN.** The write data of g_sram[2] passes 25 levels of
-operand selection from u_trainer.group[0] and then two hold buffers at the
-pin (0.583 and 0.451 ns). The hold repair put them there for the short path
-from the column's b_reg into the same pin, which g_sram[2]'s clock,
-trainer_sram_clock_3, reaches 0.2 ns ahead of the registers as the
-balance intends. Pad the short branch from b_reg before the multiplexer
-instead of the pin, so that the long path does not carry the hold buffers.
-The SRAM clock's lead should stay, because the read paths into read_word
-keep only +0.210 ns.
+operand selection from u_trainer.group[0] and then two hold buffers after
+the multiplexer, at the pin (0.583 and 0.451 ns at the slow corner). The
+hold repair put them there for the other input of the same multiplexer,
+u_trainer.capture_data[42], two cells from the pin, against the SRAM's
+hold time of 0.262 ns and its clock, which trainer_sram_clock_3 brings 0.2
+ns ahead of the registers as the balance intends. With them that short
+path holds by +0.404 ns at the fast corner on the global-route wires. Pad
+the capture_data branch ahead of the multiplexer instead of the pin, and
+by about half as much, so that the long path does not carry the hold
+buffers. The SRAM clock's lead should stay, because the read paths into
+read_word keep only +0.210 ns.
 
 **Scan inputs of the partitions.** scan_in[10] crosses the die to
 u_pair3 through 1.17 ns of repeaters after its 3.2 ns, counted from the
@@ -273,7 +278,9 @@ above.
 slow corner, and the registers that capture A_DOUT stand next to the pins
 (1 level). At 140 MHz this path left the partition its +0.844 ns. Clock the
 four SRAMs about 0.3 ns ahead of the lane registers, as the top does for the
-trainer's SRAMs; their address and data inputs have more than 0.5 ns.
+trainer's SRAMs. Their address and data inputs have more than 0.5 ns of
+setup, and their hold, +0.074 ns at the fast corner on B_DIN, then needs
+as much padding again.
 
 Global route
 ------------
