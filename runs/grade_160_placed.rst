@@ -255,7 +255,7 @@ ns ahead of the registers as the balance intends. With them that short
 path holds by +0.404 ns at the fast corner on the global-route wires. Pad
 the capture_data branch ahead of the multiplexer instead of the pin, and
 by about half as much, so that the long path does not carry the hold
-buffers. The SRAM clock's lead should stay, because the read paths into
+buffers. The SRAM clock should stay early, because the read paths into
 read_word keep only +0.210 ns.
 
 **Scan inputs of the partitions.** scan_in[10] crosses the die to
