@@ -47,35 +47,42 @@ PAIR_FLOORPLAN := $(PAIR_DIR)/floorplan
 PAIR_PLACED_DEF := $(PAIR_DIR)/ec_pair_placed.def
 PAIR_ABSTRACT := $(PAIR_DIR)/abstract
 
-.PHONY: all ci ci-layout ci-function drc-extra drc-extra-ec_pair drc-extra-ec_top ci-function-pair ci-function-top signoff synth-ec_pair synth-ec_top floorplan-ec_pair place-ec_pair cts-ec_pair timing-ec_pair \
+.PHONY: all ci ci-pair-grade ci-layout ci-function drc-extra drc-extra-ec_pair drc-extra-ec_top ci-function-pair ci-function-top signoff synth-ec_pair synth-ec_top floorplan-ec_pair place-ec_pair cts-ec_pair timing-ec_pair \
 	route-ec_pair final-ec_pair eco-ec_pair abstract-ec_pair picture-ec_pair check-floorplan early-ec_pair ci-function early-ec_top model
 
 all: place-ec_pair abstract-ec_pair synth-ec_top
 
 # Checks run on every landing
-# The testbench runs of the two levels and the layout checks go side by
-# side, because the mutant runs take most of the time. The layout flow's
-# own make is not safe in parallel, so the layout checks run one job at a
-# time. Every step runs whatever the steps before it gave, and writes its
-# verdict to a file of its own as it ends. The counts are taken from those
-# files, and a step that left none counts as failed.
+# Three lanes run side by side: the top's testbench and mutants, which take
+# most of the time, the partition's and then the 160 MHz grade's steps, and
+# the layout checks. The layout flow's own make is not safe in parallel, so
+# the layout checks run one job at a time. Every step runs whatever the
+# steps before it gave, and writes its verdict to a file of its own as it
+# ends. The counts are taken from those files, and a step that left none
+# counts as failed.
+# The grade's mutants would repeat those of the patched levels, whose RTL
+# it shares, so CI runs only its testbench and its early sign-off.
 CI_VERDICTS = $(BUILD)/ci_verdicts
 CI_FUNCTION_STEPS = ci-function-pair ci-function-top
+CI_GRADE_STEPS = bench-ec_pair_160 early-ec_pair_160 bench-ec_top_160 early-ec_top_160
 CI_LAYOUT_STEPS = place-ec_pair equiv-ec_pair early-ec_pair synth-ec_top check-floorplan check-floorplan-faults \
 	early-ec_top scan-sim-ec_pair xcheck
 
 ci:
 	rm -rf $(CI_VERDICTS)
 	mkdir -p $(CI_VERDICTS)
-	$(MAKE) --no-print-directory -j3 $(addprefix ci-step-,$(CI_FUNCTION_STEPS)) ci-layout
+	$(MAKE) --no-print-directory -j3 ci-step-ci-function-top ci-pair-grade ci-layout
 	@passed=0; failed=0; \
-	for step in $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS); do \
+	for step in $(CI_FUNCTION_STEPS) $(CI_GRADE_STEPS) $(CI_LAYOUT_STEPS); do \
 	    verdict=$$(cat $(CI_VERDICTS)/$$step 2>/dev/null || echo "no verdict"); \
 	    echo "ci: $$step $$verdict"; \
 	    case "$$verdict" in pass*) passed=$$((passed + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-pair-grade:
+	for step in ci-function-pair $(CI_GRADE_STEPS); do $(MAKE) --no-print-directory ci-step-$$step; done
 
 ci-layout:
 	for step in $(CI_LAYOUT_STEPS); do $(MAKE) --no-print-directory ci-step-$$step; done
@@ -330,6 +337,82 @@ check-gates:
 early-ec_pair:
 	signoff run signoff/ec_pair.toml --early $(PAIR_PLACED_DEF) --out $(BUILD)/early_pair
 
+# Routed levels that the reports below read
+# ROUTED_BUILD may name another build folder, which is only read.
+ROUTED_BUILD ?= $(BUILD)
+ROUTED_SRAM_LIBS = $(SRAM_DIR)/lib
+ROUTED_DB_ec_pair = $(ROUTED_BUILD)/ec_pair/orfs/results/ihp-sg13g2/ec_pair/eco/6_final.odb
+ROUTED_DB_ec_top = $(ROUTED_BUILD)/ec_top/orfs/results/ihp-sg13g2/ec_top/eco/6_final.odb
+ROUTED_SPEF_ec_pair = $(ROUTED_BUILD)/ec_pair/orfs/results/ihp-sg13g2/ec_pair/eco/6_1_fill
+ROUTED_SPEF_ec_top = $(ROUTED_BUILD)/ec_top/orfs/results/ihp-sg13g2/ec_top/eco/6_1_fill
+ROUTED_LIBS_ec_pair_slow = $(STD_SLOW_LIB) $(PAIR_SRAM_SLOW)
+ROUTED_LIBS_ec_pair_fast = $(STD_FAST_LIB) $(PAIR_SRAM_FAST)
+ROUTED_LIBS_ec_top_slow = $(STD_SLOW_LIB) $(ROUTED_SRAM_LIBS)/$(TOP_SRAM)_slow_1p08V_125C.lib \
+	$(ROUTED_BUILD)/ec_pair/abstract/ec_pair_slow.lib
+ROUTED_LIBS_ec_top_fast = $(STD_FAST_LIB) $(ROUTED_SRAM_LIBS)/$(TOP_SRAM)_fast_1p32V_m55C.lib \
+	$(ROUTED_BUILD)/ec_pair/abstract/ec_pair_fast.lib
+
+# Released constraints before and after a change of the constraint files
+# The constraints of CONSTRAINTS_BASE and those of CONSTRAINTS_AFTER are
+# timed on the routed levels of ROUTED_BUILD in the two sign-off modes and
+# the layout flow's mode, at the slow and fast corners. The target fails
+# unless every report is the same.
+CONSTRAINTS_BASE ?= c52cf4d
+CONSTRAINTS_AFTER ?= constraints
+COMPARE_DIR = $(BUILD)/constraints_compare
+COMPARE_MODES = func shift layout
+COMPARE_CASES = $(foreach level,ec_pair ec_top,$(foreach mode,$(COMPARE_MODES),$(foreach corner,slow fast,$(level)_$(mode)_$(corner))))
+
+# Arguments: before or after, level, mode, corner.
+define compare_case
+	@echo "compare-constraints: $(1) $(2) $(3) $(4)"
+	@env -u SDC_GRADE -u SDC_MODE -u SIGNOFF_MODE \
+	    CONSTRAINT_TIMING_DB=$(ROUTED_DB_$(2)) CONSTRAINT_TIMING_LIBS="$(ROUTED_LIBS_$(2)_$(4))" \
+	    CONSTRAINT_TIMING_SDC=$(COMPARE_DIR)/$(1)/constraints/$(2)$(if $(filter layout,$(3)),,_$(3)).sdc \
+	    CONSTRAINT_TIMING_SPEF=$(ROUTED_SPEF_$(2)).$(4).spef CONSTRAINT_TIMING_OUT=$(COMPARE_DIR)/$(1)/$(2)_$(3)_$(4).txt \
+	    $(PNR_RUN) scripts/constraint_timing.tcl > $(COMPARE_DIR)/$(1)/$(2)_$(3)_$(4).log 2>&1 \
+	    || { tail -20 $(COMPARE_DIR)/$(1)/$(2)_$(3)_$(4).log; exit 1; }
+
+endef
+
+.PHONY: compare-constraints
+compare-constraints:
+	rm -rf $(COMPARE_DIR)
+	mkdir -p $(COMPARE_DIR)/before $(COMPARE_DIR)/after
+	git archive $(CONSTRAINTS_BASE) constraints | tar -x -C $(COMPARE_DIR)/before
+	cp -r $(CONSTRAINTS_AFTER)/. $(COMPARE_DIR)/after/constraints
+	$(foreach version,before after,$(foreach level,ec_pair ec_top,$(foreach mode,$(COMPARE_MODES),$(foreach corner,slow fast,$(call compare_case,$(version),$(level),$(mode),$(corner))))))
+	@status=0; for case in $(COMPARE_CASES); do \
+	    if cmp -s $(COMPARE_DIR)/before/$$case.txt $(COMPARE_DIR)/after/$$case.txt; then \
+	        echo "compare-constraints: $$case same"; \
+	    else \
+	        echo "compare-constraints: FAIL $$case differs"; \
+	        diff $(COMPARE_DIR)/before/$$case.txt $(COMPARE_DIR)/after/$$case.txt | head -20; status=1; \
+	    fi; \
+	done; exit $$status
+
+# Partition port budgets measured on the routed levels
+# The partition's side of each budget is read from the routed partition in
+# the layout flow's mode, where the scan inputs are timed too, and the
+# top's side from the routed top in func mode through the partition's slow
+# view, both at the slow corner.
+BUDGET_DIR = $(BUILD)/port_budgets
+
+.PHONY: port-budgets
+port-budgets:
+	mkdir -p $(BUDGET_DIR)
+	env -u SDC_GRADE -u SDC_MODE -u SIGNOFF_MODE BUDGET_LEVEL=ec_pair BUDGET_OUT=$(BUDGET_DIR)/ec_pair.txt \
+	    BUDGET_DB=$(ROUTED_DB_ec_pair) BUDGET_LIBS="$(ROUTED_LIBS_ec_pair_slow)" BUDGET_SDC=$(REPO)/constraints/ec_pair.sdc \
+	    BUDGET_SPEF=$(ROUTED_SPEF_ec_pair).slow.spef \
+	    $(PNR_RUN) scripts/port_budgets.tcl > $(BUDGET_DIR)/ec_pair.log 2>&1 || { tail -20 $(BUDGET_DIR)/ec_pair.log; exit 1; }
+	grep "^port_budgets: partition" $(BUDGET_DIR)/ec_pair.log
+	env -u SDC_GRADE BUDGET_LEVEL=ec_top BUDGET_OUT=$(BUDGET_DIR)/ec_top.txt BUDGET_DB=$(ROUTED_DB_ec_top) \
+	    BUDGET_INSERTION=$$(awk '$$1 == "insertion" { print $$2 }' $(BUDGET_DIR)/ec_pair.txt) \
+	    BUDGET_LIBS="$(ROUTED_LIBS_ec_top_slow)" BUDGET_SDC=$(REPO)/constraints/ec_top_func.sdc \
+	    BUDGET_SPEF=$(ROUTED_SPEF_ec_top).slow.spef \
+	    $(PNR_RUN) scripts/port_budgets.tcl > $(BUDGET_DIR)/ec_top.log 2>&1 || { tail -20 $(BUDGET_DIR)/ec_top.log; exit 1; }
+	grep "^port_budgets: top" $(BUDGET_DIR)/ec_top.log
+
 include tools/tools.mk
 include tools/sim.mk
 include tools/equiv.mk
@@ -355,3 +438,6 @@ $(PAIR_ECO_RESULTS)/6_1_fill.odb: $(PAIR_RESULTS)/6_final.odb flow/common/eco.tc
 
 # Functional ECO of ec_pair, on a patched copy of the sources
 include eco/eco.mk
+
+# 160 MHz grade
+include flow/grade_160.mk
