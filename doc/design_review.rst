@@ -7,7 +7,8 @@ run that must cover it. Rows R1 to R10 are faults of the first plan. Rows S1 to
 S5 were found later in the link start, gate control, error pairing, training
 switch and register reset, and their fixes are in the *Interface
 specification*. Row S6 was found in the released partition and is fixed by a
-functional ECO on its routed layout. A row stays open until its test or run
+functional ECO on its routed layout. Rows G1 to G5 are faults found in the
+plan of the 160 MHz grade. A row stays open until its test or run
 has landed and passed.
 
 .. list-table::
@@ -219,3 +220,64 @@ has landed and passed.
        patched partition, SIGNOFF PASS ec_pair_eco, and on its routed netlist
        (make bench-ec_pair_eco), and fails on the released RTL and netlist
        (run record ec_pair_eco_function)
+   * - G1
+     - The testbenches count a symbol as 112 clk_dsp cycles. At 6.25 ns a
+       symbol is 128 cycles, so the error latencies of d2, d4 and late, the
+       slip's quiet-time lead, the offsets of pair_updown and the partition
+       workload's spacing no longer sit where they were meant to, and the
+       runs test less without failing.
+     - medium
+     - Both testbenches take every symbol-paced count from the periods they
+       run at (16 clk_afe periods rounded to the nearest clk_dsp cycle) and
+       keep literal only the counts that the RTL fixes. A run whose clocks
+       would put the hub's closest frames under the 96-cycle budget fails.
+     - Every run at 140 MHz drives and sees the same port values as before,
+       shown by CI and by the mutant verdicts of each configuration's plain
+       run, equal to release 1.3's. Every run of both testbenches passes at
+       6.25 ns on the patched sources in the grade's configurations.
+     - GRADE_G1_STATUS
+   * - G2
+     - clk_afe's 50 ns is exactly eight periods of 6.25 ns, so every
+       converter strobe meets the same clk_dsp phase and the FIFO
+       synchronizers are tried at one phase only.
+     - medium
+     - The top's testbench reports which sixteenths of the clk_dsp period
+       the strobes met, and a run given +phase_walk fails unless it met all
+       sixteen. The grade's runs add converter periods of 50.004 and
+       49.996 ns, which move each strobe 0.064 ns against clk_dsp.
+     - The grade's phase runs (resets, slips, slip, train_restart, d2 and
+       pair_updown) pass with all sixteen phases met, and a phase run at
+       50 ns fails.
+     - GRADE_G2_STATUS
+   * - G3
+     - Closing 6.25 ns by an RTL change (a pipeline stage, a retimed read)
+       could move a latency that the interface fixes: the frame of
+       ``90 + D`` cycles, the 5 cycles from FIFO read to ``dsp_out``, the
+       error deadline or the trainer's cycles per column.
+     - high
+     - A fix is proposed at the cause read from the paths, and an RTL change
+       only where it keeps every latency that the *Interface specification*
+       fixes.
+     - The placed and globally routed timing of both grade levels, with
+       each path class's cause and fix (run record grade_160_placed), and
+       the locked testbenches passing on the closed grade.
+     - open: the grade's closure has not been done
+   * - G4
+     - ``--early`` checks constraints and taps and judges no slack, so a
+       grade that passes it can still miss 6.25 ns by any margin.
+     - medium
+     - Slack is taken from the flow's own timer on the placed and globally
+       routed databases, at the slow and fast corners in both modes.
+     - Run record grade_160_placed, with each class of failing path, its
+       slack, endpoint count, cause and proposed fix.
+     - GRADE_G4_STATUS
+   * - G5
+     - Two more levels with their sign-off runs could take ``make signoff``
+       past five hours.
+     - medium
+     - The README gives the plan of one clean run: which runs go side by
+       side at which thread counts, and which plain runs repeat a release
+       run check for check and are left out.
+     - A clean ``make signoff`` with the grade's levels that ends within
+       five hours.
+     - open: the grade's levels are not yet in a clean run

@@ -151,7 +151,9 @@ All ports are synchronous to ``clk_dsp`` and registered next to the pin.
 A broadcast that arrives while a frame runs is ignored and sets STATUS.overrun.
 Every broadcast that is accepted starts a frame and gives exactly one replica
 pulse, however soon after the last frame it comes. The hub keeps frames at
-least 104 cycles apart, so it never sends a broadcast that is ignored.
+least ``S - 8`` cycles apart (104 at 140 MHz, 120 at 160 MHz, with the
+symbol period ``S`` of section *Clock grades*), so it never sends a broadcast
+that is ignored.
 
 Port timing
 ~~~~~~~~~~~
@@ -333,6 +335,20 @@ own domain. Every port of a domain is idle while that domain's reset is applied:
 Scan chains 0 and 1 are the top's clk_dsp flops, chain 2 its clk_afe flops and
 chain 3 its pclk flops. Chains ``4 + 2q`` and ``5 + 2q`` are those of u_pair\ ``q``.
 
+Clock grades
+~~~~~~~~~~~~
+
+clk_afe runs at 50 ns and pclk at 20 ns in both grades of the design. clk_dsp
+runs at 7.142 ns (140 MHz) in ec_top and at 6.25 ns (160 MHz) in ec_top_160,
+so the symbol period ``S`` is 112 clk_dsp cycles in the first grade and 128
+in the second. A count written with ``S`` in this document follows the symbol
+period. Every other count of ``clk_dsp`` cycles is fixed by the RTL and is
+the same in both grades: the frame of ``90 + D`` cycles and the port timing
+of ec_pair, the 512-cycle quiet time, the 112-cycle wait before the
+converter start, the 5-cycle receive path, the 4 cycles in which a converter
+reset reaches the data port, the gate waits and the 400 cycles in which the
+equalizer returns an error.
+
 Converter port
 ~~~~~~~~~~~~~~
 
@@ -358,7 +374,8 @@ The link (both FIFOs and the broadcast) starts and restarts in this order:
    is broadcast (frame 0). The first strobe that the converter side sees at
    least 112 ``clk_dsp`` cycles later starts both FIFOs: it puts out vector 0
    and captures receive vector 0. The wait keeps frame 1 from starting inside
-   frame 0.
+   frame 0, which takes at most 94 cycles, so it is the same 112 cycles in
+   both grades (one symbol at 140 MHz, 0.875 of one at 160 MHz).
 #. Each receive vector ``k`` read from the RX FIFO broadcasts vector ``k + 1``
    and leaves on ``dsp_out`` exactly 5 cycles after the read.
 
@@ -367,7 +384,7 @@ broadcast that is due before its vector has been accepted. It increments
 SLIP_COUNT, sets LINK_STATUS.slip and starts the sequence above again. Every
 vector that was accepted and not yet sent is then discarded. A vector missing
 at its broadcast is seen one symbol before the strobe that would find the TX
-FIFO empty, so the quiet time of such a slip can start up to 112 cycles
+FIFO empty, so the quiet time of such a slip can start up to ``S`` cycles
 before that strobe. The receive vector whose read found the vector missing
 still leaves on ``dsp_out``, and no frame is started for the missing vector. So does the release of ``rst_dsp_n`` or ``rst_afe_n``: a reset of
 either domain alone resets both sides of both FIFOs by a request and
@@ -398,12 +415,13 @@ pair that is down its lane is 0.
 order of the outputs, one vector per output. The error of output ``m`` is on
 time when it arrives before the read of receive vector ``m + D - 1``, which
 starts frame ``m + D``. At nominal clocks that is at least
-``112 (D - 1) - 12`` cycles after ``dsp_out_valid`` of output ``m`` (100 cycles
-at D = 2). A late error still takes its place in the order, is not used, and
+``S (D - 1) - 12`` cycles after ``dsp_out_valid`` of output ``m`` (100 cycles
+at D = 2 and 324 at D = 4 at 140 MHz, 116 and 372 at 160 MHz). A late error still takes its place in the order, is not used, and
 increments LATE_COUNT. An error that arrives while no output awaits one is
 dropped. The equalizer must return every error within 400 cycles of its
 output, so that no error of an output sent before a restart arrives after the
-quiet time.
+quiet time. At 160 MHz the deadline at D = 4 comes 28 cycles before that
+limit.
 
 APB registers
 ~~~~~~~~~~~~~
