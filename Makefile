@@ -64,7 +64,7 @@ all: place-ec_pair abstract-ec_pair synth-ec_top
 # it shares, so CI runs only its testbench and its early sign-off.
 CI_VERDICTS = $(BUILD)/ci_verdicts
 CI_FUNCTION_STEPS = ci-function-pair ci-function-top
-CI_GRADE_STEPS = bench-ec_pair_160 early-ec_pair_160 bench-ec_top_160 early-ec_top_160
+CI_GRADE_STEPS = bench-ec_pair_160 early-ec_pair_160 bench-ec_top_160 phase-ec_top_160 early-ec_top_160
 CI_LAYOUT_STEPS = place-ec_pair equiv-ec_pair early-ec_pair synth-ec_top check-floorplan check-floorplan-faults \
 	early-ec_top scan-sim-ec_pair xcheck
 

@@ -265,6 +265,28 @@ early-ec_pair_160: $(PAIR_160_NETLIST)
 early-ec_top_160: $(TOP_160_NETLIST)
 	signoff run signoff/ec_top_160.toml --early $(TOP_160_NETLIST) -j $(GRADE_160_SIGNOFF_JOBS) --out $(BUILD)/early_top_160
 
+# Converter phase runs of the top
+# The sign-off command runs an extra testbench only for coverage and
+# mutants, so the phase runs of signoff/ec_top_160.toml also run here at
+# RTL, one after the other, each with clk_dsp at the grade's period.
+GRADE_160_PHASE_LIST = $(BUILD)/phase_ec_top_160/runs.txt
+
+.PHONY: phase-ec_top_160
+phase-ec_top_160: $(ECO_SRC)/.patched
+	mkdir -p $(dir $(GRADE_160_PHASE_LIST))
+	$(PYTHON) -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
+	    runs = [run for bench in config.get("extra_bench", []) for run in bench["plusargs"] if "+phase_walk" in run]; \
+	    runs or sys.exit("phase-ec_top_160: FAIL, no +phase_walk run in " + sys.argv[1]); print("\n".join(runs))' \
+	    signoff/ec_top_160.toml > $(GRADE_160_PHASE_LIST)
+	@echo "phase-ec_top_160: $$(wc -l < $(GRADE_160_PHASE_LIST)) runs"
+	@status=0; failed=0; \
+	while read -r run; do \
+	    $(MAKE) --no-print-directory bench-rtl BENCH_DESIGN=designs/ec_top_160.json BENCH_RUN="$$run" < /dev/null \
+	        || { status=1; failed=$$((failed + 1)); }; \
+	done < $(GRADE_160_PHASE_LIST); \
+	if [ $$status -eq 0 ]; then echo "phase-ec_top_160: PASS"; else echo "phase-ec_top_160: FAIL, $$failed runs failed"; fi; \
+	exit $$status
+
 # Pictures of the run record
 # The top's globally routed pictures, scaled down for the document.
 GRADE_160_IMAGES = runs/images/grade_160_ec_top_grt.png runs/images/grade_160_ec_top_congestion.png

@@ -50,6 +50,16 @@ top = "ec_top_tb"
 files = ["build/eco/src/tb/ec_bench_pkg.sv", "build/eco/src/tb/ec_top_tb.sv", "build/eco/src/tb/ec_top_gate_checker.sv"]
 plusargs = ["+test=workload +period_ns=6.25", "+test=train +period_ns=6.25", "+test=d2 +period_ns=6.25", "+test=d4 +afe_ns=50.1 +period_ns=6.25", "+test=late +afe_ns=49.9 +period_ns=6.25", "+test=resets +period_ns=6.25", "+test=pair_updown +period_ns=6.25", "+test=slip +period_ns=6.25", "+test=regs +period_ns=6.25", "+test=slips +period_ns=6.25", "+test=train_restart +period_ns=6.25", "+test=random_start +verilator+rand+reset+2 +verilator+seed+7 +period_ns=6.25"]
 
+# Converter phases
+# At 6.25 ns a 50 ns clk_afe is exactly eight clk_dsp cycles, so a strobe
+# meets the same clk_dsp phase in every run above but d4 and late. These
+# runs move each strobe 0.064 ns against clk_dsp and fail unless the
+# strobes meet all sixteen phases of its period.
+[[extra_bench]]
+top = "ec_top_tb"
+files = ["build/eco/src/tb/ec_bench_pkg.sv", "build/eco/src/tb/ec_top_tb.sv"]
+plusargs = ["+test=resets +afe_ns=50.004 +phase_walk", "+test=slips +afe_ns=49.996 +phase_walk", "+test=slip +afe_ns=50.004 +phase_walk", "+test=train_restart +afe_ns=50.004 +phase_walk", "+test=d2 +afe_ns=49.996 +phase_walk", "+test=pair_updown +afe_ns=49.996 +phase_walk"]
+
 # Write-data and address bits that no register reads
 # Registers are word-aligned, penable carries nothing that psel does not,
 # and no register field sits at write-data bits 13 to 15 or 26 to 31.
