@@ -97,10 +97,11 @@ ci-step-%:
 # Full build and sign-off of both levels
 # Every step runs, and the target fails at the end if any of them failed.
 # Both levels are built, the functional ECO of ec_pair is applied, and the
-# sign-off runs go in two rounds: the four partition runs side by side, then
-# the four top runs beside the project's own checks, since a top run reads
-# its partition's report. Each run has SIGNOFF_JOBS jobs (3), so that a
-# round keeps about 12 of the 15 cores busy.
+# sign-off runs go in two rounds: the four partition runs side by side with
+# the 160 MHz grade's layout and checks, then the four top runs beside the
+# project's own checks, since a top run reads its partition's report. Each
+# run has SIGNOFF_JOBS jobs (3), so that a round keeps 12 to 15 of the 15
+# cores busy.
 FINAL_PAIR_NETLIST = $(PAIR_DIR)/ec_pair_final.v
 FINAL_TOP_NETLIST = $(TOP_DIR)/ec_top_final.v
 signoff:
@@ -111,10 +112,20 @@ signoff:
 	$(MAKE) --no-print-directory abstract-ec_pair_eco
 	$(MAKE) --no-print-directory gds-ec_top_eco
 	status=0; \
-	$(MAKE) --no-print-directory -j4 --output-sync=target SIGNOFF_JOBS=3 \
-	    signoff-ec_pair signoff-plain-ec_pair signoff-ec_pair_eco signoff-plain-ec_pair_eco || status=1; \
+	$(MAKE) --no-print-directory -j5 --output-sync=target SIGNOFF_JOBS=3 \
+	    signoff-ec_pair signoff-plain-ec_pair signoff-ec_pair_eco signoff-plain-ec_pair_eco grade-160 || status=1; \
 	$(MAKE) --no-print-directory -j5 --output-sync=target SIGNOFF_JOBS=3 \
 	    signoff-ec_top signoff-plain-ec_top signoff-ec_top_eco signoff-plain-ec_top_eco project-checks-all || status=1; \
+	exit $$status
+
+# The 160 MHz grade to global routing, with its timing at each stage, and
+# the checks of the grade that need no routed layout
+.PHONY: grade-160
+grade-160:
+	status=0; \
+	$(MAKE) --no-print-directory layout-ec_pair_160 || status=1; \
+	$(MAKE) --no-print-directory layout-ec_top_160 || status=1; \
+	for step in $(CI_GRADE_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	exit $$status
 
 # The project's own checks on the released and the patched netlists, one
