@@ -459,22 +459,23 @@ measures each level against it.
 .. list-table::
    :header-rows: 1
 
-   * - level (sign-off ``ir`` check, run record ec_top_route_3)
+   * - level (sign-off ``ir`` check, run record release_1_3)
      - VDD
      - VSS
    * - ec_pair, fed at its 12 and 13 TopMetal1 supply pins
-     - 1.04 mV
-     - 1.06 mV
+     - 1.16 mV
+     - 1.25 mV
    * - ec_top, fed at its 82 and 83 TopMetal2 supply pins
-     - 1.68 mV
-     - 1.56 mV
+     - 2.12 mV
+     - 1.97 mV
    * - sum, against 30 mV
-     - 2.72 mV
-     - 2.62 mV
+     - 3.28 mV
+     - 3.22 mV
 
 The sign-off command feeds each net over the level's supply pins on their
 highest layer, with the power of the testbench's workload at the typical
-corner, and counts each copy of ec_pair with its own run's power (37.2 mW).
+corner, and counts each copy of ec_pair with its own run's power (46.8 mW,
+from the partition's own workload test).
 The chip must therefore feed the block on every TopMetal2 strap, each of
 which is a supply pin along its whole length, and hold the straps at the
 supply: the block's share of the 30 mV is its own drop below them, and the

@@ -524,15 +524,16 @@ timing reads the netlists and wires of both levels.
      - ec_top_route_3, *Clock report*
    * - static IR drop per rail, both levels added
      - at most 30 mV
-     - 2.72 mV on VDD and 2.62 mV on VSS (ec_pair 1.04 and 1.06 mV, ec_top
-       1.68 and 1.56 mV, fed on every supply pin)
+     - 3.28 mV on VDD and 3.22 mV on VSS (ec_pair 1.16 and 1.25 mV, ec_top
+       2.12 and 1.97 mV, fed on every supply pin)
      - met
-     - ec_top_route_3, sign-off of both levels
+     - release_1_3, sign-off of both levels
    * - power at the workload, typical corner
      -
-     - 164.1 mW for ec_top, 37.2 mW for one ec_pair
+     - 202.8 mW for ec_top, 46.8 mW for one ec_pair
      -
-     - ec_top_route_3, sign-off of both levels
+     - release_1_3, sign-off of both levels, each ec_pair with its own
+       workload
    * - idle standard-cell power, all pairs down
      - at most 15% of full load
      - 9.7% (11.96 mW against 123.4 mW)
