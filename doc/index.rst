@@ -18,3 +18,4 @@ integration guide is for the chip team that places ec_top.
    release_1_0
    release_1_1
    release_1_2
+   release_1_3
