@@ -4,14 +4,104 @@ Release 1.3, sign-off at the release bars
 These runs sign off the four configurations with ``--release``, where only
 each level's own testbench counts for mutants and coverage, and plainly as
 release 1.2 did. The layouts are those of release 1.1, rebuilt from the RTL
-by a clean clone of commit ``e64ade4``; no later commit changes an input of
-the layout flow.
+first by a clean clone of commit ``e64ade4`` (the candidate) and then by the
+clean ``make signoff`` of commit ``c52cf4d``; no commit between them changes
+an input of the layout flow.
 
 .. image:: images/release_1_3_ec_pair_routed.png
    :width: 480
 
 The routed ec_pair of this build, drawn from its final DEF with
 ``flow/common/picture.tcl``.
+
+The clean run
+-------------
+
+A clean clone of commit ``c52cf4d`` with an empty build folder ran ``make
+signoff`` from 04:00:33 to 05:45:26 UTC, 6,293 s. It built both levels to
+GDS and applied the functional ECO in 7 minutes. The four partition runs
+then went side by side with three jobs each, in 13 minutes, and the four
+top runs beside the project's own checks, also with three jobs each, in 86
+minutes, most of which the tops' mutant runs took (4,534 and 4,770 s). The
+run ended with make's status 2, because the two release runs of the tops
+failed, and left the checkout clean.
+
+.. code-block:: text
+
+   SIGNOFF PASS ec_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults           (--release)
+   SIGNOFF PASS ec_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults           (plain)
+   SIGNOFF PASS ec_pair_eco: 31 passed; not applicable: rebuilt, levels, faults               (--release)
+   SIGNOFF PASS ec_pair_eco: 31 passed; not applicable: rebuilt, levels, faults               (plain)
+   SIGNOFF FAIL ec_top (not signed off): 31 passed; failed: mutants; not applicable: frozen, rebuilt          (--release)
+   SIGNOFF PASS ec_top: 32 passed; not applicable: frozen, rebuilt                            (plain)
+   SIGNOFF FAIL ec_top_eco (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults   (--release)
+   SIGNOFF PASS ec_top_eco: 31 passed; not applicable: frozen, rebuilt, faults                (plain)
+   make: *** [Makefile:106: signoff] Error 1
+
+The mutant lines, the same in each pair of partition runs and in both top
+release runs:
+
+.. code-block:: text
+
+   ec_pair, ec_pair_eco, both runs
+     86.667 % (at least 85), 26 of 30 caught (5 others proved equivalent, 1 set aside)
+     95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+     survivors 7, 11, 15, 20 (all) and 106 (control)
+   ec_top, ec_top_eco, --release
+     fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 2 set aside)
+     90 % (at least 70), 18 of 20 caught (2 others proved equivalent, 2 set aside)
+     survivors 13, 16, 26, 27, 32 (all) and 90, 93 (control); set aside 7, 21, 94, 105
+   ec_top, ec_top_eco, plain
+     90 % (at least 85), 27 of 30 caught (3 others proved equivalent, 2 set aside)
+     90 % (at least 70), 18 of 20 caught (2 others proved equivalent, 2 set aside)
+
+The project's own checks passed: the scan shift of all chains on the
+released and the patched netlists, the four-state reset runs at RTL and on
+the netlists, ``make checkers`` (12 of 12), the clock report (58 targets),
+the flat timing, the idle power ratio (9.7%, limit 15%), the hand-off views
+of both levels and of the patched partition, and the patched partition's
+testbench on its routed netlist, where +test=spacing passes and fails on
+the released one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ec_pair
+     - ec_pair_eco
+     - ec_top
+     - ec_top_eco
+   * - setup and hold slack (ns)
+     - 0.844, 0.090
+     - 0.819, 0.090
+     - 0.333, 0.069
+     - 0.333, 0.069
+   * - power at the workload (mW)
+     - 46.81
+     - 46.82
+     - 202.76
+     - 202.77
+   * - static drop, VDD and VSS (mV)
+     - 1.16, 1.25
+     - 1.16, 1.25
+     - 2.12, 1.97
+     - 2.12, 1.97
+
+CI
+--
+
+``.ci/run`` ran alone on the machine, from a clean clone of ``c52cf4d`` with
+an empty HOME and an empty build folder, after the clean run had ended. It
+took 594 s, within the 20 minutes, and the top's testbench and mutant step
+was the longest lane (590 s).
+
+.. code-block:: text
+
+   ci: ci-function-pair pass after 99 s
+   ci: ci-function-top pass after 590 s
+   ci: place-ec_pair pass after 53 s
+   ...
+   11 passed, 0 failed
 
 The candidate run
 -----------------
@@ -40,12 +130,8 @@ workload instead of the top's testbench around u_pair0, and went from
 the tops' power from their whole plain runs below, which read it from the
 partitions' reports.
 
-The runs
---------
-
-Each configuration ran on the candidate's build from a checkout of
-``690e4d0`` with the new figures, with ``--release`` and plainly, two or
-three runs side by side.
+Runs on the candidate's build
+-----------------------------
 
 Each configuration ran on the candidate's build from a checkout of
 ``690e4d0``, with ``--release`` and plainly, two or three runs side by
@@ -95,9 +181,9 @@ again.
      - PASS, 27 of 30 and 18 of 20
    * - ec_top_eco
      - 25 of 30, 18 of 20
-     - not run
-     - not run
-     - PASS (``--record``)
+     - 25 of 30, 18 of 20 (clean run)
+     - FAIL on mutants (clean run)
+     - PASS (``--record``, and the clean run)
 
 The "before" column is release 1.2's sources: a ``--release`` run of each
 released level on release 1.2's build, and for the patched levels the
@@ -120,12 +206,9 @@ Attempts on ec_top's survivors
 What is open
 ------------
 
-* A ``make signoff`` from a clean checkout of the final commit has not run
-  to its end. The runs above used the candidate's layouts, which that
-  commit rebuilds the same, and the sources of ``690e4d0``.
-* ec_top_eco was not run at the release bar. Its plain run with
-  ``--record`` gave ``SIGNOFF PASS ec_top_eco: 30 passed; not applicable:
-  frozen, rebuilt, faults, record`` and renewed its power (202.77 mW).
-* ec_top misses the release bar on mutants, as the README says.
-* CI was run once on ``e64ade4``, beside the candidate run and niced:
-  ``11 passed, 0 failed`` after 1,530 s. It was not timed alone.
+* ec_top and ec_top_eco miss the release bar on mutants, as the README
+  says, and are signed off by the plain run.
+* ec_pair and ec_pair_eco pass at 26 of 30, one over the bar; the four
+  survivors change nothing that a port of the partition shows.
+* The global-route and channel rows of ``signoff/pending`` stand as they
+  were.
