@@ -235,7 +235,10 @@ has landed and passed.
        shown by CI and by the mutant verdicts of each configuration's plain
        run, equal to release 1.3's. Every run of both testbenches passes at
        6.25 ns on the patched sources in the grade's configurations.
-     - GRADE_G1_STATUS
+     - closed: the plain mutant runs of all four released
+       configurations give every mutant the verdict of release 1.3, CI
+       passes (16 of 16), and the grade's testbench runs pass at 6.25 ns
+       (run record grade_160_placed)
    * - G2
      - clk_afe's 50 ns is exactly eight periods of 6.25 ns, so every
        converter strobe meets the same clk_dsp phase and the FIFO
@@ -248,7 +251,9 @@ has landed and passed.
      - The grade's phase runs (resets, slips, slip, train_restart, d2 and
        pair_updown) pass with all sixteen phases met, and a phase run at
        50 ns fails.
-     - GRADE_G2_STATUS
+     - closed: ``make phase-ec_top_160`` runs the six phase runs at 6.25 ns,
+       each meeting 16 of 16 phases, and fails on a run at 50 ns, which
+       meets one; they are also an extra testbench of ec_top_160
    * - G3
      - Closing 6.25 ns by an RTL change (a pipeline stage, a retimed read)
        could move a latency that the interface fixes: the frame of
@@ -270,7 +275,9 @@ has landed and passed.
        routed databases, at the slow and fast corners in both modes.
      - Run record grade_160_placed, with each class of failing path, its
        slack, endpoint count, cause and proposed fix.
-     - GRADE_G4_STATUS
+     - closed: run record grade_160_placed (the partition meets at
+       the globally routed stage, the top misses by 0.142 ns of setup and
+       0.070 ns of hold, each class with its cause and proposed fix)
    * - G5
      - Two more levels with their sign-off runs could take ``make signoff``
        past five hours.

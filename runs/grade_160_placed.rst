@@ -379,6 +379,79 @@ The testbenches ran at 6.25 ns (``SIGNOFF clock clk_dsp 6.250000`` in every
 run), with FIGURE sweep_cycles 94 and 4,130 trainer cycles per capture
 symbol. These ran from a checkout equal to commit ``a8bce8a``.
 
+The testbenches at 140 MHz
+--------------------------
+
+Both testbenches now take every symbol-paced count from the periods that
+they run at, and they must check at 7.142 ns exactly what they checked
+before. The mutant runs show it. The plain mutant runs of the four released
+configurations on commit ``767c8a5`` (``ci_pair`` and ``ci_top`` of the CI
+run below, and ``--only lock,design,bench,coverage,mutants`` runs of
+ec_pair_eco and ec_top_eco) gave every mutant the same draw, verdict and
+change as the plain runs of the clean ``make signoff`` of release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - mutants compared
+     - caught, all and control
+     - verdicts against release 1.3
+   * - ec_pair
+     - 57
+     - 26 of 30, 19 of 20
+     - all equal
+   * - ec_pair_eco
+     - 57
+     - 26 of 30, 19 of 20
+     - all equal
+   * - ec_top (with its extra testbench)
+     - 59
+     - 27 of 30, 18 of 20
+     - all equal
+   * - ec_top_eco (with its extra testbench)
+     - 59
+     - 27 of 30, 18 of 20
+     - all equal
+
+The comparison took columns number, draw, verdict and change of each
+``mutants/mutants.csv``, with the build folder's path taken out of the
+patched sources' file names. The column that names the run that caught a
+mutant was left out, because it is not repeatable: between the plain runs
+of release 1.3 and CI of the same commit ``c52cf4d`` it differs for 10
+mutants of ec_pair and 4 of ec_top, all caught either way. Beside this, a
+hash of every port value at every clk_dsp edge, from a bind module that is
+not part of the project, was the same before and after the change in all
+29 runs of both testbenches at 7.142 ns on the released and the patched
+sources, and the FIGURE lines are unchanged (sweep_cycles 94, train_cycles
+4130).
+
+The released constraints, now taking clk_dsp's period from the grade, give
+the same reports as those of ``c52cf4d`` on the routed levels of the clean
+release 1.3 build, in func, shift and the layout flow's mode at the slow and
+fast corners (``make compare-constraints
+ROUTED_BUILD=<release 1.3 build>``, 12 of 12 the same on commit
+``767c8a5``). Forced to grade 160 in ``ec_pair_func.sdc``, it fails with
+period 6.25 and worst slack -0.057 ns. The released netlists synthesized
+with the new constraints are the same files as the release's.
+
+CI
+--
+
+``.ci/run`` with the grade's steps ran alone on the machine from a clean
+clone of commit ``767c8a5``, with an empty HOME and build folder, and took
+586 s. The grade's steps run after the partition's testbench and mutants,
+in the lane beside the top's, which stays the longest (581 s).
+
+.. code-block:: text
+
+   ci: bench-ec_pair_160 pass after 27 s
+   ci: early-ec_pair_160 pass after 25 s
+   ci: bench-ec_top_160 pass after 58 s
+   ci: phase-ec_top_160 pass after 54 s
+   ci: early-ec_top_160 pass after 64 s
+   16 passed, 0 failed
+
 What is open
 ------------
 
@@ -389,8 +462,6 @@ What is open
   placement wires, as ``abstract.tcl`` estimates an unrouted level.
 * The top misses at the routed stage on 171 setup endpoints and 65 hold
   endpoints (fast corner). The fixes above are proposed and not tried.
-* CI with the grade's steps was not run whole. The machine was busy with a
-  sign-off run, so CI's time is estimated from the step times above.
 * The timer's electrical report lists 8 slew misses on the routed top at the
   slow corner, pclk's port among them, as the release 1.3 top's routed
   stage does (21). They were not followed further.
