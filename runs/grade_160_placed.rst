@@ -432,8 +432,9 @@ release 1.3 build, in func, shift and the layout flow's mode at the slow and
 fast corners (``make compare-constraints
 ROUTED_BUILD=<release 1.3 build>``, 12 of 12 the same on commit
 ``767c8a5``). Forced to grade 160 in ``ec_pair_func.sdc``, it fails with
-period 6.25 and worst slack -0.057 ns. The released netlists synthesized
-with the new constraints are the same files as the release's.
+period 6.25 and worst slack -0.057 ns. ``make synth-ec_pair synth-ec_top`` with
+the new constraints wrote netlists that are byte for byte those of the
+release 1.3 build.
 
 CI
 --
