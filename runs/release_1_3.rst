@@ -87,6 +87,36 @@ the released one.
      - 2.12, 1.97
      - 2.12, 1.97
 
+The run of the tag
+------------------
+
+The commit tagged v1.3 (``fe4d07d``) differs from ``c52cf4d`` only in the
+documents, this run record and the text of ``signoff/pending``, whose rows
+name no check. A clean clone of the tag with an empty build folder ran
+``make signoff`` again from 06:31:43 to 07:57:24 UTC, 5,141 s, on an
+otherwise idle machine. It gave the same eight verdict lines, the same
+mutant scores and every project check passed, and it ended with the same
+status 2 from the two top release runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS ec_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults           (--release, plain)
+   SIGNOFF PASS ec_pair_eco: 31 passed; not applicable: rebuilt, levels, faults               (--release, plain)
+   SIGNOFF FAIL ec_top (not signed off): 31 passed; failed: mutants; not applicable: frozen, rebuilt
+   SIGNOFF PASS ec_top: 32 passed; not applicable: frozen, rebuilt                            (plain)
+   SIGNOFF FAIL ec_top_eco (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ec_top_eco: 31 passed; not applicable: frozen, rebuilt, faults                (plain)
+   make signoff exit 2 after 5141 s
+
+Every mutant of the six runs of ec_pair, ec_pair_eco and ec_top has the
+verdict of the run of ``c52cf4d``. In both runs of ec_top_eco, mutant 105 of
+the control draw (u_pair2's read_done without a reset) was proved
+equivalent where the first run had set it aside, so its control line reads
+18 of 20 with 3 equivalent and 1 set aside. The score is the same. The
+command's proof stops at 20 CPU seconds, and a proof that ends near that
+limit can end on either side of it, so a set-aside verdict can turn into a
+proof between runs.
+
 CI
 --
 
