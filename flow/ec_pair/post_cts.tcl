@@ -8,6 +8,11 @@ read_sdc $::env(EC_PAIR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock the SRAMs early where the grade asks for it
+if {[info exists ::env(EC_PAIR_SRAM_CLOCK_LEAD)]} {
+  source [file join [file dirname [info script]] sram_clock.tcl]
+}
+
 # Repair setup and hold against those budgets
 repair_timing_helper
 detailed_placement
