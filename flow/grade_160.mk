@@ -62,8 +62,12 @@ $(PAIR_160_FLOORPLAN)/ec_pair_floorplan.mk: $(PAIR_NETLIST) $(PAIR_160_NETLIST) 
 
 # ec_pair_160 layout
 # The partition's released settings and hooks, on the grade's netlist and
-# plan, with the grade in the router's environment.
-PAIR_160_FLOW_VARIABLES = EC_PAIR_NETLIST=$(PAIR_160_NETLIST) EC_PAIR_FLOORPLAN=$(PAIR_160_FLOORPLAN) SDC_GRADE=160
+# plan, with the grade in the router's environment. The clock tree hook
+# takes the SRAMs' clocks 0.3 ns ahead of the registers, because at 6.25 ns
+# the read from A_CLK to A_DOUT leaves the capturing registers too little.
+PAIR_160_SRAM_CLOCK_LEAD = 0.3
+PAIR_160_FLOW_VARIABLES = EC_PAIR_NETLIST=$(PAIR_160_NETLIST) EC_PAIR_FLOORPLAN=$(PAIR_160_FLOORPLAN) SDC_GRADE=160 \
+	EC_PAIR_SRAM_CLOCK_LEAD=$(PAIR_160_SRAM_CLOCK_LEAD)
 pair_160_layout = $(call layout_stage,$(REPO)/flow/ec_pair/config.mk,$(PAIR_160_WORK),ec_pair,$(PAIR_160_FLOW_VARIABLES),$(1),$(PAIR_160_NETLIST) $(REPO)/constraints/ec_pair.sdc)
 
 floorplan-ec_pair_160: $(PAIR_160_FLOORPLAN)/ec_pair_floorplan.mk
@@ -80,20 +84,51 @@ grt-ec_pair_160: cts-ec_pair_160
 	$(call pair_160_layout,grt)
 	$(call layout_def,$(PAIR_160_RESULTS)/5_1_grt.odb,$(PAIR_160_DIR)/ec_pair_grt.def,$(PAIR_160_DIR)/ec_pair_grt.v)
 
-# Views of the globally routed partition
+route-ec_pair_160: grt-ec_pair_160
+	$(call pair_160_layout,route)
+
+# Routed, filled and streamed ec_pair_160
+# As for the released partition, the timing ECO repairs the routed layout on
+# sign-off's wires, and the flow writes the final reports and the GDS from
+# its result.
+PAIR_160_ECO_RESULTS = $(PAIR_160_WORK)/results/ihp-sg13g2/ec_pair/eco
+PAIR_160_FINAL_DB = $(PAIR_160_ECO_RESULTS)/6_final.odb
+
+.PHONY: route-ec_pair_160 eco-ec_pair_160 final-ec_pair_160
+eco-ec_pair_160: $(PAIR_160_ECO_RESULTS)/6_1_fill.odb
+
+$(PAIR_160_ECO_RESULTS)/6_1_fill.odb: $(PAIR_160_RESULTS)/6_final.odb flow/common/eco.tcl flow/common/wire_corners.tcl \
+    flow/common/extract.tcl
+	mkdir -p $(PAIR_160_ECO_RESULTS)
+	SDC_GRADE=160 ECO_DB=$(PAIR_160_RESULTS)/6_final.odb ECO_OUT=$@ ECO_OUT_SDC=$(PAIR_160_ECO_RESULTS)/6_1_fill.sdc \
+	    ECO_SDC=$(REPO)/constraints/ec_pair.sdc ECO_SLOW_LIBS="$(STD_SLOW_LIB) $(PAIR_SRAM_SLOW)" \
+	    ECO_FAST_LIBS="$(STD_FAST_LIB) $(PAIR_SRAM_FAST)" ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    ECO_LEFS="$(TECH_LEF) $(STD_LEF) $(PAIR_SRAM_LEF)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	    $(PNR_RUN) flow/common/eco.tcl > $(PAIR_160_ECO_RESULTS)/eco.log 2>&1 \
+	    || (tail -30 $(PAIR_160_ECO_RESULTS)/eco.log; exit 1)
+	grep -A1 "^eco:\|worst slack" $(PAIR_160_ECO_RESULTS)/eco.log
+
+final-ec_pair_160: route-ec_pair_160
+	$(call pair_160_layout,finish)
+	$(MAKE) --no-print-directory eco-ec_pair_160
+	$(call layout_flow,$(REPO)/flow/ec_pair/config.mk,$(PAIR_160_WORK),$(PAIR_160_FLOW_VARIABLES) FLOW_VARIANT=eco) do-6_report do-gds
+	$(call layout_def,$(PAIR_160_FINAL_DB),$(PAIR_160_DIR)/ec_pair_final.def,$(PAIR_160_DIR)/ec_pair_final.v)
+	cp $(PAIR_160_ECO_RESULTS)/6_final.gds $(PAIR_160_DIR)/ec_pair.gds
+
+# Views of the routed partition
 # Each corner is written in a session of its own, from the grade's
-# constraints without set_driving_cell. The partition has no detailed
-# wires yet, so the views take estimated ones.
+# constraints without set_driving_cell and the final layout's extracted
+# wires.
+abstract-ec_pair_160: export ABSTRACT_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+abstract-ec_pair_160: export ABSTRACT_LEFS = $(TECH_LEF) $(STD_LEF) $(PAIR_SRAM_LEF)
+abstract-ec_pair_160: export SDC_GRADE = 160
 abstract-ec_pair_160:
-	test -f $(PAIR_160_RESULTS)/5_1_grt.odb || $(MAKE) --no-print-directory grt-ec_pair_160
+	test -f $(PAIR_160_FINAL_DB) || $(MAKE) --no-print-directory final-ec_pair_160
 	mkdir -p $(PAIR_160_ABSTRACT)
 	grep -v set_driving_cell constraints/ec_pair.sdc > $(PAIR_160_ABSTRACT)/ec_pair_abstract.sdc
-	unset ABSTRACT_RCX_RULES; SDC_GRADE=160 \
-	$(call layout_abstract,$(PAIR_160_RESULTS)/5_1_grt.odb,slow,$(STD_SLOW_LIB) $(PAIR_SRAM_SLOW),$(PAIR_160_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_160_ABSTRACT))
-	unset ABSTRACT_RCX_RULES; SDC_GRADE=160 \
-	$(call layout_abstract,$(PAIR_160_RESULTS)/5_1_grt.odb,typ,$(STD_TYP_LIB) $(PAIR_SRAM_TYP),$(PAIR_160_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_160_ABSTRACT))
-	unset ABSTRACT_RCX_RULES; SDC_GRADE=160 \
-	$(call layout_abstract,$(PAIR_160_RESULTS)/5_1_grt.odb,fast,$(STD_FAST_LIB) $(PAIR_SRAM_FAST),$(PAIR_160_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_160_ABSTRACT))
+	$(call layout_abstract,$(PAIR_160_FINAL_DB),slow,$(STD_SLOW_LIB) $(PAIR_SRAM_SLOW),$(PAIR_160_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_160_ABSTRACT))
+	$(call layout_abstract,$(PAIR_160_FINAL_DB),typ,$(STD_TYP_LIB) $(PAIR_SRAM_TYP),$(PAIR_160_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_160_ABSTRACT))
+	$(call layout_abstract,$(PAIR_160_FINAL_DB),fast,$(STD_FAST_LIB) $(PAIR_SRAM_FAST),$(PAIR_160_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_160_ABSTRACT))
 	ls $(PAIR_160_ABSTRACT)/ec_pair.lef $(PAIR_160_ABSTRACT)/ec_pair_slow.lib $(PAIR_160_ABSTRACT)/ec_pair_typ.lib $(PAIR_160_ABSTRACT)/ec_pair_fast.lib
 
 # Floorplan steps of the grade's top
@@ -126,6 +161,11 @@ $(TOP_160_GENERATED)/ec_top_floorplan.tcl: $(TOP_NETLIST) $(TOP_160_NETLIST) $(P
 endif
 
 # ec_top_160 layout
+# The grade's own steps in the top's hooks: the reset tree is kept as built,
+# the capture word is padded for hold ahead of the SRAM write multiplexers,
+# and the clk_dsp trees are balanced again on global-route wires and once
+# more on the extracted wires of the ECO.
+TOP_160_SETTINGS = EC_TOP_RESET_TREE_KEPT=1 EC_TOP_CAPTURE_HOLD_CELL=sg13g2_dlygate4sd2_1 EC_TOP_ROUTED_BALANCE=1
 # The top's released targets run on the grade's netlist, views and
 # floorplan steps, in the grade's folders. The -o keeps the top's own rule
 # from deriving the outline again from the grade's netlist.
@@ -133,7 +173,7 @@ TOP_160_VARIABLES = EC_TOP_BUILD=$(TOP_160_DIR) EC_TOP_WORK=$(TOP_160_WORK) EC_T
 	EC_TOP_GENERATED=$(TOP_160_GENERATED) EC_PAIR_ABSTRACT=$(PAIR_160_ABSTRACT) EC_PAIR_LEF=$(PAIR_160_ABSTRACT)/ec_pair.lef \
 	EC_PAIR_LIB_SLOW=$(PAIR_160_ABSTRACT)/ec_pair_slow.lib EC_PAIR_LIB_TYP=$(PAIR_160_ABSTRACT)/ec_pair_typ.lib \
 	EC_PAIR_LIB_FAST=$(PAIR_160_ABSTRACT)/ec_pair_fast.lib EC_TOP_THREADS=$(THREADS) SDC_GRADE=160 \
-	-o $(TOP_160_GENERATED)/ec_top_floorplan.tcl
+	EC_PAIR_GDS=$(PAIR_160_DIR)/ec_pair.gds $(TOP_160_SETTINGS) -o $(TOP_160_GENERATED)/ec_top_floorplan.tcl
 top_160_layout = $(MAKE) --no-print-directory $(1) $(TOP_160_VARIABLES)
 
 floorplan-ec_top_160: $(TOP_160_GENERATED)/ec_top_floorplan.tcl
@@ -149,6 +189,14 @@ cts-ec_top_160: place-ec_top_160
 grt-ec_top_160: cts-ec_top_160
 	$(call top_160_layout,grt-ec_top)
 	$(call layout_def,$(TOP_160_RESULTS)/5_1_grt.odb,$(TOP_160_DIR)/ec_top_grt.def,$(TOP_160_DIR)/ec_top_grt.v)
+
+# Routed, repaired and streamed ec_top_160
+.PHONY: route-ec_top_160 final-ec_top_160
+route-ec_top_160: grt-ec_top_160
+	$(call top_160_layout,route-ec_top)
+
+final-ec_top_160: route-ec_top_160
+	$(call top_160_layout,final-ec_top)
 
 # Timing of the placed and globally routed stages
 # One session for each stage, mode and corner, with the wire estimates
@@ -236,7 +284,7 @@ picture-ec_top_160:
 
 # Every stage and report of a level, one after the other
 layout-ec_pair_160:
-	$(MAKE) --no-print-directory grt-ec_pair_160
+	$(MAKE) --no-print-directory final-ec_pair_160
 	$(MAKE) --no-print-directory abstract-ec_pair_160
 	$(MAKE) --no-print-directory timing-ec_pair_160
 	$(MAKE) --no-print-directory congestion-ec_pair_160

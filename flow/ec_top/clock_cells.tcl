@@ -85,3 +85,48 @@ proc partition_clock_insertion {lib_file} {
   }
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
+
+# Pad a tree ahead of its root to a latency
+# Delay stages go in ahead of the given pins until the tree's mean arrival
+# is within the tolerance of the target, each the longest that does not
+# overshoot it. On extracted wires the caller passes estimate 0, so that the
+# timer keeps the wires that it has read.
+proc pad_tree {name sinks root_pins target tolerance {estimate 1}} {
+  set block [ord::get_db_block]
+  set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  set mean [clock_mean_arrival $sinks]
+  set count 0
+  set pads {}
+  while {$mean < $target - $tolerance} {
+    incr count
+    set cell_name ${name}_pad_$count
+    set upper [$block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $root_pins 0]]]]]
+    set kept [$upper isDoNotTouch]
+    $upper setDoNotTouch 0
+    set pad [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $root_pins] \
+      -buffer_name $cell_name -net_name $cell_name]
+    $upper setDoNotTouch $kept
+    set pad [clock_cell_adopt $pad $cell_name]
+    lassign [[[lindex [[[$pad findITerm A] getNet] getITerms] 0] getInst] getLocation] x y
+    clock_cell_place $pad [expr {$x / 1000.0}] [expr {$y / 1000.0 + 3.78 * $count}]
+    foreach cell $delay_cells {
+      clock_cell_resize $pad $cell
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
+      set mean [clock_mean_arrival $sinks]
+      if {$mean <= $target + $tolerance} {
+        break
+      }
+    }
+    lappend pads $pad
+    set root_pins [list "$cell_name/A"]
+    if {$count > 40} {
+      error "clock balance: $name does not reach $target ns"
+    }
+  }
+  foreach pad $pads {
+    $pad setDoNotTouch 1
+  }
+  puts "clock balance: $name registers at [format %.3f $mean] ns after $count delay stages"
+}

@@ -65,8 +65,8 @@ EC_TOP_FLOORPLAN_HOOKS = $(EC_TOP_STEPS) $(EC_TOP_CONFIG) $(EC_TOP_SDC) $(EC_PAI
   $(EC_TOP_ROOT)/flow/ec_pair/scan_swap.tcl $(EC_TOP_ROOT)/flow/common/layer_parasitics.tcl \
   $(EC_TOP_ROOT)/flow/common/wire_corners.tcl
 EC_TOP_PLACE_HOOKS = $(addprefix $(EC_TOP_HOOKS)/,global_place.tcl post_global_place.tcl scan_stitch.tcl reset_tree.tcl detail_place.tcl hub_cells.tcl)
-EC_TOP_CTS_HOOKS = $(addprefix $(EC_TOP_HOOKS)/,cts.tcl clock_tree.tcl clock_cells.tcl clock_balance.tcl post_cts.tcl)
-EC_TOP_ROUTE_HOOKS = $(addprefix $(EC_TOP_HOOKS)/,partition_antennas.tcl routing_layers.tcl)
+EC_TOP_CTS_HOOKS = $(addprefix $(EC_TOP_HOOKS)/,cts.tcl clock_tree.tcl clock_cells.tcl clock_balance.tcl post_cts.tcl capture_hold.tcl)
+EC_TOP_ROUTE_HOOKS = $(addprefix $(EC_TOP_HOOKS)/,partition_antennas.tcl routing_layers.tcl clock_rebalance.tcl)
 
 $(EC_TOP_RESULTS)/2_floorplan.odb: $(EC_TOP_FLOORPLAN_HOOKS)
 	mkdir -p $(EC_TOP_RESULTS)
@@ -135,7 +135,7 @@ EC_TOP_LIB_DIR = $(EC_TOP_PLATFORM_DIR)/lib
 EC_TOP_SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 $(EC_TOP_ECO_RESULTS)/6_1_fill.odb: $(EC_TOP_RESULTS)/6_final.odb $(EC_TOP_ROOT)/flow/common/eco.tcl \
   $(EC_TOP_ROOT)/flow/common/wire_corners.tcl $(EC_TOP_ROOT)/flow/common/extract.tcl \
-  $(addprefix $(EC_TOP_HOOKS)/,eco_trunks.tcl eco_hub.tcl)
+  $(addprefix $(EC_TOP_HOOKS)/,eco_trunks.tcl eco_hub.tcl clock_rebalance.tcl)
 	mkdir -p $(EC_TOP_ECO_RESULTS)
 	ECO_DB=$(EC_TOP_RESULTS)/6_final.odb ECO_OUT=$@ ECO_OUT_SDC=$(EC_TOP_ECO_RESULTS)/6_1_fill.sdc ECO_SDC=$(EC_TOP_SDC) \
 	  ECO_SLOW_LIBS="$(EC_TOP_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(EC_TOP_SRAM_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(EC_PAIR_LIB_SLOW)" \

@@ -51,3 +51,9 @@ foreach partition $partitions arrival $arrivals {
   }
   puts "eco: $name clock pin at [format %.3f $arrival] ns after $count trim cells"
 }
+
+# Balance the trees with the trunks where the grade asks for it
+if {[info exists ::env(EC_TOP_ROUTED_BALANCE)]} {
+  source [file join $::env(EC_TOP_FLOW_DIR) clock_rebalance.tcl]
+  balance_routed_clocks extracted 0.05
+}

@@ -8,6 +8,12 @@ read_sdc $::env(EC_TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Pad the capture word where the grade asks for it
+if {[info exists ::env(EC_TOP_CAPTURE_HOLD_CELL)]} {
+  source [file join [file dirname [info script]] capture_hold.tcl]
+  estimate_parasitics -placement
+}
+
 # Repair setup and hold against those budgets
 repair_timing_helper
 source [file join [file dirname [info script]] hub_cells.tcl]

@@ -81,3 +81,19 @@ while {[llength $sinks] > 8} {
   set sinks [reset_tree_sinks $reset_net]
 }
 puts "reset tree: $buffers buffers in $level levels"
+
+# Keep the tree as built where the grade asks for it
+# Repair may still size the tree's buffers, but buffering its nets again
+# had strung 28 cells in series from the synchronizer to the trainer. The
+# bypass multiplexer's own net to the last level stays free, because it
+# crosses the hub and needs a repeater or two.
+if {[info exists ::env(EC_TOP_RESET_TREE_KEPT)]} {
+  set kept 0
+  foreach net [$block getNets] {
+    if {[string match reset_tree_* [$net getName]]} {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "reset tree: $kept nets kept as built"
+}
