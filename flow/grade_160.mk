@@ -164,8 +164,8 @@ endif
 # The grade's own steps in the top's hooks: the reset tree is kept as built,
 # the capture word is padded for hold ahead of the SRAM write multiplexers,
 # and the clk_dsp trees are balanced again on global-route wires and once
-# more on the extracted wires of the ECO.
-TOP_160_SETTINGS = EC_TOP_RESET_TREE_KEPT=1 EC_TOP_CAPTURE_HOLD_CELL=sg13g2_dlygate4sd2_1 EC_TOP_ROUTED_BALANCE=1
+# more on the extracted wires of the ECO, which may take up to three rounds.
+TOP_160_SETTINGS = EC_TOP_RESET_TREE_KEPT=1 EC_TOP_CAPTURE_HOLD_CELL=sg13g2_dlygate4sd2_1 EC_TOP_ROUTED_BALANCE=1 ECO_ROUNDS=3
 # The top's released targets run on the grade's netlist, views and
 # floorplan steps, in the grade's folders. The -o keeps the top's own rule
 # from deriving the outline again from the grade's netlist.
@@ -344,3 +344,21 @@ images-ec_top_160:
 	convert $(TOP_160_DIR)/ec_top_160_grt.png -resize 640x -colors 64 runs/images/grade_160_ec_top_grt.png
 	convert $(TOP_160_DIR)/ec_top_160_grt_congestion.png -resize 640x -colors 64 runs/images/grade_160_ec_top_congestion.png
 	ls -l $(GRADE_160_IMAGES)
+
+# Sign-off runs of the grade
+# The partition is signed off at the release bars and plainly, the top
+# plainly, and the top's release run is kept for its mutant lines. Each run
+# has a folder of its own, and a top run reads the partition's release
+# report, so the partition's runs come first.
+.PHONY: signoff-ec_pair_160 signoff-plain-ec_pair_160 signoff-ec_top_160 signoff-plain-ec_top_160
+signoff-ec_pair_160:
+	signoff run signoff/ec_pair_160.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_pair_160
+
+signoff-plain-ec_pair_160:
+	signoff run signoff/ec_pair_160.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_plain_pair_160
+
+signoff-ec_top_160:
+	signoff run signoff/ec_top_160.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_top_160
+
+signoff-plain-ec_top_160:
+	signoff run signoff/ec_top_160.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_plain_top_160
