@@ -19,7 +19,8 @@ TOP_SRAM_SLOW := $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
 TOP_SRAM_FAST := $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib
 REPORT_LIBS_SLOW = $(STD_SLOW_LIB) $(PAIR_SRAM_SLOW) $(TOP_SRAM_SLOW)
 REPORT_LIBS_FAST = $(STD_FAST_LIB) $(PAIR_SRAM_FAST) $(TOP_SRAM_FAST)
-REPORT_SDC_FUNC ?= $(REPO)/constraints/ec_top_func.sdc
+REPORT_SDC_STEM ?= $(REPO)/constraints/ec_top
+REPORT_SDC_FUNC ?= $(REPORT_SDC_STEM)_func.sdc
 
 # The timer runs the reports on the routed netlists of both levels, each
 # copy of ec_pair linked to the partition's own netlist.
@@ -105,7 +106,7 @@ flat-timing: parasitics
 	    if [ $$corner = slow ]; then libs="$(REPORT_LIBS_SLOW)"; pair=$(REPORT_PAIR_SPEF_SLOW); top=$(REPORT_TOP_SPEF_SLOW); \
 	    else libs="$(REPORT_LIBS_FAST)"; pair=$(REPORT_PAIR_SPEF_FAST); top=$(REPORT_TOP_SPEF_FAST); fi; \
 	    rm -f $(REPORTS_DIR)/flat_$${mode}_$${corner}.txt; \
-	    $(REPORT_INPUTS) REPORT_LIBS="$$libs" REPORT_SDC=$(REPO)/constraints/ec_top_$$mode.sdc \
+	    $(REPORT_INPUTS) REPORT_LIBS="$$libs" REPORT_SDC=$(REPORT_SDC_STEM)_$$mode.sdc \
 	    REPORT_PAIR_SPEF=$$pair REPORT_TOP_SPEF=$$top FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	    FLAT_SUMMARY=$(REPORTS_DIR)/flat_$${mode}_$${corner}.txt \
 	    $(REPORT_STA) $(REPO)/scripts/flat_timing.tcl > $(REPORTS_DIR)/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
@@ -123,6 +124,7 @@ POWER_ACTIVITY ?= $(POWER_WORK)/workload.saif
 POWER_ACTIVITY_FROM ?= 470000000
 POWER_SIM_TIMEOUT ?= 7200
 POWER_SIM_THREADS ?= 2
+POWER_SIM_ARGS ?=
 
 $(POWER_WORK)/workload.saif: $(REPORT_TOP_NETLIST) $(REPORT_PAIR_NETLIST) $(REPO)/tb/ec_bench_pkg.sv $(REPO)/tb/ec_top_tb.sv
 	$(check_netlists)
@@ -133,7 +135,7 @@ $(POWER_WORK)/workload.saif: $(REPORT_TOP_NETLIST) $(REPORT_PAIR_NETLIST) $(REPO
 	sha256sum $(REPORT_TOP_NETLIST) $(REPORT_PAIR_NETLIST) > $(POWER_WORK)/netlists.part
 	@echo "activity: workload test on $(notdir $(REPORT_TOP_NETLIST)) and $(notdir $(REPORT_PAIR_NETLIST))"
 	timeout $(POWER_SIM_TIMEOUT) $(SIM_EXE) sim -f $(POWER_WORK)/files.f --top ec_top_tb --seed 1 \
-	    --threads $(POWER_SIM_THREADS) --build-threads $(REPORT_THREADS) -nospecify --timescale 1ns/1ps +test=workload \
+	    --threads $(POWER_SIM_THREADS) --build-threads $(REPORT_THREADS) -nospecify --timescale 1ns/1ps +test=workload $(POWER_SIM_ARGS) \
 	    --activity $@.part --activity-scope ec_top_tb.dut --activity-from $(POWER_ACTIVITY_FROM) \
 	    > $(POWER_WORK)/workload.log 2>&1; \
 	    status=$$?; grep -E '^BENCH|rror|traffic starts|outputs checked' $(POWER_WORK)/workload.log; \
