@@ -362,3 +362,23 @@ signoff-ec_top_160:
 
 signoff-plain-ec_top_160:
 	signoff run signoff/ec_top_160.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_plain_top_160
+
+# Reports across the grade's levels
+# The clock report, flat timing and idle power of the release run on the
+# grade's routed levels, with its constraints and the workload at 6.25 ns,
+# in folders of their own. The clock report page is written there too.
+TOP_160_FINAL_DB = $(TOP_160_DIR)/orfs/results/ihp-sg13g2/ec_top/eco/6_final.odb
+GRADE_160_REPORT_VARIABLES = PAIR_FINAL_DB=$(PAIR_160_FINAL_DB) TOP_FINAL_DB=$(TOP_160_FINAL_DB) \
+	PAIR_PARASITICS=$(PAIR_160_DIR)/parasitics TOP_PARASITICS=$(TOP_160_DIR)/parasitics \
+	REPORT_PAIR_NETLIST=$(PAIR_160_DIR)/ec_pair_final.v REPORT_TOP_NETLIST=$(TOP_160_DIR)/ec_top_final.v \
+	PAIR_ABSTRACT=$(PAIR_160_ABSTRACT) REPORT_SDC_STEM=$(REPO)/constraints/ec_top_160 \
+	POWER_SIM_ARGS=+period_ns=6.25 REPORTS_DIR=$(BUILD)/reports_160 REPORTS_WORK=$(BUILD)/reports_work_160 \
+	CLOCK_REPORT_DOC=$(BUILD)/reports_160/clock_report.rst
+
+.PHONY: reports-ec_top_160
+reports-ec_top_160:
+	status=0; \
+	$(MAKE) --no-print-directory clock-report $(GRADE_160_REPORT_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory flat-timing $(GRADE_160_REPORT_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory idle-power $(GRADE_160_REPORT_VARIABLES) || status=1; \
+	exit $$status
