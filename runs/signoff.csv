@@ -13,6 +13,20 @@ ec_pair,setup_slack_ns,0.843502
 ec_pair,synth_cells,18190
 ec_pair,timed_endpoints,20573
 ec_pair,wire_length_um,1.07193e+06
+ec_pair_160,bench_sweep_cycles,94
+ec_pair_160,cell_area_um2,388998
+ec_pair_160,core_area_um2,1.06006e+06
+ec_pair_160,die_area_um2,1.07807e+06
+ec_pair_160,excepted_endpoints,6706
+ec_pair_160,exceptions,6
+ec_pair_160,hold_slack_ns,0.086333
+ec_pair_160,max_delays_ns,46.25
+ec_pair_160,period_ns,6.25
+ec_pair_160,power_mw,49.1785
+ec_pair_160,setup_slack_ns,0.034562
+ec_pair_160,synth_cells,18120
+ec_pair_160,timed_endpoints,20573
+ec_pair_160,wire_length_um,1.09632e+06
 ec_pair_eco,bench_sweep_cycles,94
 ec_pair_eco,cell_area_um2,388929
 ec_pair_eco,core_area_um2,1.06006e+06
