@@ -118,7 +118,10 @@ final-ec_pair_160: route-ec_pair_160
 # Views of the routed partition
 # Each corner is written in a session of its own, from the grade's
 # constraints without set_driving_cell and the final layout's extracted
-# wires.
+# wires. The early SRAM clocks set the views' shortest clock path, so the
+# registers' mean insertion is measured on the layout for the top's clock
+# balance.
+PAIR_160_INSERTION = $(PAIR_160_ABSTRACT)/ec_pair_insertion.txt
 abstract-ec_pair_160: export ABSTRACT_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 abstract-ec_pair_160: export ABSTRACT_LEFS = $(TECH_LEF) $(STD_LEF) $(PAIR_SRAM_LEF)
 abstract-ec_pair_160: export SDC_GRADE = 160
@@ -130,6 +133,11 @@ abstract-ec_pair_160:
 	$(call layout_abstract,$(PAIR_160_FINAL_DB),typ,$(STD_TYP_LIB) $(PAIR_SRAM_TYP),$(PAIR_160_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_160_ABSTRACT))
 	$(call layout_abstract,$(PAIR_160_FINAL_DB),fast,$(STD_FAST_LIB) $(PAIR_SRAM_FAST),$(PAIR_160_ABSTRACT)/ec_pair_abstract.sdc,$(PAIR_160_ABSTRACT))
 	ls $(PAIR_160_ABSTRACT)/ec_pair.lef $(PAIR_160_ABSTRACT)/ec_pair_slow.lib $(PAIR_160_ABSTRACT)/ec_pair_typ.lib $(PAIR_160_ABSTRACT)/ec_pair_fast.lib
+	INSERTION_LIBS="$(STD_SLOW_LIB) $(PAIR_SRAM_SLOW)" INSERTION_DB=$(PAIR_160_FINAL_DB) \
+	    INSERTION_SDC=$(PAIR_160_ABSTRACT)/ec_pair_abstract.sdc INSERTION_SPEF=$(PAIR_160_ECO_RESULTS)/6_1_fill.slow.spef \
+	    INSERTION_OUT=$(PAIR_160_INSERTION) $(PNR_RUN) flow/common/clock_insertion.tcl \
+	    > $(PAIR_160_ABSTRACT)/clock_insertion.log 2>&1 || (tail -20 $(PAIR_160_ABSTRACT)/clock_insertion.log; exit 1)
+	grep "^clock insertion:" $(PAIR_160_ABSTRACT)/clock_insertion.log
 
 # Floorplan steps of the grade's top
 # The outline, the macro places, the pins and the fence come from the
@@ -165,7 +173,7 @@ endif
 # the capture word is padded for hold ahead of the SRAM write multiplexers,
 # and the clk_dsp trees are balanced again on global-route wires and once
 # more on the extracted wires of the ECO, which may take up to three rounds.
-TOP_160_SETTINGS = EC_TOP_RESET_TREE_KEPT=1 EC_TOP_CAPTURE_HOLD_CELL=sg13g2_dlygate4sd2_1 EC_TOP_ROUTED_BALANCE=1 ECO_ROUNDS=3
+TOP_160_SETTINGS = EC_TOP_RESET_TREE_KEPT=1 EC_TOP_CAPTURE_HOLD_CELL=sg13g2_dlygate4sd2_1 EC_TOP_ROUTED_BALANCE=extracted ECO_ROUNDS=3
 # The top's released targets run on the grade's netlist, views and
 # floorplan steps, in the grade's folders. The -o keeps the top's own rule
 # from deriving the outline again from the grade's netlist.
@@ -173,7 +181,7 @@ TOP_160_VARIABLES = EC_TOP_BUILD=$(TOP_160_DIR) EC_TOP_WORK=$(TOP_160_WORK) EC_T
 	EC_TOP_GENERATED=$(TOP_160_GENERATED) EC_PAIR_ABSTRACT=$(PAIR_160_ABSTRACT) EC_PAIR_LEF=$(PAIR_160_ABSTRACT)/ec_pair.lef \
 	EC_PAIR_LIB_SLOW=$(PAIR_160_ABSTRACT)/ec_pair_slow.lib EC_PAIR_LIB_TYP=$(PAIR_160_ABSTRACT)/ec_pair_typ.lib \
 	EC_PAIR_LIB_FAST=$(PAIR_160_ABSTRACT)/ec_pair_fast.lib EC_TOP_THREADS=$(THREADS) SDC_GRADE=160 \
-	EC_PAIR_GDS=$(PAIR_160_DIR)/ec_pair.gds $(TOP_160_SETTINGS) -o $(TOP_160_GENERATED)/ec_top_floorplan.tcl
+	EC_PAIR_GDS=$(PAIR_160_DIR)/ec_pair.gds EC_PAIR_INSERTION_FILE=$(PAIR_160_INSERTION) $(TOP_160_SETTINGS) -o $(TOP_160_GENERATED)/ec_top_floorplan.tcl
 top_160_layout = $(MAKE) --no-print-directory $(1) $(TOP_160_VARIABLES)
 
 floorplan-ec_top_160: $(TOP_160_GENERATED)/ec_top_floorplan.tcl
@@ -382,3 +390,9 @@ reports-ec_top_160:
 	$(MAKE) --no-print-directory flat-timing $(GRADE_160_REPORT_VARIABLES) || status=1; \
 	$(MAKE) --no-print-directory idle-power $(GRADE_160_REPORT_VARIABLES) || status=1; \
 	exit $$status
+
+# Track use in the channels of the grade's placed top
+.PHONY: channels-ec_top_160
+channels-ec_top_160:
+	$(call top_160_layout,route-estimate-ec_top)
+	$(call top_160_layout,channels-ec_top)

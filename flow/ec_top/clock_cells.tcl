@@ -70,8 +70,20 @@ proc clock_mean_arrival {pins} {
 
 # Clock insertion inside the partition, from its slow timing view
 # The mean of the shortest and longest clock tree path at the smallest
-# input slew stands for the partition's registers.
+# input slew stands for the partition's registers. A partition whose SRAMs
+# are clocked early has a shortest path that is no register's, so its mean
+# register insertion, measured on its routed layout, is taken from the file
+# that EC_PAIR_INSERTION_FILE names instead.
 proc partition_clock_insertion {lib_file} {
+  if {[info exists ::env(EC_PAIR_INSERTION_FILE)]} {
+    set stream [open $::env(EC_PAIR_INSERTION_FILE)]
+    set value [string trim [read $stream]]
+    close $stream
+    if {![string is double -strict $value]} {
+      error "clock tree: no insertion in $::env(EC_PAIR_INSERTION_FILE)"
+    }
+    return $value
+  }
   set stream [open $lib_file]
   set text [read $stream]
   close $stream

@@ -53,7 +53,7 @@ foreach partition $partitions arrival $arrivals {
 }
 
 # Balance the trees with the trunks where the grade asks for it
-if {[info exists ::env(EC_TOP_ROUTED_BALANCE)]} {
+if {[info exists ::env(EC_TOP_ROUTED_BALANCE)] && "extracted" in $::env(EC_TOP_ROUTED_BALANCE)} {
   source [file join $::env(EC_TOP_FLOW_DIR) clock_rebalance.tcl]
   balance_routed_clocks extracted 0.05
 }

@@ -98,8 +98,9 @@ detailed_placement
 check_placement -verbose
 
 # Balance the clk_dsp trees on global-route wires where the grade asks for it
+# EC_TOP_ROUTED_BALANCE lists the wires to balance on, global or extracted.
 # The route here only serves the measurement, and the flow routes again.
-if {[info exists ::env(EC_TOP_ROUTED_BALANCE)]} {
+if {[info exists ::env(EC_TOP_ROUTED_BALANCE)] && "global" in $::env(EC_TOP_ROUTED_BALANCE)} {
   source [file join [file dirname [info script]] clock_rebalance.tcl]
   global_route -congestion_iterations 30
   set_propagated_clock [all_clocks]
