@@ -170,9 +170,10 @@ activity-window:
 # reads (design.json or one in designs/), BENCH_RUN the run's plusargs and
 # BENCH_PERIOD_NS the clk_dsp period, which goes last as in sign-off and
 # defaults to the description's first clock. A description of the patched
-# sources names the copy in build/eco/src, so that copy is brought up to
-# date first. The run starts from the project's root, where the testbench
-# finds its data, and passes on a clean exit with BENCH PASS as the last line.
+# sources names the copy in build/eco/src, and one of the 160 MHz grade's top
+# the copy in build/grade_160/src, so that copy is brought up to date first.
+# The run starts from the project's root, where the testbench finds its
+# data, and passes on a clean exit with BENCH PASS as the last line.
 BENCH_DESIGN ?= design.json
 BENCH_RUN ?= +test=workload
 BENCH_DIR ?= $(BUILD)/bench
@@ -185,6 +186,7 @@ BENCH_RUN_DIR = $(BENCH_DIR)/$(basename $(notdir $(BENCH_DESIGN)))_$(BENCH_PERIO
 .PHONY: bench-rtl
 bench-rtl:
 	@if grep -q "build/eco/src" $(BENCH_DESIGN); then $(MAKE) --no-print-directory eco-source > /dev/null; fi
+	@if grep -q "build/grade_160/src" $(BENCH_DESIGN); then $(MAKE) --no-print-directory grade-160-source > /dev/null; fi
 	@mkdir -p $(BENCH_RUN_DIR)
 	@printf '%s\n' -DFUNCTIONAL $(GATE_MODELS) $(BENCH_SOURCES) > $(BENCH_RUN_DIR)/files.f
 	@log=$(BENCH_RUN_DIR)/$$(echo '$(BENCH_RUN)' | sed -e 's/^+//' -e 's/ +/,/g').log; \
