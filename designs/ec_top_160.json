@@ -1,34 +1,34 @@
 {
   "top": "ec_top",
   "files": [
-    "build/eco/src/rtl/common/ec_clock_gate.sv",
-    "build/eco/src/rtl/common/ec_reset_sync.sv",
-    "build/eco/src/rtl/common/ec_sram_1p256x64.sv",
-    "build/eco/src/rtl/common/ec_sram_2p256x32.sv",
-    "build/eco/src/rtl/common/ec_sync_bit.sv",
-    "build/eco/src/rtl/common/ec_train_sequence.sv",
-    "build/eco/src/rtl/pair/ec_pair.sv",
-    "build/eco/src/rtl/pair/ec_pair_frame_control.sv",
-    "build/eco/src/rtl/pair/ec_pair_history.sv",
-    "build/eco/src/rtl/pair/ec_pair_lane.sv",
-    "build/eco/src/rtl/pair/ec_pair_load_port.sv",
-    "build/eco/src/rtl/pair/ec_pair_replica.sv",
-    "build/eco/src/rtl/pair/ec_pair_stream.sv",
-    "build/eco/src/rtl/trainer/ec_trainer.sv",
-    "build/eco/src/rtl/trainer/ec_trainer_column.sv",
-    "build/eco/src/rtl/trainer/ec_trainer_divider.sv",
-    "build/eco/src/rtl/trainer/ec_trainer_mac.sv",
-    "build/eco/src/rtl/trainer/ec_trainer_regressor.sv",
-    "build/eco/src/rtl/top/ec_hub_apb.sv",
-    "build/eco/src/rtl/top/ec_hub_converter.sv",
-    "build/eco/src/rtl/top/ec_hub_error.sv",
-    "build/eco/src/rtl/top/ec_hub_gates.sv",
-    "build/eco/src/rtl/top/ec_hub_link.sv",
-    "build/eco/src/rtl/top/ec_hub_port.sv",
-    "build/eco/src/rtl/top/ec_hub_receive.sv",
-    "build/eco/src/rtl/top/ec_hub_registers.sv",
-    "build/eco/src/rtl/top/ec_hub_train.sv",
-    "build/eco/src/rtl/top/ec_top.sv"
+    "build/grade_160/src/rtl/common/ec_clock_gate.sv",
+    "build/grade_160/src/rtl/common/ec_reset_sync.sv",
+    "build/grade_160/src/rtl/common/ec_sram_1p256x64.sv",
+    "build/grade_160/src/rtl/common/ec_sram_2p256x32.sv",
+    "build/grade_160/src/rtl/common/ec_sync_bit.sv",
+    "build/grade_160/src/rtl/common/ec_train_sequence.sv",
+    "build/grade_160/src/rtl/pair/ec_pair.sv",
+    "build/grade_160/src/rtl/pair/ec_pair_frame_control.sv",
+    "build/grade_160/src/rtl/pair/ec_pair_history.sv",
+    "build/grade_160/src/rtl/pair/ec_pair_lane.sv",
+    "build/grade_160/src/rtl/pair/ec_pair_load_port.sv",
+    "build/grade_160/src/rtl/pair/ec_pair_replica.sv",
+    "build/grade_160/src/rtl/pair/ec_pair_stream.sv",
+    "build/grade_160/src/rtl/trainer/ec_trainer.sv",
+    "build/grade_160/src/rtl/trainer/ec_trainer_column.sv",
+    "build/grade_160/src/rtl/trainer/ec_trainer_divider.sv",
+    "build/grade_160/src/rtl/trainer/ec_trainer_mac.sv",
+    "build/grade_160/src/rtl/trainer/ec_trainer_regressor.sv",
+    "build/grade_160/src/rtl/top/ec_hub_apb.sv",
+    "build/grade_160/src/rtl/top/ec_hub_converter.sv",
+    "build/grade_160/src/rtl/top/ec_hub_error.sv",
+    "build/grade_160/src/rtl/top/ec_hub_gates.sv",
+    "build/grade_160/src/rtl/top/ec_hub_link.sv",
+    "build/grade_160/src/rtl/top/ec_hub_port.sv",
+    "build/grade_160/src/rtl/top/ec_hub_receive.sv",
+    "build/grade_160/src/rtl/top/ec_hub_registers.sv",
+    "build/grade_160/src/rtl/top/ec_hub_train.sv",
+    "build/grade_160/src/rtl/top/ec_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -68,8 +68,8 @@
   "bench": {
     "top": "ec_top_tb",
     "files": [
-      "build/eco/src/tb/ec_bench_pkg.sv",
-      "build/eco/src/tb/ec_top_tb.sv"
+      "build/grade_160/src/tb/ec_bench_pkg.sv",
+      "build/grade_160/src/tb/ec_top_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -18,7 +18,24 @@ TOP_160_WORK = $(TOP_160_DIR)/orfs
 TOP_160_RESULTS = $(call layout_results,$(TOP_160_WORK),ec_top)
 TOP_160_LOGS = $(TOP_160_WORK)/logs/ihp-sg13g2/ec_top/base
 TOP_160_REPORTS = $(TOP_160_DIR)/reports
-ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+# Sources of the grade's top
+# The top's own RTL change for the grade is a patch applied to a copy of the
+# patched sources. The partition has no change of its own and is built from
+# the patched sources, as ec_pair_eco is.
+GRADE_160_PATCH := eco/grade_160.patch
+GRADE_160_SRC = $(BUILD)/grade_160/src
+TOP_160_RTL = $(addprefix $(GRADE_160_SRC)/,$(TOP_RTL))
+
+$(GRADE_160_SRC)/.patched: $(ECO_SRC)/.patched $(GRADE_160_PATCH)
+	rm -rf $(GRADE_160_SRC)
+	mkdir -p $(GRADE_160_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(GRADE_160_SRC)/
+	patch -p1 --fuzz=0 -d $(GRADE_160_SRC) < $(GRADE_160_PATCH)
+	touch $@
+
+.PHONY: grade-160-source
+grade-160-source: $(GRADE_160_SRC)/.patched
 
 .PHONY: synth-ec_pair_160 floorplan-ec_pair_160 place-ec_pair_160 cts-ec_pair_160 grt-ec_pair_160 abstract-ec_pair_160 \
 	timing-ec_pair_160 congestion-ec_pair_160 picture-ec_pair_160 layout-ec_pair_160 \
@@ -36,8 +53,8 @@ $(PAIR_160_NETLIST) $(TOP_160_NETLIST): export SDC_GRADE = 160
 $(PAIR_160_NETLIST): $(ECO_SRC)/.patched constraints/ec_pair.sdc tools/synth.tcl
 	$(call synthesize,ec_pair,$(ECO_PAIR_RTL),$(REPO)/constraints/ec_pair.sdc,,$(PAIR_SRAM_SLOW),$(TECH_LEF) $(STD_LEF) $(PAIR_SRAM_LEF),$(PAIR_160_DIR)/synth)
 
-$(TOP_160_NETLIST): $(ECO_SRC)/.patched constraints/ec_top.sdc tools/synth.tcl
-	$(call synthesize,ec_top,$(ECO_TOP_RTL),$(REPO)/constraints/ec_top.sdc,ec_pair,$(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib,$(TECH_LEF) $(STD_LEF) $(TOP_SRAM_LEF),$(TOP_160_DIR)/synth)
+$(TOP_160_NETLIST): $(GRADE_160_SRC)/.patched constraints/ec_top.sdc tools/synth.tcl
+	$(call synthesize,ec_top,$(TOP_160_RTL),$(REPO)/constraints/ec_top.sdc,ec_pair,$(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib,$(TECH_LEF) $(STD_LEF) $(TOP_SRAM_LEF),$(TOP_160_DIR)/synth)
 
 synth-ec_pair_160: $(PAIR_160_NETLIST)
 
@@ -256,7 +273,7 @@ GRADE_160_SIGNOFF_JOBS ?= 3
 bench-ec_pair_160: $(ECO_SRC)/.patched
 	signoff run signoff/ec_pair_160.toml --only lock,design,bench -j $(GRADE_160_SIGNOFF_JOBS) --out $(BUILD)/bench_pair_160
 
-bench-ec_top_160: $(ECO_SRC)/.patched
+bench-ec_top_160: $(GRADE_160_SRC)/.patched
 	signoff run signoff/ec_top_160.toml --only lock,design,bench -j $(GRADE_160_SIGNOFF_JOBS) --out $(BUILD)/bench_top_160
 
 early-ec_pair_160: $(PAIR_160_NETLIST)
@@ -272,7 +289,7 @@ early-ec_top_160: $(TOP_160_NETLIST)
 GRADE_160_PHASE_LIST = $(BUILD)/phase_ec_top_160/runs.txt
 
 .PHONY: phase-ec_top_160
-phase-ec_top_160: $(ECO_SRC)/.patched
+phase-ec_top_160: $(GRADE_160_SRC)/.patched
 	mkdir -p $(dir $(GRADE_160_PHASE_LIST))
 	$(PYTHON) -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
 	    runs = [run for bench in config.get("extra_bench", []) for run in bench["plusargs"] if "+phase_walk" in run]; \

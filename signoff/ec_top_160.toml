@@ -3,10 +3,11 @@ design = "designs/ec_top_160.json"
 patience = 3
 
 # Top of the 160 MHz grade
-# Built from the patched copy of the sources that make writes, with
-# clk_dsp at 6.25 ns and ec_pair_160 as its partition. The grade's flow
-# ends at global routing, so the final DEF and GDS named here are not built
-# yet and only the checks that need the sources or a netlist can run.
+# Built from the grade's copy of the sources that make writes (the patched
+# sources with the grade's own RTL change), with clk_dsp at 6.25 ns and
+# ec_pair_160 as its partition. The grade's flow ends at global routing, so
+# the final DEF and GDS named here are not built yet and only the checks
+# that need the sources or a netlist can run.
 [files]
 synth = "build/ec_top_160/synth/ec_top.v"
 def = "build/ec_top_160/ec_top_final.def"
@@ -42,12 +43,12 @@ lib = { slow = "build/ec_pair_160/abstract/ec_pair_slow.lib", typical = "build/e
 report = "build/signoff_pair_160/report.json"
 
 # Regional clock gates
-# The released top's extra testbench, from the patched copy of the sources:
+# The released top's extra testbench, from the grade's copy of the sources:
 # the same runs at 6.25 ns with the gate checker bound to the gate cells,
 # the SRAM macros and the top's ports.
 [[extra_bench]]
 top = "ec_top_tb"
-files = ["build/eco/src/tb/ec_bench_pkg.sv", "build/eco/src/tb/ec_top_tb.sv", "build/eco/src/tb/ec_top_gate_checker.sv"]
+files = ["build/grade_160/src/tb/ec_bench_pkg.sv", "build/grade_160/src/tb/ec_top_tb.sv", "build/grade_160/src/tb/ec_top_gate_checker.sv"]
 plusargs = ["+test=workload +period_ns=6.25", "+test=train +period_ns=6.25", "+test=d2 +period_ns=6.25", "+test=d4 +afe_ns=50.1 +period_ns=6.25", "+test=late +afe_ns=49.9 +period_ns=6.25", "+test=resets +period_ns=6.25", "+test=pair_updown +period_ns=6.25", "+test=slip +period_ns=6.25", "+test=regs +period_ns=6.25", "+test=slips +period_ns=6.25", "+test=train_restart +period_ns=6.25", "+test=random_start +verilator+rand+reset+2 +verilator+seed+7 +period_ns=6.25"]
 
 # Converter phases
@@ -57,7 +58,7 @@ plusargs = ["+test=workload +period_ns=6.25", "+test=train +period_ns=6.25", "+t
 # strobes meet all sixteen phases of its period.
 [[extra_bench]]
 top = "ec_top_tb"
-files = ["build/eco/src/tb/ec_bench_pkg.sv", "build/eco/src/tb/ec_top_tb.sv"]
+files = ["build/grade_160/src/tb/ec_bench_pkg.sv", "build/grade_160/src/tb/ec_top_tb.sv"]
 plusargs = ["+test=resets +afe_ns=50.004 +phase_walk", "+test=slips +afe_ns=49.996 +phase_walk", "+test=slip +afe_ns=50.004 +phase_walk", "+test=train_restart +afe_ns=50.004 +phase_walk", "+test=d2 +afe_ns=49.996 +phase_walk", "+test=pair_updown +afe_ns=49.996 +phase_walk"]
 
 # Write-data and address bits that no register reads
