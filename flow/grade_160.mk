@@ -304,6 +304,77 @@ phase-ec_top_160: $(GRADE_160_SRC)/.patched
 	if [ $$status -eq 0 ]; then echo "phase-ec_top_160: PASS"; else echo "phase-ec_top_160: FAIL, $$failed runs failed"; fi; \
 	exit $$status
 
+# The grade's testbench at 140 MHz
+# Every run of the grade's description runs again on the grade's sources at
+# 7.142 ns, through the same simulator rule as a single run. The entry's own
+# period is taken out, because the simulator keeps the first one given, and
+# each log must show that the run took 7.142 ns.
+GRADE_160_SLOW_NS = 7.142
+GRADE_160_SLOW_DIR = $(BUILD)/bench_ec_top_160_140
+
+.PHONY: bench-ec_top_160-140
+bench-ec_top_160-140: $(GRADE_160_SRC)/.patched
+	mkdir -p $(GRADE_160_SLOW_DIR)
+	$(PYTHON) -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+	    runs or sys.exit("bench-ec_top_160-140: FAIL, no run in " + sys.argv[1]); \
+	    print("\n".join(" ".join(word for word in run.split() if not word.startswith("+period_ns=")) for run in runs))' \
+	    designs/ec_top_160.json > $(GRADE_160_SLOW_DIR)/runs.txt
+	@echo "bench-ec_top_160-140: $$(wc -l < $(GRADE_160_SLOW_DIR)/runs.txt) runs at $(GRADE_160_SLOW_NS) ns"
+	@status=0; failed=0; \
+	while read -r run; do \
+	    log=$(GRADE_160_SLOW_DIR)/ec_top_160_$(GRADE_160_SLOW_NS)ns/$$(echo "$$run" | sed -e 's/^+//' -e 's/ +/,/g').log; \
+	    if $(MAKE) --no-print-directory bench-rtl BENCH_DESIGN=designs/ec_top_160.json BENCH_RUN="$$run" \
+	        BENCH_PERIOD_NS=$(GRADE_160_SLOW_NS) BENCH_DIR=$(GRADE_160_SLOW_DIR) < /dev/null; then \
+	        head -n 1 $$log | grep -q "clk_dsp $(GRADE_160_SLOW_NS) ns" \
+	            || { echo "bench-ec_top_160-140: FAIL $$run did not run at $(GRADE_160_SLOW_NS) ns"; status=1; failed=$$((failed + 1)); }; \
+	    else status=1; failed=$$((failed + 1)); fi; \
+	done < $(GRADE_160_SLOW_DIR)/runs.txt; \
+	if [ $$status -eq 0 ]; then echo "bench-ec_top_160-140: PASS"; else echo "bench-ec_top_160-140: FAIL, $$failed runs failed"; fi; \
+	exit $$status
+
+# Trained results of the grade against the patched sources
+# The trainer alone runs on both copies with the same capture and the same
+# load handshake, once for each column count, and every load transfer and
+# every SRAM word after done must be the same. The lines that give cycle
+# counts are left out of the comparison and printed. TRAINER_EXACT_GRADE may
+# name another copy of the grade's sources.
+TRAINER_EXACT_DIR = $(BUILD)/trainer_exact
+TRAINER_EXACT_GRADE ?= $(GRADE_160_SRC)
+TRAINER_EXACT_RTL = rtl/common/ec_sram_1p256x64.sv $(sort $(wildcard rtl/trainer/*.sv))
+TRAINER_EXACT_RUNS = 1:+window=512 2:+window=200,+seed=2 3:+window=64,+spacing=4000,+seed=3
+
+# Arguments: copy of the sources, run folder, column count, plusargs.
+trainer_exact_run = mkdir -p $(2) && \
+	printf '%s\n' -DFUNCTIONAL $(addprefix -v ,$(SRAM_MODELS)) $(addprefix $(1)/,$(TRAINER_EXACT_RTL)) \
+	    $(REPO)/tests/trainer_exact/ec_trainer_exact_tb.sv > $(2)/files.f && \
+	$(SIM_RUN) -f $(2)/files.f --top ec_trainer_exact_tb --timescale 1ns/1ps -G COLUMNS=$(3) $(4) > $(2)/sim.log 2>&1 && \
+	grep -q "^trainer_exact: done" $(2)/sim.log && ! grep -q "FAIL" $(2)/sim.log
+
+.PHONY: trainer-exact-160
+trainer-exact-160: $(GRADE_160_SRC)/.patched
+	@test -f $(TRAINER_EXACT_GRADE)/rtl/trainer/ec_trainer.sv || { echo "trainer-exact-160: FAIL, no trainer in $(TRAINER_EXACT_GRADE)"; false; }
+	@rm -rf $(TRAINER_EXACT_DIR)
+	@status=0; for run in $(TRAINER_EXACT_RUNS); do \
+	    columns=$${run%%:*}; plusargs=$$(echo $${run#*:} | tr ',' ' '); name=$$(echo $$run | tr ':,+=' '____'); \
+	    folder=$(TRAINER_EXACT_DIR)/$$name; \
+	    ( $(call trainer_exact_run,$(ECO_SRC),$$folder/patched,$$columns,$$plusargs) ) & patched=$$!; \
+	    ( $(call trainer_exact_run,$(TRAINER_EXACT_GRADE),$$folder/grade,$$columns,$$plusargs) ) & grade=$$!; \
+	    wait $$patched && wait $$grade || { echo "trainer-exact-160: FAIL $$columns columns $$plusargs, a run did not finish, see $$folder"; status=1; continue; }; \
+	    for side in patched grade; do grep -v "^figure" $$folder/$$side/sim.log | grep -E "^(load|sram|progress) " > $$folder/$$side.txt; done; \
+	    lines=$$(wc -l < $$folder/grade.txt); \
+	    cycles="$$(sed -n 's/^figure cycles \([0-9]*\) .*/\1/p' $$folder/patched/sim.log) and $$(sed -n 's/^figure cycles \([0-9]*\) .*/\1/p' $$folder/grade/sim.log)"; \
+	    if [ $$lines -ne 1985 ]; then \
+	        echo "trainer-exact-160: FAIL $$columns columns $$plusargs, $$lines lines listed instead of 1985"; status=1; \
+	    elif cmp -s $$folder/patched.txt $$folder/grade.txt; then \
+	        echo "trainer-exact-160: $$columns columns $$plusargs, $$lines lines the same, cycles a capture symbol $$cycles"; \
+	    else \
+	        echo "trainer-exact-160: FAIL $$columns columns $$plusargs, $$(diff $$folder/patched.txt $$folder/grade.txt | grep -c '^>') lines differ"; \
+	        diff $$folder/patched.txt $$folder/grade.txt | head -6; status=1; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "trainer-exact-160: PASS"; else echo "trainer-exact-160: FAIL"; fi; \
+	exit $$status
+
 # Pictures of the run record
 # The top's globally routed pictures, scaled down for the document.
 GRADE_160_IMAGES = runs/images/grade_160_ec_top_grt.png runs/images/grade_160_ec_top_congestion.png
