@@ -18,7 +18,24 @@ TOP_160_WORK = $(TOP_160_DIR)/orfs
 TOP_160_RESULTS = $(call layout_results,$(TOP_160_WORK),ec_top)
 TOP_160_LOGS = $(TOP_160_WORK)/logs/ihp-sg13g2/ec_top/base
 TOP_160_REPORTS = $(TOP_160_DIR)/reports
-ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+# Sources of the grade's top
+# The top's own RTL change for the grade is a patch applied to a copy of the
+# patched sources. The partition has no change of its own and is built from
+# the patched sources, as ec_pair_eco is.
+GRADE_160_PATCH := eco/grade_160.patch
+GRADE_160_SRC = $(BUILD)/grade_160/src
+TOP_160_RTL = $(addprefix $(GRADE_160_SRC)/,$(TOP_RTL))
+
+$(GRADE_160_SRC)/.patched: $(ECO_SRC)/.patched $(GRADE_160_PATCH)
+	rm -rf $(GRADE_160_SRC)
+	mkdir -p $(GRADE_160_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(GRADE_160_SRC)/
+	patch -p1 --fuzz=0 -d $(GRADE_160_SRC) < $(GRADE_160_PATCH)
+	touch $@
+
+.PHONY: grade-160-source
+grade-160-source: $(GRADE_160_SRC)/.patched
 
 .PHONY: synth-ec_pair_160 floorplan-ec_pair_160 place-ec_pair_160 cts-ec_pair_160 grt-ec_pair_160 abstract-ec_pair_160 \
 	timing-ec_pair_160 congestion-ec_pair_160 picture-ec_pair_160 layout-ec_pair_160 \
@@ -36,8 +53,8 @@ $(PAIR_160_NETLIST) $(TOP_160_NETLIST): export SDC_GRADE = 160
 $(PAIR_160_NETLIST): $(ECO_SRC)/.patched constraints/ec_pair.sdc tools/synth.tcl
 	$(call synthesize,ec_pair,$(ECO_PAIR_RTL),$(REPO)/constraints/ec_pair.sdc,,$(PAIR_SRAM_SLOW),$(TECH_LEF) $(STD_LEF) $(PAIR_SRAM_LEF),$(PAIR_160_DIR)/synth)
 
-$(TOP_160_NETLIST): $(ECO_SRC)/.patched constraints/ec_top.sdc tools/synth.tcl
-	$(call synthesize,ec_top,$(ECO_TOP_RTL),$(REPO)/constraints/ec_top.sdc,ec_pair,$(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib,$(TECH_LEF) $(STD_LEF) $(TOP_SRAM_LEF),$(TOP_160_DIR)/synth)
+$(TOP_160_NETLIST): $(GRADE_160_SRC)/.patched constraints/ec_top.sdc tools/synth.tcl
+	$(call synthesize,ec_top,$(TOP_160_RTL),$(REPO)/constraints/ec_top.sdc,ec_pair,$(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib,$(TECH_LEF) $(STD_LEF) $(TOP_SRAM_LEF),$(TOP_160_DIR)/synth)
 
 synth-ec_pair_160: $(PAIR_160_NETLIST)
 
@@ -312,7 +329,7 @@ GRADE_160_SIGNOFF_JOBS ?= 3
 bench-ec_pair_160: $(ECO_SRC)/.patched
 	signoff run signoff/ec_pair_160.toml --only lock,design,bench -j $(GRADE_160_SIGNOFF_JOBS) --out $(BUILD)/bench_pair_160
 
-bench-ec_top_160: $(ECO_SRC)/.patched
+bench-ec_top_160: $(GRADE_160_SRC)/.patched
 	signoff run signoff/ec_top_160.toml --only lock,design,bench -j $(GRADE_160_SIGNOFF_JOBS) --out $(BUILD)/bench_top_160
 
 early-ec_pair_160: $(PAIR_160_NETLIST)
@@ -328,7 +345,7 @@ early-ec_top_160: $(TOP_160_NETLIST)
 GRADE_160_PHASE_LIST = $(BUILD)/phase_ec_top_160/runs.txt
 
 .PHONY: phase-ec_top_160
-phase-ec_top_160: $(ECO_SRC)/.patched
+phase-ec_top_160: $(GRADE_160_SRC)/.patched
 	mkdir -p $(dir $(GRADE_160_PHASE_LIST))
 	$(PYTHON) -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
 	    runs = [run for bench in config.get("extra_bench", []) for run in bench["plusargs"] if "+phase_walk" in run]; \
@@ -341,6 +358,77 @@ phase-ec_top_160: $(ECO_SRC)/.patched
 	        || { status=1; failed=$$((failed + 1)); }; \
 	done < $(GRADE_160_PHASE_LIST); \
 	if [ $$status -eq 0 ]; then echo "phase-ec_top_160: PASS"; else echo "phase-ec_top_160: FAIL, $$failed runs failed"; fi; \
+	exit $$status
+
+# The grade's testbench at 140 MHz
+# Every run of the grade's description runs again on the grade's sources at
+# 7.142 ns, through the same simulator rule as a single run. The entry's own
+# period is taken out, because the simulator keeps the first one given, and
+# each log must show that the run took 7.142 ns.
+GRADE_160_SLOW_NS = 7.142
+GRADE_160_SLOW_DIR = $(BUILD)/bench_ec_top_160_140
+
+.PHONY: bench-ec_top_160-140
+bench-ec_top_160-140: $(GRADE_160_SRC)/.patched
+	mkdir -p $(GRADE_160_SLOW_DIR)
+	$(PYTHON) -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+	    runs or sys.exit("bench-ec_top_160-140: FAIL, no run in " + sys.argv[1]); \
+	    print("\n".join(" ".join(word for word in run.split() if not word.startswith("+period_ns=")) for run in runs))' \
+	    designs/ec_top_160.json > $(GRADE_160_SLOW_DIR)/runs.txt
+	@echo "bench-ec_top_160-140: $$(wc -l < $(GRADE_160_SLOW_DIR)/runs.txt) runs at $(GRADE_160_SLOW_NS) ns"
+	@status=0; failed=0; \
+	while read -r run; do \
+	    log=$(GRADE_160_SLOW_DIR)/ec_top_160_$(GRADE_160_SLOW_NS)ns/$$(echo "$$run" | sed -e 's/^+//' -e 's/ +/,/g').log; \
+	    if $(MAKE) --no-print-directory bench-rtl BENCH_DESIGN=designs/ec_top_160.json BENCH_RUN="$$run" \
+	        BENCH_PERIOD_NS=$(GRADE_160_SLOW_NS) BENCH_DIR=$(GRADE_160_SLOW_DIR) < /dev/null; then \
+	        head -n 1 $$log | grep -q "clk_dsp $(GRADE_160_SLOW_NS) ns" \
+	            || { echo "bench-ec_top_160-140: FAIL $$run did not run at $(GRADE_160_SLOW_NS) ns"; status=1; failed=$$((failed + 1)); }; \
+	    else status=1; failed=$$((failed + 1)); fi; \
+	done < $(GRADE_160_SLOW_DIR)/runs.txt; \
+	if [ $$status -eq 0 ]; then echo "bench-ec_top_160-140: PASS"; else echo "bench-ec_top_160-140: FAIL, $$failed runs failed"; fi; \
+	exit $$status
+
+# Trained results of the grade against the patched sources
+# The trainer alone runs on both copies with the same capture and the same
+# load handshake, once for each column count, and every load transfer and
+# every SRAM word after done must be the same. The lines that give cycle
+# counts are left out of the comparison and printed. TRAINER_EXACT_GRADE may
+# name another copy of the grade's sources.
+TRAINER_EXACT_DIR = $(BUILD)/trainer_exact
+TRAINER_EXACT_GRADE ?= $(GRADE_160_SRC)
+TRAINER_EXACT_RTL = rtl/common/ec_sram_1p256x64.sv $(sort $(wildcard rtl/trainer/*.sv))
+TRAINER_EXACT_RUNS = 1:+window=512 2:+window=200,+seed=2 3:+window=64,+spacing=4000,+seed=3
+
+# Arguments: copy of the sources, run folder, column count, plusargs.
+trainer_exact_run = mkdir -p $(2) && \
+	printf '%s\n' -DFUNCTIONAL $(addprefix -v ,$(SRAM_MODELS)) $(addprefix $(1)/,$(TRAINER_EXACT_RTL)) \
+	    $(REPO)/tests/trainer_exact/ec_trainer_exact_tb.sv > $(2)/files.f && \
+	$(SIM_RUN) -f $(2)/files.f --top ec_trainer_exact_tb --timescale 1ns/1ps -G COLUMNS=$(3) $(4) > $(2)/sim.log 2>&1 && \
+	grep -q "^trainer_exact: done" $(2)/sim.log && ! grep -q "FAIL" $(2)/sim.log
+
+.PHONY: trainer-exact-160
+trainer-exact-160: $(GRADE_160_SRC)/.patched
+	@test -f $(TRAINER_EXACT_GRADE)/rtl/trainer/ec_trainer.sv || { echo "trainer-exact-160: FAIL, no trainer in $(TRAINER_EXACT_GRADE)"; false; }
+	@rm -rf $(TRAINER_EXACT_DIR)
+	@status=0; for run in $(TRAINER_EXACT_RUNS); do \
+	    columns=$${run%%:*}; plusargs=$$(echo $${run#*:} | tr ',' ' '); name=$$(echo $$run | tr ':,+=' '____'); \
+	    folder=$(TRAINER_EXACT_DIR)/$$name; \
+	    ( $(call trainer_exact_run,$(ECO_SRC),$$folder/patched,$$columns,$$plusargs) ) & patched=$$!; \
+	    ( $(call trainer_exact_run,$(TRAINER_EXACT_GRADE),$$folder/grade,$$columns,$$plusargs) ) & grade=$$!; \
+	    wait $$patched && wait $$grade || { echo "trainer-exact-160: FAIL $$columns columns $$plusargs, a run did not finish, see $$folder"; status=1; continue; }; \
+	    for side in patched grade; do grep -v "^figure" $$folder/$$side/sim.log | grep -E "^(load|sram|progress) " > $$folder/$$side.txt; done; \
+	    lines=$$(wc -l < $$folder/grade.txt); \
+	    cycles="$$(sed -n 's/^figure cycles \([0-9]*\) .*/\1/p' $$folder/patched/sim.log) and $$(sed -n 's/^figure cycles \([0-9]*\) .*/\1/p' $$folder/grade/sim.log)"; \
+	    if [ $$lines -ne 1985 ]; then \
+	        echo "trainer-exact-160: FAIL $$columns columns $$plusargs, $$lines lines listed instead of 1985"; status=1; \
+	    elif cmp -s $$folder/patched.txt $$folder/grade.txt; then \
+	        echo "trainer-exact-160: $$columns columns $$plusargs, $$lines lines the same, cycles a capture symbol $$cycles"; \
+	    else \
+	        echo "trainer-exact-160: FAIL $$columns columns $$plusargs, $$(diff $$folder/patched.txt $$folder/grade.txt | grep -c '^>') lines differ"; \
+	        diff $$folder/patched.txt $$folder/grade.txt | head -6; status=1; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "trainer-exact-160: PASS"; else echo "trainer-exact-160: FAIL"; fi; \
 	exit $$status
 
 # Pictures of the run record
