@@ -46,10 +46,11 @@ foreach sram [$block getInsts] {
   set before [get_property [get_pins $clock_pin] arrival_max_rise]
 
   # List the tree's nets from the leaf up to its root
+  # The clock port's own net is left out, because the wire from the pin runs
+  # across the partition and took one SRAM 0.8 ns ahead once extracted.
   set tree_nets {}
   set net [[$leaf findITerm A] getNet]
   while {$net ne "NULL"} {
-    lappend tree_nets $net
     set driver ""
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} {
@@ -59,6 +60,7 @@ foreach sram [$block getInsts] {
     if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
       break
     }
+    lappend tree_nets $net
     set net [[$driver findITerm A] getNet]
   }
 
