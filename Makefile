@@ -118,13 +118,14 @@ signoff:
 	    signoff-ec_top signoff-plain-ec_top signoff-ec_top_eco signoff-plain-ec_top_eco project-checks-all || status=1; \
 	exit $$status
 
-# The 160 MHz grade to global routing, with its timing at each stage, and
-# the checks of the grade that need no routed layout
+# The 160 MHz grade to GDS, with its timing at each stage, and the checks
+# of the grade that need no routed layout
 .PHONY: grade-160
 grade-160:
 	status=0; \
 	$(MAKE) --no-print-directory layout-ec_pair_160 || status=1; \
 	$(MAKE) --no-print-directory layout-ec_top_160 || status=1; \
+	$(MAKE) --no-print-directory final-ec_top_160 || status=1; \
 	for step in $(CI_GRADE_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	exit $$status
 

@@ -484,3 +484,14 @@ reports-ec_top_160:
 channels-ec_top_160:
 	$(call top_160_layout,route-estimate-ec_top)
 	$(call top_160_layout,channels-ec_top)
+
+# Pictures of the routed grade for its run record
+# The final top, and the congestion of its global route.
+.PHONY: images-routed-ec_top_160
+images-routed-ec_top_160:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_160_LEFS)" PICTURE_DEF=$(TOP_160_DIR)/ec_top_final.def \
+	    PICTURE_OUT=$(TOP_160_DIR)/ec_top_160_final.png openroad -exit -no_splash flow/common/picture.tcl \
+	    > $(TOP_160_DIR)/ec_top_160_final.log 2>&1 || (tail -20 $(TOP_160_DIR)/ec_top_160_final.log; exit 1)
+	convert $(TOP_160_DIR)/ec_top_160_final.png -resize 640x -colors 64 runs/images/grade_160_routed_ec_top.png
+	convert $(TOP_160_DIR)/ec_top_160_grt_congestion.png -resize 640x -colors 64 runs/images/grade_160_routed_ec_top_congestion.png
+	ls -l runs/images/grade_160_routed_ec_top.png runs/images/grade_160_routed_ec_top_congestion.png

@@ -3,9 +3,7 @@ design = "designs/ec_pair_160.json"
 
 # Partition of the 160 MHz grade
 # Built from the patched copy of the sources that make writes, with
-# clk_dsp at 6.25 ns. The grade's flow ends at global routing, so the
-# final DEF and GDS named here are not built yet and only the checks that
-# need the sources or a netlist can run.
+# clk_dsp at 6.25 ns, and laid out by make final-ec_pair_160.
 [files]
 synth = "build/ec_pair_160/synth/ec_pair.v"
 def = "build/ec_pair_160/ec_pair_final.def"

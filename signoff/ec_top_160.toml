@@ -5,9 +5,7 @@ patience = 3
 # Top of the 160 MHz grade
 # Built from the grade's copy of the sources that make writes (the patched
 # sources with the grade's own RTL change), with clk_dsp at 6.25 ns and
-# ec_pair_160 as its partition. The grade's flow ends at global routing, so
-# the final DEF and GDS named here are not built yet and only the checks
-# that need the sources or a netlist can run.
+# ec_pair_160 as its partition, and laid out by make final-ec_top_160.
 [files]
 synth = "build/ec_top_160/synth/ec_top.v"
 def = "build/ec_top_160/ec_top_final.def"
