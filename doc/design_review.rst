@@ -266,7 +266,14 @@ has landed and passed.
      - The placed and globally routed timing of both grade levels, with
        each path class's cause and fix (run record grade_160_placed), and
        the locked testbenches passing on the closed grade.
-     - open: the grade's closure has not been done
+     - closed: the grade's RTL change (``eco/grade_160.patch``) keeps every
+       fixed latency; the locked testbenches pass on the grade's sources at
+       6.25 ns (bench check of the sign-off runs of run record
+       grade_160_routed, 17 of 17) and at 7.142 ns (``make
+       bench-ec_top_160-140``, 12 of 12), ``make trainer-exact-160`` finds
+       the trainer's load transfers and SRAM words equal to the patched
+       sources' at one to three columns, and the trainer takes 4,529
+       column-cycles per capture symbol against 8,000
    * - G4
      - ``--early`` checks constraints and taps and judges no slack, so a
        grade that passes it can still miss 6.25 ns by any margin.
@@ -287,4 +294,6 @@ has landed and passed.
        run check for check and are left out.
      - A clean ``make signoff`` with the grade's levels that ends within
        five hours.
-     - open: the grade's levels are not yet in a clean run
+     - open: the grade's levels are routed and signed off (run record
+       grade_160_routed), and make signoff builds them to GDS, but no clean
+       make signoff with their sign-off runs has been timed yet
