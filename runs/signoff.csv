@@ -58,6 +58,23 @@ ec_top,synth_cells,33893
 ec_top,timed_endpoints,34780
 ec_top,train_column_cycles,4130
 ec_top,wire_length_um,3.46975e+06
+ec_top_160,bench_sweep_cycles,94
+ec_top_160,bench_train_columns,1
+ec_top_160,bench_train_cycles,4529
+ec_top_160,cell_area_um2,758049
+ec_top_160,core_area_um2,8.19547e+06
+ec_top_160,die_area_um2,8.19547e+06
+ec_top_160,excepted_endpoints,12480
+ec_top_160,exceptions,16
+ec_top_160,hold_slack_ns,0.066525
+ec_top_160,max_delays_ns,116.25
+ec_top_160,period_ns,6.25
+ec_top_160,power_mw,213.675
+ec_top_160,setup_slack_ns,0.107124
+ec_top_160,synth_cells,34589
+ec_top_160,timed_endpoints,35698
+ec_top_160,train_column_cycles,4529
+ec_top_160,wire_length_um,3.45251e+06
 ec_top_eco,bench_sweep_cycles,94
 ec_top_eco,bench_train_columns,1
 ec_top_eco,bench_train_cycles,4130
