@@ -495,3 +495,15 @@ images-routed-ec_top_160:
 	convert $(TOP_160_DIR)/ec_top_160_final.png -resize 640x -colors 64 runs/images/grade_160_routed_ec_top.png
 	convert $(TOP_160_DIR)/ec_top_160_grt_congestion.png -resize 640x -colors 64 runs/images/grade_160_routed_ec_top_congestion.png
 	ls -l runs/images/grade_160_routed_ec_top.png runs/images/grade_160_routed_ec_top_congestion.png
+
+# Scan shift and four-state reset on the grade's routed netlists
+GRADE_160_SIM_VARIABLES = SIM_DIR=$(BUILD)/dft_160 SCAN_PAIR_NETLIST=$(PAIR_160_DIR)/ec_pair_final.v \
+	SCAN_TOP_NETLIST=$(TOP_160_DIR)/ec_top_final.v
+
+.PHONY: sim-ec_top_160
+sim-ec_top_160:
+	status=0; \
+	$(MAKE) --no-print-directory scan-sim-ec_pair $(GRADE_160_SIM_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory scan-sim-ec_top $(GRADE_160_SIM_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist $(GRADE_160_SIM_VARIABLES) || status=1; \
+	exit $$status

@@ -230,18 +230,33 @@ figures are those of its clean ``make signoff`` (run record release_1_3).
      - 8,000
      - 4,130
      - 4,529
-   * - static IR drop, ec_pair
+   * - idle standard-cell power, all pairs down, of four-pair full load
+     - 15%
+     - 9.70% (123.4 mW full)
+     - 9.75% (136.7 mW full)
+   * - static IR drop, ec_pair / ec_top (sign-off's ir check)
      - 30 mV
-     - 1.16 mV
-     - 1.18 mV
+     - 1.16 / 2.12 mV
+     - 1.18 / 2.23 mV
+   * - total power at sign-off, ec_pair / ec_top
+     - -
+     - 46.8 / 202.8 mW
+     - 49.1 / 213.7 mW
    * - channels next to the hub
      - 40 um, 60% of tracks
      - 77% (channel B)
      - 72% (channel B)
 
 The FIFO read to equalizer port latency (5 cycles) is checked by both
-testbenches at 6.25 ns in the sign-off runs' bench check. The rest of the
-table is filled in below as its runs end.
+testbenches at 6.25 ns in the sign-off runs' bench check, and the trainer's
+cycles come from the top's bench (FIGURE train_cycles 4529). The top's
+hub keeps the outline and utilization of release 1.3 (52% at the
+floorplan, run record grade_160_placed), and so do the channel widths.
+Scan shift and the four-state reset ran on the grade's routed netlists
+(``make sim-ec_top_160``): both partition chains and the top's twelve
+chains shift through, and the reset benches pass (533 checks of 6 outputs
+at ec_pair, 2,526 of 7 at ec_top). The kit's extra DRC rules were not run
+on the grade's GDS, at either level.
 
 Sign-off
 --------
