@@ -375,6 +375,32 @@ trainer-exact-160: $(GRADE_160_SRC)/.patched
 	if [ $$status -eq 0 ]; then echo "trainer-exact-160: PASS"; else echo "trainer-exact-160: FAIL"; fi; \
 	exit $$status
 
+# Error pairing of the grade against the patched sources
+# Both modules run side by side on the same random inputs, with the link
+# state registered from its next value as the link control does, and every
+# output and count must be the same at every edge out of reset. ERROR_EQUIV_GRADE may
+# name another copy of the grade's module.
+ERROR_EQUIV_DIR = $(BUILD)/error_equiv
+ERROR_EQUIV_GRADE ?= $(GRADE_160_SRC)/rtl/top/ec_hub_error.sv
+
+.PHONY: error-equiv-160
+error-equiv-160: $(GRADE_160_SRC)/.patched
+	@mkdir -p $(ERROR_EQUIV_DIR)
+	@sed 's/^module ec_hub_error (/module ec_hub_error_released (/' $(ECO_SRC)/rtl/top/ec_hub_error.sv \
+	    > $(ERROR_EQUIV_DIR)/ec_hub_error_released.sv
+	@grep -q "^module ec_hub_error_released (" $(ERROR_EQUIV_DIR)/ec_hub_error_released.sv \
+	    || { echo "error-equiv-160: FAIL, the released module was not renamed"; false; }
+	@printf '%s\n' $(ERROR_EQUIV_DIR)/ec_hub_error_released.sv $(abspath $(ERROR_EQUIV_GRADE)) \
+	    $(REPO)/tests/error_equiv/ec_hub_error_miter.sv $(REPO)/tests/error_equiv/ec_hub_error_equiv_tb.sv \
+	    > $(ERROR_EQUIV_DIR)/files.f
+	@echo "error-equiv-160: $(ERROR_EQUIV_GRADE) against the patched sources"
+	@$(SIM_RUN) -f $(ERROR_EQUIV_DIR)/files.f --top ec_hub_error_equiv_tb --timescale 1ns/1ps \
+	    > $(ERROR_EQUIV_DIR)/sim.log 2>&1; status=$$?; \
+	grep -E "^error_equiv" $(ERROR_EQUIV_DIR)/sim.log; grep -m 3 "ERROR" $(ERROR_EQUIV_DIR)/sim.log; \
+	if [ $$status -eq 0 ] && grep -q "^error_equiv: PASS" $(ERROR_EQUIV_DIR)/sim.log && ! grep -q "ERROR" $(ERROR_EQUIV_DIR)/sim.log; then \
+	    echo "error-equiv-160: PASS"; \
+	else echo "error-equiv-160: FAIL, exit $$status, see $(ERROR_EQUIV_DIR)/sim.log"; false; fi
+
 # Pictures of the run record
 # The top's globally routed pictures, scaled down for the document.
 GRADE_160_IMAGES = runs/images/grade_160_ec_top_grt.png runs/images/grade_160_ec_top_congestion.png
