@@ -53,27 +53,33 @@ PAIR_ABSTRACT := $(PAIR_DIR)/abstract
 all: place-ec_pair abstract-ec_pair synth-ec_top
 
 # Checks run on every landing
-# Three lanes run side by side: the top's testbench and mutants, which take
-# most of the time, the partition's and then the 160 MHz grade's steps, and
-# the layout checks. The layout flow's own make is not safe in parallel, so
-# the layout checks run one job at a time. Every step runs whatever the
-# steps before it gave, and writes its verdict to a file of its own as it
-# ends. The counts are taken from those files, and a step that left none
-# counts as failed.
-# The grade's mutants would repeat those of the patched levels, whose RTL
-# it shares, so CI runs only its testbench and its early sign-off.
+# Four lanes run side by side: the top's testbench and mutants, which take
+# most of the time, the same for the 160 MHz grade's top, the partition's and
+# then the grade's other steps, and the layout checks. The layout flow's own
+# make is not safe in parallel, so the layout checks run one job at a time.
+# Every step runs whatever the steps before it gave, and writes its verdict
+# to a file of its own as it ends. The counts are taken from those files,
+# and a step that left none counts as failed. Both patched copies of the
+# sources are written before the lanes start, because several lanes read
+# them.
+# The grade's partition has the patched partition's RTL, so CI runs only its
+# testbench and its early sign-off. The grade's top has RTL of its own, and
+# its mutant step also runs its testbench.
 CI_VERDICTS = $(BUILD)/ci_verdicts
 CI_FUNCTION_STEPS = ci-function-pair ci-function-top
-CI_GRADE_STEPS = bench-ec_pair_160 early-ec_pair_160 bench-ec_top_160 phase-ec_top_160 early-ec_top_160
+CI_GRADE_MUTANT_STEPS = mutants-ec_top_160
+CI_GRADE_STEPS = bench-ec_pair_160 early-ec_pair_160 phase-ec_top_160 bench-ec_top_160-140 trainer-exact-160 error-equiv-160 \
+	early-ec_top_160
 CI_LAYOUT_STEPS = place-ec_pair equiv-ec_pair early-ec_pair synth-ec_top check-floorplan check-floorplan-faults \
 	early-ec_top scan-sim-ec_pair xcheck
 
 ci:
 	rm -rf $(CI_VERDICTS)
 	mkdir -p $(CI_VERDICTS)
-	$(MAKE) --no-print-directory -j3 ci-step-ci-function-top ci-pair-grade ci-layout
+	$(MAKE) --no-print-directory grade-160-source
+	$(MAKE) --no-print-directory -j4 ci-step-ci-function-top $(addprefix ci-step-,$(CI_GRADE_MUTANT_STEPS)) ci-pair-grade ci-layout
 	@passed=0; failed=0; \
-	for step in $(CI_FUNCTION_STEPS) $(CI_GRADE_STEPS) $(CI_LAYOUT_STEPS); do \
+	for step in $(CI_FUNCTION_STEPS) $(CI_GRADE_MUTANT_STEPS) $(CI_GRADE_STEPS) $(CI_LAYOUT_STEPS); do \
 	    verdict=$$(cat $(CI_VERDICTS)/$$step 2>/dev/null || echo "no verdict"); \
 	    echo "ci: $$step $$verdict"; \
 	    case "$$verdict" in pass*) passed=$$((passed + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
@@ -125,7 +131,7 @@ grade-160:
 	status=0; \
 	$(MAKE) --no-print-directory layout-ec_pair_160 || status=1; \
 	$(MAKE) --no-print-directory layout-ec_top_160 || status=1; \
-	for step in $(CI_GRADE_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	for step in $(CI_GRADE_MUTANT_STEPS) $(CI_GRADE_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	exit $$status
 
 # The project's own checks on the released and the patched netlists, one

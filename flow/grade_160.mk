@@ -41,7 +41,7 @@ grade-160-source: $(GRADE_160_SRC)/.patched
 	timing-ec_pair_160 congestion-ec_pair_160 picture-ec_pair_160 layout-ec_pair_160 \
 	synth-ec_top_160 floorplan-ec_top_160 place-ec_top_160 cts-ec_top_160 grt-ec_top_160 \
 	timing-ec_top_160 congestion-ec_top_160 picture-ec_top_160 layout-ec_top_160 \
-	bench-ec_pair_160 bench-ec_top_160 early-ec_pair_160 early-ec_top_160
+	bench-ec_pair_160 bench-ec_top_160 early-ec_pair_160 early-ec_top_160 mutants-ec_top_160
 
 # Synthesis at 6.25 ns
 # The released script and settings read the grade's constraints. The
@@ -275,6 +275,13 @@ bench-ec_pair_160: $(ECO_SRC)/.patched
 
 bench-ec_top_160: $(GRADE_160_SRC)/.patched
 	signoff run signoff/ec_top_160.toml --only lock,design,bench -j $(GRADE_160_SIGNOFF_JOBS) --out $(BUILD)/bench_top_160
+
+# The top's testbench and mutants, with its extra testbenches
+# The grade's top has RTL of its own, so its mutants are not those of the
+# patched top.
+mutants-ec_top_160: $(GRADE_160_SRC)/.patched
+	signoff run signoff/ec_top_160.toml --only lock,design,bench,coverage,mutants -j $(GRADE_160_SIGNOFF_JOBS) \
+	    --out $(BUILD)/ci_top_160
 
 early-ec_pair_160: $(PAIR_160_NETLIST)
 	signoff run signoff/ec_pair_160.toml --early $(PAIR_160_NETLIST) -j $(GRADE_160_SIGNOFF_JOBS) --out $(BUILD)/early_pair_160
