@@ -41,7 +41,7 @@ grade-160-source: $(GRADE_160_SRC)/.patched
 	timing-ec_pair_160 congestion-ec_pair_160 picture-ec_pair_160 layout-ec_pair_160 \
 	synth-ec_top_160 floorplan-ec_top_160 place-ec_top_160 cts-ec_top_160 grt-ec_top_160 \
 	timing-ec_top_160 congestion-ec_top_160 picture-ec_top_160 layout-ec_top_160 \
-	bench-ec_pair_160 bench-ec_top_160 early-ec_pair_160 early-ec_top_160
+	bench-ec_pair_160 bench-ec_top_160 early-ec_pair_160 early-ec_top_160 mutants-ec_top_160
 
 # Synthesis at 6.25 ns
 # The released script and settings read the grade's constraints. The
@@ -332,6 +332,13 @@ bench-ec_pair_160: $(ECO_SRC)/.patched
 bench-ec_top_160: $(GRADE_160_SRC)/.patched
 	signoff run signoff/ec_top_160.toml --only lock,design,bench -j $(GRADE_160_SIGNOFF_JOBS) --out $(BUILD)/bench_top_160
 
+# The top's testbench and mutants, with its extra testbenches
+# The grade's top has RTL of its own, so its mutants are not those of the
+# patched top.
+mutants-ec_top_160: $(GRADE_160_SRC)/.patched
+	signoff run signoff/ec_top_160.toml --only lock,design,bench,coverage,mutants -j $(GRADE_160_SIGNOFF_JOBS) \
+	    --out $(BUILD)/ci_top_160
+
 early-ec_pair_160: $(PAIR_160_NETLIST)
 	signoff run signoff/ec_pair_160.toml --early $(PAIR_160_NETLIST) -j $(GRADE_160_SIGNOFF_JOBS) --out $(BUILD)/early_pair_160
 
@@ -430,6 +437,32 @@ trainer-exact-160: $(GRADE_160_SRC)/.patched
 	done; \
 	if [ $$status -eq 0 ]; then echo "trainer-exact-160: PASS"; else echo "trainer-exact-160: FAIL"; fi; \
 	exit $$status
+
+# Error pairing of the grade against the patched sources
+# Both modules run side by side on the same random inputs, with the link
+# state registered from its next value as the link control does, and every
+# output and count must be the same at every edge out of reset. ERROR_EQUIV_GRADE may
+# name another copy of the grade's module.
+ERROR_EQUIV_DIR = $(BUILD)/error_equiv
+ERROR_EQUIV_GRADE ?= $(GRADE_160_SRC)/rtl/top/ec_hub_error.sv
+
+.PHONY: error-equiv-160
+error-equiv-160: $(GRADE_160_SRC)/.patched
+	@mkdir -p $(ERROR_EQUIV_DIR)
+	@sed 's/^module ec_hub_error (/module ec_hub_error_released (/' $(ECO_SRC)/rtl/top/ec_hub_error.sv \
+	    > $(ERROR_EQUIV_DIR)/ec_hub_error_released.sv
+	@grep -q "^module ec_hub_error_released (" $(ERROR_EQUIV_DIR)/ec_hub_error_released.sv \
+	    || { echo "error-equiv-160: FAIL, the released module was not renamed"; false; }
+	@printf '%s\n' $(ERROR_EQUIV_DIR)/ec_hub_error_released.sv $(abspath $(ERROR_EQUIV_GRADE)) \
+	    $(REPO)/tests/error_equiv/ec_hub_error_miter.sv $(REPO)/tests/error_equiv/ec_hub_error_equiv_tb.sv \
+	    > $(ERROR_EQUIV_DIR)/files.f
+	@echo "error-equiv-160: $(ERROR_EQUIV_GRADE) against the patched sources"
+	@$(SIM_RUN) -f $(ERROR_EQUIV_DIR)/files.f --top ec_hub_error_equiv_tb --timescale 1ns/1ps \
+	    > $(ERROR_EQUIV_DIR)/sim.log 2>&1; status=$$?; \
+	grep -E "^error_equiv" $(ERROR_EQUIV_DIR)/sim.log; grep -m 3 "ERROR" $(ERROR_EQUIV_DIR)/sim.log; \
+	if [ $$status -eq 0 ] && grep -q "^error_equiv: PASS" $(ERROR_EQUIV_DIR)/sim.log && ! grep -q "ERROR" $(ERROR_EQUIV_DIR)/sim.log; then \
+	    echo "error-equiv-160: PASS"; \
+	else echo "error-equiv-160: FAIL, exit $$status, see $(ERROR_EQUIV_DIR)/sim.log"; false; fi
 
 # Pictures of the run record
 # The top's globally routed pictures, scaled down for the document.
