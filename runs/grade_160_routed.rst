@@ -270,9 +270,40 @@ The partition's release run catches 26 of 30 mutants and 19 of 20
 controls, as ec_pair_eco, whose RTL it shares. Its worst slacks are +0.089
 ns setup (slow) and +0.090 ns hold (fast), its drop 1.18 mV.
 
-The top's first sign-off run, with ``--record`` to write its row of
-``runs/signoff.csv``, passed every check before its mutants: lock, design,
-size, structure, placement, equiv, crossings, antenna, grid, parasitics,
-electrical, slack (45 of 45), corners, bench (17 of 17 at 6.25 ns),
-macros, routing, power, clocks (22 of 22), constrained, exceptions, sdc,
-coverage, ir, gatesim, lvs, drc and rtl.
+The top was signed off from commit ``7443f61`` (its record row), first
+with ``--record`` and then by the two runs that make names:
+
+.. code-block:: text
+
+   signoff run signoff/ec_top_160.toml --record   SIGNOFF PASS ec_top_160: 30 passed; not applicable: frozen, rebuilt, faults, record   2,030 s
+   make signoff-plain-ec_top_160                  SIGNOFF PASS ec_top_160: 31 passed; not applicable: frozen, rebuilt, faults           2,572 s
+   make signoff-ec_top_160                        SIGNOFF FAIL ec_top_160 (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults   2,319 s
+
+   slack: setup +0.107 ns (slow), hold +0.067 ns (fast), 45 of 45 items
+   clocks: 22 of 22 items
+   ir: 2.23 mV at u_pair2 (VDD), 2.06 mV (VSS)
+   mutants, plain:   27 of 30 caught (4 proved equivalent, 1 set aside), 17 of 20 (2 equivalent, 2 set aside)
+   mutants, release: 25 of 30 caught (at least 85%), 17 of 20
+
+The release run misses the mutant bar as ec_top's does, with the same
+survivors of all modules (13, 16, 26, 27 and 32), which the gate checker of
+the extra testbench catches in part (26 and 27) in the plain run. Of the
+control draw, 90 and 93 are ec_top's, and 97 (the trainer's captured[2]
+inverted) is new at this level and not analysed; ``signoff/pending`` row
+ec_top_160_survivors has each. The partition's and the top's runs went
+side by side at 3 to 8 jobs each, beside the other runs of this record, so
+their times are not those of a run alone.
+
+What is left
+------------
+
+* ec_top_160 misses the release bar on mutants (25 of 30), as ec_top does,
+  and is signed off by its plain run. Control mutant 97 is not analysed.
+* Channel B at 72% and the global route's edges over the adjusted capacity
+  (rows ec_top_channels and ec_top_global_route), as in release 1.3.
+* The clock balance on global-route wires that the plan asked for was
+  tried and left off, for the reason above; the balance runs on extracted
+  wires only.
+* The kit's extra DRC rules were not run on the grade's GDS.
+* The grade's sign-off runs are not yet part of ``make signoff``, and no
+  clean run with them has been timed (review row G5).
