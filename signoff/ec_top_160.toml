@@ -55,11 +55,13 @@ plusargs = ["+test=workload +period_ns=6.25", "+test=train +period_ns=6.25", "+t
 # At 6.25 ns a 50 ns clk_afe is exactly eight clk_dsp cycles, so a strobe
 # meets the same clk_dsp phase in every run above but d4 and late. These
 # runs move each strobe 0.064 ns against clk_dsp and fail unless the
-# strobes meet all sixteen phases of its period.
+# strobes meet all sixteen phases of its period. The training run among
+# them is the only full training whose capture samples are not all exactly
+# 128 cycles apart.
 [[extra_bench]]
 top = "ec_top_tb"
 files = ["build/grade_160/src/tb/ec_bench_pkg.sv", "build/grade_160/src/tb/ec_top_tb.sv"]
-plusargs = ["+test=resets +afe_ns=50.004 +phase_walk", "+test=slips +afe_ns=49.996 +phase_walk", "+test=slip +afe_ns=50.004 +phase_walk", "+test=train_restart +afe_ns=50.004 +phase_walk", "+test=d2 +afe_ns=49.996 +phase_walk", "+test=pair_updown +afe_ns=49.996 +phase_walk"]
+plusargs = ["+test=resets +afe_ns=50.004 +phase_walk", "+test=slips +afe_ns=49.996 +phase_walk", "+test=slip +afe_ns=50.004 +phase_walk", "+test=train_restart +afe_ns=50.004 +phase_walk", "+test=d2 +afe_ns=49.996 +phase_walk", "+test=pair_updown +afe_ns=49.996 +phase_walk", "+test=train +afe_ns=50.004 +phase_walk"]
 
 # Write-data and address bits that no register reads
 # Registers are word-aligned, penable carries nothing that psel does not,
