@@ -77,7 +77,8 @@ ci:
 	rm -rf $(CI_VERDICTS)
 	mkdir -p $(CI_VERDICTS)
 	$(MAKE) --no-print-directory grade-160-source
-	$(MAKE) --no-print-directory -j4 ci-step-ci-function-top $(addprefix ci-step-,$(CI_GRADE_MUTANT_STEPS)) ci-pair-grade ci-layout
+	$(MAKE) --no-print-directory -j4 ci-step-ci-function-top $(addprefix ci-step-,$(CI_GRADE_MUTANT_STEPS)) ci-pair-grade ci-layout \
+	    GRADE_160_MUTANT_JOBS=
 	@passed=0; failed=0; \
 	for step in $(CI_FUNCTION_STEPS) $(CI_GRADE_MUTANT_STEPS) $(CI_GRADE_STEPS) $(CI_LAYOUT_STEPS); do \
 	    verdict=$$(cat $(CI_VERDICTS)/$$step 2>/dev/null || echo "no verdict"); \

@@ -278,9 +278,13 @@ bench-ec_top_160: $(GRADE_160_SRC)/.patched
 
 # The top's testbench and mutants, with its extra testbenches
 # The grade's top has RTL of its own, so its mutants are not those of the
-# patched top.
+# patched top. CI empties GRADE_160_MUTANT_JOBS, so that the run takes the
+# sign-off command's own number of jobs as the top's does, because the
+# mutants take several thousand CPU seconds.
+GRADE_160_MUTANT_JOBS ?= $(GRADE_160_SIGNOFF_JOBS)
+
 mutants-ec_top_160: $(GRADE_160_SRC)/.patched
-	signoff run signoff/ec_top_160.toml --only lock,design,bench,coverage,mutants -j $(GRADE_160_SIGNOFF_JOBS) \
+	signoff run signoff/ec_top_160.toml --only lock,design,bench,coverage,mutants $(addprefix -j ,$(GRADE_160_MUTANT_JOBS)) \
 	    --out $(BUILD)/ci_top_160
 
 early-ec_pair_160: $(PAIR_160_NETLIST)
