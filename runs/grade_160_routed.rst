@@ -289,8 +289,14 @@ The release run misses the mutant bar as ec_top's does, with the same
 survivors of all modules (13, 16, 26, 27 and 32), which the gate checker of
 the extra testbench catches in part (26 and 27) in the plain run. Of the
 control draw, 90 and 93 are ec_top's, and 97 (the trainer's captured[2]
-inverted) is new at this level and not analysed; ``signoff/pending`` row
-ec_top_160_survivors has each. The partition's and the top's runs went
+inverted) is new at this level. At 6.25 ns every capture sample comes
+exactly 128 cycles after the last, and the flips of bit 2 at idle cycles
+cancel, so the trained vectors are the same. A training run with the
+converter phase walk (``+test=train +afe_ns=50.004 +phase_walk``) was added
+to the extra testbench after these runs and catches it: a run of the
+grade's mutants with it, ``--only lock,design,bench,coverage,mutants``, gave
+27 of 30 and 18 of 20. The sign-off runs above did not have that run.
+``signoff/pending`` row ec_top_160_survivors has each survivor. The partition's and the top's runs went
 side by side at 3 to 8 jobs each, beside the other runs of this record, so
 their times are not those of a run alone.
 
@@ -298,7 +304,8 @@ What is left
 ------------
 
 * ec_top_160 misses the release bar on mutants (25 of 30), as ec_top does,
-  and is signed off by its plain run. Control mutant 97 is not analysed.
+  and is signed off by its plain run. The plain sign-off run has not been
+  repeated with the added training run that catches control mutant 97.
 * Channel B at 72% and the global route's edges over the adjusted capacity
   (rows ec_top_channels and ec_top_global_route), as in release 1.3.
 * The clock balance on global-route wires that the plan asked for was
