@@ -300,6 +300,24 @@ grade's mutants with it, ``--only lock,design,bench,coverage,mutants``, gave
 side by side at 3 to 8 jobs each, beside the other runs of this record, so
 their times are not those of a run alone.
 
+CI
+--
+
+``.ci/run`` ran alone on the machine from a clean clone of commit
+``81d8439``, with an empty HOME and build folder, and took 1,048 s (17 min
+28 s), 19 passed and 0 failed. The grade's mutant lane is the longest
+(1,044 s), beside the top's (897 s); both run the sign-off command at its
+default number of jobs, which loaded the 15 cores to about 30. The commits
+after ``81d8439`` change documents and ``signoff/pending`` only.
+
+.. code-block:: text
+
+   ci: ci-function-pair pass after 138 s
+   ci: early-ec_top_160 pass after 108 s
+   ci: ci-function-top pass after 897 s
+   ci: mutants-ec_top_160 pass after 1044 s
+   19 passed, 0 failed
+
 What is left
 ------------
 
@@ -314,3 +332,5 @@ What is left
 * The kit's extra DRC rules were not run on the grade's GDS.
 * The grade's sign-off runs are not yet part of ``make signoff``, and no
   clean run with them has been timed (review row G5).
+* CI's margin to 20 minutes is under three minutes, set by the two top
+  mutant lanes.
