@@ -300,6 +300,16 @@ grade's mutants with it, ``--only lock,design,bench,coverage,mutants``, gave
 side by side at 3 to 8 jobs each, beside the other runs of this record, so
 their times are not those of a run alone.
 
+The released levels
+-------------------
+
+Every change of the released hooks is off unless the grade's settings are
+given. ``make final-ec_pair abstract-ec_pair final-ec_top`` into an empty
+build folder from commit ``80388dc`` wrote netlists, final DEFs of both
+levels and the partition's views that are byte for byte those of the clean
+``make signoff`` of the tag v1.3. The constraints, RTL and testbenches are
+those of the last run record's comparison (12 of 12 reports the same).
+
 CI
 --
 
