@@ -101,7 +101,7 @@ each group that is more than 0.05 ns ahead of the latest
 
 (lines of the ECO run before the RTL change; the final run's are in
 ``build/ec_top_160/orfs/results/ihp-sg13g2/ec_top/eco/eco.log``). The
-issue's first form of this fix balanced the groups on global-route wires,
+first form of this fix, in run record grade_160_placed, balanced the groups on global-route wires,
 in the hook ahead of the flow's own global route. That was tried and left
 off: the global route puts the trainer's large tree about 0.16 ns later
 than extraction does and the partition trunks about as extraction does, so
