@@ -544,3 +544,8 @@ sim-ec_top_160:
 	$(MAKE) --no-print-directory scan-sim-ec_top $(GRADE_160_SIM_VARIABLES) || status=1; \
 	$(MAKE) --no-print-directory xcheck-netlist $(GRADE_160_SIM_VARIABLES) || status=1; \
 	exit $$status
+
+# DRC of the grade's partition with the kit's extra rules
+.PHONY: drc-extra-ec_pair_160
+drc-extra-ec_pair_160:
+	signoff run signoff/ec_pair_160_extra_rules.toml --only drc --out $(BUILD)/drc_extra_pair_160
