@@ -255,8 +255,10 @@ floorplan, run record grade_160_placed), and so do the channel widths.
 Scan shift and the four-state reset ran on the grade's routed netlists
 (``make sim-ec_top_160``): both partition chains and the top's twelve
 chains shift through, and the reset benches pass (533 checks of 6 outputs
-at ec_pair, 2,526 of 7 at ec_top). The kit's extra DRC rules were not run
-on the grade's GDS, at either level.
+at ec_pair, 2,526 of 7 at ec_top). The kit's extra DRC rules passed on the
+partition's GDS (``make drc-extra-ec_pair_160``: drc 3 of 3 items, 619 s).
+They were not run on the top's GDS, which took 2.6 hours for release 1.3's
+top.
 
 Sign-off
 --------
@@ -339,7 +341,7 @@ What is left
 * The clock balance on global-route wires that the plan asked for was
   tried and left off, for the reason above; the balance runs on extracted
   wires only.
-* The kit's extra DRC rules were not run on the grade's GDS.
+* The kit's extra DRC rules were not run on the grade's top GDS.
 * The grade's sign-off runs are not yet part of ``make signoff``, and no
   clean run with them has been timed (review row G5).
 * CI's margin to 20 minutes is under three minutes, set by the two top
