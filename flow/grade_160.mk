@@ -549,3 +549,8 @@ sim-ec_top_160:
 .PHONY: drc-extra-ec_pair_160
 drc-extra-ec_pair_160:
 	signoff run signoff/ec_pair_160_extra_rules.toml --only drc --out $(BUILD)/drc_extra_pair_160
+
+# DRC of the grade's top with the kit's extra rules
+.PHONY: drc-extra-ec_top_160
+drc-extra-ec_top_160:
+	signoff run signoff/ec_top_160_extra_rules.toml --only drc --out $(BUILD)/drc_extra_top_160

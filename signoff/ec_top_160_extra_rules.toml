@@ -1,0 +1,147 @@
+include = "signoff/ec_top_160.limits.toml"
+design = "designs/ec_top_160.json"
+patience = 3
+
+# Top of the 160 MHz grade
+# Built from the grade's copy of the sources that make writes (the patched
+# sources with the grade's own RTL change), with clk_dsp at 6.25 ns and
+# ec_pair_160 as its partition, and laid out by make final-ec_top_160.
+[files]
+synth = "build/ec_top_160/synth/ec_top.v"
+def = "build/ec_top_160/ec_top_final.def"
+gds = "build/ec_top_160/ec_top.gds"
+
+# DRC with the kit's extra rules
+# This configuration differs from ec_top_160.toml only here. It runs once
+# on the final GDS, with --only drc and an output folder of its own.
+[decks]
+extra_rules = true
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ec_top_160_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ec_top_160_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The grade's partition, with its views written from its own layout
+[[macro]]
+name = "ec_pair"
+lef = "build/ec_pair_160/abstract/ec_pair.lef"
+gds = "build/ec_pair_160/ec_pair.gds"
+lib = { slow = "build/ec_pair_160/abstract/ec_pair_slow.lib", typical = "build/ec_pair_160/abstract/ec_pair_typ.lib", fast = "build/ec_pair_160/abstract/ec_pair_fast.lib" }
+report = "build/signoff_pair_160/report.json"
+
+# Regional clock gates
+# The released top's extra testbench, from the grade's copy of the sources:
+# the same runs at 6.25 ns with the gate checker bound to the gate cells,
+# the SRAM macros and the top's ports.
+[[extra_bench]]
+top = "ec_top_tb"
+files = ["build/grade_160/src/tb/ec_bench_pkg.sv", "build/grade_160/src/tb/ec_top_tb.sv", "build/grade_160/src/tb/ec_top_gate_checker.sv"]
+plusargs = ["+test=workload +period_ns=6.25", "+test=train +period_ns=6.25", "+test=d2 +period_ns=6.25", "+test=d4 +afe_ns=50.1 +period_ns=6.25", "+test=late +afe_ns=49.9 +period_ns=6.25", "+test=resets +period_ns=6.25", "+test=pair_updown +period_ns=6.25", "+test=slip +period_ns=6.25", "+test=regs +period_ns=6.25", "+test=slips +period_ns=6.25", "+test=train_restart +period_ns=6.25", "+test=random_start +verilator+rand+reset+2 +verilator+seed+7 +period_ns=6.25"]
+
+# Converter phases
+# At 6.25 ns a 50 ns clk_afe is exactly eight clk_dsp cycles, so a strobe
+# meets the same clk_dsp phase in every run above but d4 and late. These
+# runs move each strobe 0.064 ns against clk_dsp and fail unless the
+# strobes meet all sixteen phases of its period. The training run among
+# them is the only full training whose capture samples are not all exactly
+# 128 cycles apart.
+[[extra_bench]]
+top = "ec_top_tb"
+files = ["build/grade_160/src/tb/ec_bench_pkg.sv", "build/grade_160/src/tb/ec_top_tb.sv"]
+plusargs = ["+test=resets +afe_ns=50.004 +phase_walk", "+test=slips +afe_ns=49.996 +phase_walk", "+test=slip +afe_ns=50.004 +phase_walk", "+test=train_restart +afe_ns=50.004 +phase_walk", "+test=d2 +afe_ns=49.996 +phase_walk", "+test=pair_updown +afe_ns=49.996 +phase_walk", "+test=train +afe_ns=50.004 +phase_walk"]
+
+# Write-data and address bits that no register reads
+# Registers are word-aligned, penable carries nothing that psel does not,
+# and no register field sits at write-data bits 13 to 15 or 26 to 31.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the interface specification maps no register field to these bits, registers are word-aligned, and the access starts in the APB setup phase"
+
+# Synchronizers
+# Each toggle, Gray pointer and link handshake bit enters a two-stage
+# ec_sync_bit in the receiving domain.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.access_toggle", "u_converter.link_acknowledge", "u_converter.link_restart", "u_converter.rx_write_gray", "u_converter.tx_read_gray", "u_link.link_go", "u_link.link_request", "u_link.rx_read_gray", "u_link.tx_write_gray", "u_registers.answer_toggle", "u_registers.interrupt", "u_registers.registers_alive"]
+reason = "toggles, Gray-coded FIFO pointers and the reset handshake of the converter link, each into its own two-stage synchronizer"
+
+# Held data under a synchronized toggle or pointer
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.access_write", "u_apb.access_wdata", "u_apb.access_address"]
+to = ["u_registers.captured_write", "u_registers.captured_wdata", "u_registers.captured_address"]
+reason = "the APB request is held until its toggle has crossed, and captured on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.answer_error", "u_registers.answer_data"]
+to = ["u_apb.apb_pslverr", "u_apb.apb_prdata"]
+reason = "the register answer is held until its toggle has crossed, and captured on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_converter.rx_storage"]
+to = ["u_link.rx_data"]
+reason = "an RX FIFO word is read only after the synchronized Gray write pointer shows it written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.tx_storage"]
+to = ["u_converter.afe_tx_data"]
+reason = "a TX FIFO word is read only after the synchronized Gray write pointer shows it written"
+
+# Resets
+# Each domain's reset is released through its own synchronizer. In shift
+# the wrappers select the raw reset ports, which are held inactive.
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n"]
+to = ["u_reset_dsp.stage1", "u_reset_dsp.stage2"]
+modes = ["func"]
+reason = "rst_dsp_n is asserted asynchronously and released through the hub's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_apb_n"]
+to = ["u_reset_apb.stage1", "u_reset_apb.stage2", "u_reset_apb_seen.stage1", "u_reset_apb_seen.stage2"]
+modes = ["func"]
+reason = "rst_apb_n is released through a synchronizer in pclk and, to start the FIFO reset handshake, through one in clk_dsp"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_afe_n"]
+to = ["u_reset_afe.stage1", "u_reset_afe.stage2"]
+modes = ["func"]
+reason = "rst_afe_n is asserted asynchronously and released through the converter side's two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n"]
+to = ["u_pair*.rst_dsp_n"]
+modes = ["func"]
+reason = "each ec_pair releases rst_dsp_n through its own two-stage synchronizer, which its own sign-off checks as a reset crossing"
+
+# Ports that no locked entry names (scan, resets, test controls)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
