@@ -175,6 +175,8 @@ idle-power: parasitics $(POWER_ACTIVITY)
 SIGNOFF_REPORTS ?= $(wildcard $(BUILD)/signoff*/report.json)
 
 # Arguments: level, DEF as sign-off names it.
+IR_PAIR_DEF ?= $(BUILD_DIR)/ec_pair/ec_pair_final.def
+IR_TOP_DEF ?= $(BUILD_DIR)/ec_top/ec_top_final.def
 define ir_figure
 	present=$$(sha256sum $(2) | cut -d' ' -f1); report=""; \
 	for candidate in $$(ls -t $(SIGNOFF_REPORTS) 2>/dev/null); do \
@@ -193,8 +195,8 @@ endef
 
 ir-report:
 	@status=0; \
-	( $(call ir_figure,ec_pair,$(BUILD_DIR)/ec_pair/ec_pair_final.def) ) || status=1; \
-	( $(call ir_figure,ec_top,$(BUILD_DIR)/ec_top/ec_top_final.def) ) || status=1; \
+	( $(call ir_figure,ec_pair,$(IR_PAIR_DEF)) ) || status=1; \
+	( $(call ir_figure,ec_top,$(IR_TOP_DEF)) ) || status=1; \
 	exit $$status
 
 # Hand-off views of both levels
@@ -208,6 +210,11 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(REPORTS_WORK)/handoff
 HANDOFF_VIEWS = $(REPO)/flow/common/handoff_views.tcl
 HANDOFF_CORNERS = slow typ fast
+# Each mode's constraints of a level are STEM_MODE.sdc. HANDOFF_ENV is put
+# before every session: a grade's views name its SDC_GRADE there.
+HANDOFF_PAIR_SDC_STEM ?= $(REPO)/constraints/ec_pair
+HANDOFF_TOP_SDC_STEM ?= $(REPO)/constraints/ec_top
+HANDOFF_ENV ?=
 HANDOFF_RUN = $(PNR_EXE) -exit -threads $(REPORT_THREADS) $(HANDOFF_VIEWS)
 TOP_SRAM_TYP := $(SRAM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib
 HANDOFF_LIBS_slow = $(STD_SLOW_LIB) $(PAIR_SRAM_SLOW)
@@ -226,7 +233,7 @@ define handoff_session
 	    echo "handoff: $(1) $(2) is up to date"; \
 	else \
 	    mkdir -p $$folder && rm -f $$outputs $$folder/$(2).stamp && echo "handoff: $(1) $(2)" && \
-	    VIEWS_DB=$(3) VIEWS_OUT=$$folder $(6) $(HANDOFF_RUN) > $$folder/$(2).log 2>&1 \
+	    VIEWS_DB=$(3) VIEWS_OUT=$$folder $(HANDOFF_ENV) $(6) $(HANDOFF_RUN) > $$folder/$(2).log 2>&1 \
 	    || { tail -20 $$folder/$(2).log; echo "handoff: FAIL $(1) $(2), see $$folder/$(2).log"; exit 1; }; \
 	    grep -q "^views: $$folder/" $$folder/$(2).log || { echo "handoff: FAIL $(1) $(2) wrote nothing"; exit 1; }; \
 	    echo "$$stamp" > $$folder/$(2).stamp; \
@@ -252,13 +259,13 @@ HANDOFF_TOP_VIEWS = $(TOP_FINAL_DB):ec_top.odb $(HANDOFF_TOP_GDS):ec_top.gds \
 # Sessions of each level
 # Arguments: mode or corner.
 pair_constraints = $(call handoff_session,ec_pair,constraints_$(1),$(PAIR_FINAL_DB),ec_pair_$(1).sdc,\
-	$(HANDOFF_LIBS_slow) $(PAIR_PARASITICS)/slow.spef $(REPO)/constraints/ec_pair.sdc $(REPO)/constraints/ec_pair_$(1).sdc,\
+	$(HANDOFF_LIBS_slow) $(PAIR_PARASITICS)/slow.spef $(REPO)/constraints/ec_pair.sdc $(HANDOFF_PAIR_SDC_STEM)_$(1).sdc,\
 	VIEWS_STEP=constraints VIEWS_MODE=$(1) VIEWS_LIBS="$(HANDOFF_LIBS_slow)" VIEWS_SPEF=$(PAIR_PARASITICS)/slow.spef \
-	VIEWS_SDC=$(REPO)/constraints/ec_pair_$(1).sdc)
+	VIEWS_SDC=$(HANDOFF_PAIR_SDC_STEM)_$(1).sdc)
 top_constraints = $(call handoff_session,ec_top,constraints_$(1),$(TOP_FINAL_DB),ec_top_$(1).sdc,\
-	$(HANDOFF_TOP_LIBS_slow) $(TOP_PARASITICS)/slow.spef $(REPO)/constraints/ec_top.sdc $(REPO)/constraints/ec_top_$(1).sdc,\
+	$(HANDOFF_TOP_LIBS_slow) $(TOP_PARASITICS)/slow.spef $(REPO)/constraints/ec_top.sdc $(HANDOFF_TOP_SDC_STEM)_$(1).sdc,\
 	VIEWS_STEP=constraints VIEWS_MODE=$(1) VIEWS_LIBS="$(HANDOFF_TOP_LIBS_slow)" VIEWS_SPEF=$(TOP_PARASITICS)/slow.spef \
-	VIEWS_SDC=$(REPO)/constraints/ec_top_$(1).sdc)
+	VIEWS_SDC=$(HANDOFF_TOP_SDC_STEM)_$(1).sdc)
 top_timing = $(call handoff_session,ec_top,timing_$(1),$(TOP_FINAL_DB),ec_top_$(1).lib $(if $(filter slow,$(1)),ec_top.lef),\
 	$(HANDOFF_TOP_LIBS_$(1)) $(TOP_PARASITICS)/$(1).spef $(HANDOFF_WORK)/ec_top/ec_top_views.sdc,\
 	VIEWS_STEP=timing VIEWS_CORNER=$(1) VIEWS_LIBS="$(HANDOFF_TOP_LIBS_$(1))" VIEWS_SPEF=$(TOP_PARASITICS)/$(1).spef \
