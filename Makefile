@@ -101,14 +101,21 @@ ci-step-%:
 	echo "$$verdict after $$(( $$(date +%s) - start )) s" > $(CI_VERDICTS)/$*; \
 	echo "ci: $* $$verdict after $$(( $$(date +%s) - start )) s"
 
-# Full build and sign-off of both levels
+# Full build and sign-off of both grades
 # Every step runs, and the target fails at the end if any of them failed.
-# Both levels are built, the functional ECO of ec_pair is applied, and the
-# sign-off runs go in two rounds: the four partition runs side by side with
-# the 160 MHz grade's layout and checks, then the four top runs beside the
-# project's own checks, since a top run reads its partition's report. Each
-# run has SIGNOFF_JOBS jobs (3), so that a round keeps 12 to 15 of the 15
-# cores busy.
+# The released levels are built, the functional ECO of ec_pair is applied,
+# and the sign-off runs of six configurations go in two rounds, each run
+# with SIGNOFF_JOBS jobs (2), so that a round keeps 13 to 15 of the 15 cores
+# busy:
+# - the four partition runs of the 140 MHz grade, beside the 160 MHz grade's
+#   layout to GDS (five threads) and its checks that need no routed layout;
+# - the four top runs of the 140 MHz grade (8 cores), beside the project's
+#   own checks on the released and patched netlists and the 160 MHz grade's
+#   chain: its two partition runs, then its two top runs with three jobs
+#   each, since a top run reads its partition's report, then the grade's reports, scan and reset runs and
+#   hand-off views, which read the grade's sign-off reports.
+# The grade's mutants are judged by its own sign-off runs, so its CI mutant
+# step is not repeated here.
 FINAL_PAIR_NETLIST = $(PAIR_DIR)/ec_pair_final.v
 FINAL_TOP_NETLIST = $(TOP_DIR)/ec_top_final.v
 signoff:
@@ -119,21 +126,38 @@ signoff:
 	$(MAKE) --no-print-directory abstract-ec_pair_eco
 	$(MAKE) --no-print-directory gds-ec_top_eco
 	status=0; \
-	$(MAKE) --no-print-directory -j5 --output-sync=target SIGNOFF_JOBS=3 \
-	    signoff-ec_pair signoff-plain-ec_pair signoff-ec_pair_eco signoff-plain-ec_pair_eco grade-160 || status=1; \
-	$(MAKE) --no-print-directory -j5 --output-sync=target SIGNOFF_JOBS=3 \
-	    signoff-ec_top signoff-plain-ec_top signoff-ec_top_eco signoff-plain-ec_top_eco project-checks-all || status=1; \
+	$(MAKE) --no-print-directory -j5 --output-sync=target SIGNOFF_JOBS=2 \
+	    signoff-ec_pair signoff-plain-ec_pair signoff-ec_pair_eco signoff-plain-ec_pair_eco grade-160-layout || status=1; \
+	$(MAKE) --no-print-directory -j6 --output-sync=target SIGNOFF_JOBS=2 \
+	    signoff-ec_top signoff-plain-ec_top signoff-ec_top_eco signoff-plain-ec_top_eco project-checks-all \
+	    grade-160-signoff || status=1; \
 	exit $$status
 
 # The 160 MHz grade to GDS, with its timing at each stage, and the checks
 # of the grade that need no routed layout
-.PHONY: grade-160
+.PHONY: grade-160 grade-160-layout grade-160-signoff
 grade-160:
+	status=0; \
+	$(MAKE) --no-print-directory grade-160-layout || status=1; \
+	for step in $(CI_GRADE_MUTANT_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	exit $$status
+
+grade-160-layout:
 	status=0; \
 	$(MAKE) --no-print-directory layout-ec_pair_160 || status=1; \
 	$(MAKE) --no-print-directory layout-ec_top_160 || status=1; \
 	$(MAKE) --no-print-directory final-ec_top_160 || status=1; \
-	for step in $(CI_GRADE_MUTANT_STEPS) $(CI_GRADE_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	for step in $(CI_GRADE_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	exit $$status
+
+# Sign-off of the 160 MHz grade and its own checks on the routed levels
+grade-160-signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-ec_pair_160 signoff-plain-ec_pair_160 || status=1; \
+	$(MAKE) --no-print-directory -j2 --output-sync=target SIGNOFF_JOBS=3 signoff-ec_top_160 signoff-plain-ec_top_160 || status=1; \
+	$(MAKE) --no-print-directory reports-ec_top_160 || status=1; \
+	$(MAKE) --no-print-directory sim-ec_top_160 || status=1; \
+	$(MAKE) --no-print-directory handoff-160 || status=1; \
 	exit $$status
 
 # The project's own checks on the released and the patched netlists, one

@@ -508,6 +508,9 @@ GRADE_160_REPORT_VARIABLES = PAIR_FINAL_DB=$(PAIR_160_FINAL_DB) TOP_FINAL_DB=$(T
 	POWER_SIM_ARGS=+period_ns=6.25 REPORTS_DIR=$(BUILD)/reports_160 REPORTS_WORK=$(BUILD)/reports_work_160 \
 	CLOCK_REPORT_DOC=$(BUILD)/reports_160/clock_report.rst
 
+# The static drop is read from the grade's own sign-off runs.
+GRADE_160_REPORT_VARIABLES += IR_PAIR_DEF=$(PAIR_160_DIR)/ec_pair_final.def IR_TOP_DEF=$(TOP_160_DIR)/ec_top_final.def
+
 .PHONY: reports-ec_top_160
 reports-ec_top_160:
 	status=0; \
@@ -554,3 +557,18 @@ drc-extra-ec_pair_160:
 .PHONY: drc-extra-ec_top_160
 drc-extra-ec_top_160:
 	signoff run signoff/ec_top_160_extra_rules.toml --only drc --out $(BUILD)/drc_extra_top_160
+
+# Hand-off views of the grade
+# The views that make handoff gives the released levels, from the grade's
+# signed-off layouts, the partition's abstract written from its routed
+# layout and the grade's constraints, into a folder of its own with its
+# checksums. The levels keep their names, ec_pair and ec_top.
+GRADE_160_HANDOFF_VARIABLES = $(GRADE_160_REPORT_VARIABLES) \
+	HANDOFF_DIR=$(BUILD)/handoff_160 HANDOFF_WORK=$(BUILD)/reports_work_160/handoff \
+	HANDOFF_PAIR_GDS=$(PAIR_160_DIR)/ec_pair.gds HANDOFF_TOP_GDS=$(TOP_160_DIR)/ec_top.gds \
+	HANDOFF_PAIR_SDC_STEM=$(REPO)/constraints/ec_pair_160 HANDOFF_TOP_SDC_STEM=$(REPO)/constraints/ec_top_160 \
+	HANDOFF_ENV=SDC_GRADE=160
+
+.PHONY: handoff-160
+handoff-160:
+	$(MAKE) --no-print-directory handoff $(GRADE_160_HANDOFF_VARIABLES)
