@@ -142,11 +142,14 @@ grade-160:
 	for step in $(CI_GRADE_MUTANT_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	exit $$status
 
+# The layout steps run with -j1 even inside a parallel make: the layout
+# flow's own makefile, given make's job server, looked for a floorplan's
+# SDC before the step that writes it had ended, and stopped.
 grade-160-layout:
 	status=0; \
-	$(MAKE) --no-print-directory layout-ec_pair_160 || status=1; \
-	$(MAKE) --no-print-directory layout-ec_top_160 || status=1; \
-	$(MAKE) --no-print-directory final-ec_top_160 || status=1; \
+	$(MAKE) --no-print-directory -j1 layout-ec_pair_160 || status=1; \
+	$(MAKE) --no-print-directory -j1 layout-ec_top_160 || status=1; \
+	$(MAKE) --no-print-directory -j1 final-ec_top_160 || status=1; \
 	for step in $(CI_GRADE_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	exit $$status
 
