@@ -256,9 +256,21 @@ Scan shift and the four-state reset ran on the grade's routed netlists
 (``make sim-ec_top_160``): both partition chains and the top's twelve
 chains shift through, and the reset benches pass (533 checks of 6 outputs
 at ec_pair, 2,526 of 7 at ec_top). The kit's extra DRC rules passed on the
-partition's GDS (``make drc-extra-ec_pair_160``: drc 3 of 3 items, 619 s).
-They were not run on the top's GDS, which took 2.6 hours for release 1.3's
-top.
+partition's GDS (``make drc-extra-ec_pair_160``: drc 3 of 3 items, 619 s)
+and on the top's (``make drc-extra-ec_top_160`` from commit ``fefa830``,
+on the GDS that the sign-off runs below judged, sha256 ``9505862e...``):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4336 s
+           note: black boxes, not checked inside: ec_pair (passed in build/signoff_pair_160/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The run went beside other work on the machine (four of its rule decks side
+by side), so its time is not that of a run alone. As at release 1.3's top,
+the partition is a black box there and is covered by its own run above, and
+density is not checked.
 
 Sign-off
 --------
@@ -341,7 +353,6 @@ What is left
 * The clock balance on global-route wires that the plan asked for was
   tried and left off, for the reason above; the balance runs on extracted
   wires only.
-* The kit's extra DRC rules were not run on the grade's top GDS.
 * The grade's sign-off runs are not yet part of ``make signoff``, and no
   clean run with them has been timed (review row G5).
 * CI's margin to 20 minutes is under three minutes, set by the two top
