@@ -104,16 +104,19 @@ ci-step-%:
 # Full build and sign-off of both grades
 # Every step runs, and the target fails at the end if any of them failed.
 # The released levels are built, the functional ECO of ec_pair is applied,
-# and the sign-off runs of six configurations go in two rounds, each run
-# with SIGNOFF_JOBS jobs (2), so that a round keeps 13 to 15 of the 15 cores
-# busy:
-# - the four partition runs of the 140 MHz grade, beside the 160 MHz grade's
-#   layout to GDS (five threads) and its checks that need no routed layout;
-# - the four top runs of the 140 MHz grade (8 cores), beside the project's
-#   own checks on the released and patched netlists and the 160 MHz grade's
-#   chain: its two partition runs, then its two top runs with three jobs
-#   each, since a top run reads its partition's report, then the grade's reports, scan and reset runs and
-#   hand-off views, which read the grade's sign-off reports.
+# and the sign-off runs of six configurations go in three rounds, each run
+# with a pinned job count, so that a round keeps about 12 to 15 of the 15
+# cores busy:
+# - the four partition runs of the 140 MHz grade (two jobs each), beside
+#   the 160 MHz grade's layout to GDS (five threads), its checks that need
+#   no routed layout and then its two partition runs (three jobs each);
+# - the four top runs of the 140 MHz grade (three jobs each), beside the
+#   project's own checks on the released and patched netlists;
+# - the 160 MHz grade's two top runs (six jobs each), then its reports,
+#   scan and reset runs and hand-off views.
+# No round holds more than four top runs, because a top run's sign-off
+# process holds about 5.5 GB: six of them side by side exhausted the 47 GB
+# of this machine and one was killed.
 # The grade's mutants are judged by its own sign-off runs, so its CI mutant
 # step is not repeated here.
 FINAL_PAIR_NETLIST = $(PAIR_DIR)/ec_pair_final.v
@@ -127,10 +130,10 @@ signoff:
 	$(MAKE) --no-print-directory gds-ec_top_eco
 	status=0; \
 	$(MAKE) --no-print-directory -j5 --output-sync=target SIGNOFF_JOBS=2 \
-	    signoff-ec_pair signoff-plain-ec_pair signoff-ec_pair_eco signoff-plain-ec_pair_eco grade-160-layout || status=1; \
-	$(MAKE) --no-print-directory -j6 --output-sync=target SIGNOFF_JOBS=2 \
-	    signoff-ec_top signoff-plain-ec_top signoff-ec_top_eco signoff-plain-ec_top_eco project-checks-all \
-	    grade-160-signoff || status=1; \
+	    signoff-ec_pair signoff-plain-ec_pair signoff-ec_pair_eco signoff-plain-ec_pair_eco grade-160-layout-partitions || status=1; \
+	$(MAKE) --no-print-directory -j5 --output-sync=target SIGNOFF_JOBS=3 \
+	    signoff-ec_top signoff-plain-ec_top signoff-ec_top_eco signoff-plain-ec_top_eco project-checks-all || status=1; \
+	$(MAKE) --no-print-directory grade-160-tops GRADE_160_TOP_JOBS=6 || status=1; \
 	exit $$status
 
 # The 160 MHz grade to GDS, with its timing at each stage, and the checks
@@ -154,13 +157,36 @@ grade-160-layout:
 	exit $$status
 
 # Sign-off of the 160 MHz grade and its own checks on the routed levels
+# A top run reads its partition's report, and the reports, scan and reset
+# runs and hand-off views read the grade's sign-off reports.
+.PHONY: grade-160-partitions grade-160-tops grade-160-layout-partitions
+GRADE_160_PAIR_JOBS ?= 3
+GRADE_160_TOP_JOBS ?= 3
+
 grade-160-signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-ec_pair_160 signoff-plain-ec_pair_160 || status=1; \
-	$(MAKE) --no-print-directory -j2 --output-sync=target SIGNOFF_JOBS=3 signoff-ec_top_160 signoff-plain-ec_top_160 || status=1; \
+	$(MAKE) --no-print-directory grade-160-partitions || status=1; \
+	$(MAKE) --no-print-directory grade-160-tops || status=1; \
+	exit $$status
+
+grade-160-partitions:
+	$(MAKE) --no-print-directory -j2 --output-sync=target SIGNOFF_JOBS=$(GRADE_160_PAIR_JOBS) \
+	    signoff-ec_pair_160 signoff-plain-ec_pair_160
+
+grade-160-tops:
+	status=0; \
+	$(MAKE) --no-print-directory -j2 --output-sync=target SIGNOFF_JOBS=$(GRADE_160_TOP_JOBS) \
+	    signoff-ec_top_160 signoff-plain-ec_top_160 || status=1; \
 	$(MAKE) --no-print-directory reports-ec_top_160 || status=1; \
 	$(MAKE) --no-print-directory sim-ec_top_160 || status=1; \
 	$(MAKE) --no-print-directory handoff-160 || status=1; \
+	exit $$status
+
+# The grade's layout, then its partition runs, as one step of a round
+grade-160-layout-partitions:
+	status=0; \
+	$(MAKE) --no-print-directory grade-160-layout || status=1; \
+	$(MAKE) --no-print-directory grade-160-partitions || status=1; \
 	exit $$status
 
 # The project's own checks on the released and the patched netlists, one
