@@ -273,7 +273,9 @@ has landed and passed.
        bench-ec_top_160-140``, 12 of 12), ``make trainer-exact-160`` finds
        the trainer's load transfers and SRAM words equal to the patched
        sources' at one to three columns, and the trainer takes 4,529
-       column-cycles per capture symbol against 8,000
+       column-cycles per capture symbol against 8,000; the bench checks of the grade's
+       sign-off runs in the clean ``make signoff`` of run record
+       release_1_4 passed again
    * - G4
      - ``--early`` checks constraints and taps and judges no slack, so a
        grade that passes it can still miss 6.25 ns by any margin.
@@ -294,6 +296,8 @@ has landed and passed.
        run check for check and are left out.
      - A clean ``make signoff`` with the grade's levels that ends within
        five hours.
-     - open: the grade's levels are routed and signed off (run record
-       grade_160_routed), and make signoff builds them to GDS, but no clean
-       make signoff with their sign-off runs has been timed yet
+     - closed: the clean ``make signoff`` of commit ``02c67ab`` ran the
+       six configurations with ``--release`` and plainly, the project's
+       checks on both grades and the grade's hand-off views in 2 hours 16
+       minutes, in three rounds with at most four top runs side by side
+       (run record release_1_4)

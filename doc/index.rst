@@ -19,3 +19,4 @@ integration guide is for the chip team that places ec_top.
    release_1_1
    release_1_2
    release_1_3
+   release_1_4

@@ -420,13 +420,62 @@ released. The file ``PATCHED`` in that folder names the patched views.
 The partition's LEF and pins are unchanged, and its timing views differ from
 the released ones by 1.3 ps at most.
 
+The 160 MHz grade
+-----------------
+
+The block comes in two grades that differ only in clk_dsp's functional
+period and in two RTL changes of the grade's top (*Design specification*,
+section "Clock grades"). ec_top has the same ports, outline, notch, pin
+positions, supply straps, layers, resets and scan chains in both grades:
+the final DEFs of the two grades in the clean run of run record
+release_1_4 have the same die area and the same pin and blockage sections.
+Inside, the grade's partition places its 36 broadcast inputs (bc_valid,
+bc_sym, bc_err, bc_err_ok) elsewhere on its edge, which concerns only the
+ec_pair views of the hand-off. Both levels keep their names (ec_pair,
+ec_top), so a chip uses one grade or the other, never both.
+
+**Selecting the grade.** The 140 MHz grade is the default of every make
+target. The 160 MHz grade has its own targets and folders: ``make
+final-ec_top_160`` lays out both of its levels to GDS (``build/ec_pair_160``
+and ``build/ec_top_160``), ``make handoff-160`` writes its hand-off views
+into ``build/handoff_160`` with ``SHA256SUMS``, as ``make handoff`` does
+for the released levels, and ``make grade-160-signoff`` runs its sign-off.
+Its constraints are ``constraints/ec_top_160_func.sdc`` and
+``constraints/ec_top_160_shift.sdc`` (the partition's are
+``ec_pair_160_*``), which set ``sdc_grade`` to 160 and read the released
+files. A flow that reads ``constraints/ec_top.sdc`` directly selects the
+grade with the environment variable ``SDC_GRADE=160``. The written
+constraints in the hand-off folder already carry the grade's period.
+
+**Clock.** clk_dsp runs at 6.25 ns (160 MHz) in the functional mode, with
+the same uncertainty (0.2 ns setup, 0.05 ns hold) and the same 40 ns in
+scan shift. clk_afe and pclk, the converter's rate and the symbol rate are
+those of the 140 MHz grade, so a symbol takes 128 clk_dsp cycles instead
+of 112. The tree has the released structure and limits (at most 5.1 ns of
+insertion and 0.6 ns of skew over both levels, trunk outputs at 2.0 +/- 0.2
+ns). Take the grade's own insertion delay from `Present figures`_ as the
+latency of its clk_dsp pin.
+
+**Port budgets.** Every maximum input and output delay is the released
+one, counted from the same reference: 3.2 ns at the data port and the
+clk_dsp scan ports, 18.0 ns at the converter port and 10.0 ns at the APB,
+minimum delays 0 ns. Your side of the data port therefore keeps its 3.2 ns
+at 160 MHz, and the block's own side shrinks from 3.742 to 2.85 ns of the
+period less the setup uncertainty. The budgets between the top and its
+partitions are re-split for the grade (*Floorplan and clock structure*,
+port budgets), which does not change any port of ec_top.
+
+**Outline.** The same as the 140 MHz grade: ec_top 3,430.56 x 2,388.96 um
+with the notch at the same place, and ec_pair 947.52 x 1,137.78 um (final
+DEFs of run record release_1_4).
+
 Open items
 ----------
 
 The items that ``signoff/pending`` lists are the rows marked open in
 `Present figures`_: the global route of ec_top (65 tracks over its adjusted
 capacity, all with free tracks, detailed routing clean) and channel B at 77%
-of its tracks. The mutants that survive at each level are listed there too,
+of its tracks, and at the 160 MHz grade 19 tracks and 72%. The mutants that survive at each level are listed there too,
 with the sequence that keeps each from every port. The *Design review* table
 keeps this row open:
 
@@ -568,3 +617,82 @@ timing reads the netlists and wires of both levels.
        equivalence proof does not end) and 18 of 20
      - met
      - release_1_1, sign-off of both levels
+
+The 160 MHz grade's figures are those of the clean ``make signoff`` of run
+record release_1_4, with the targets of the table above. Outline, notch,
+pins and channel widths are the 140 MHz grade's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 8 26
+
+   * - figure
+     - present
+     - status
+     - run and source
+   * - setup and hold at sign-off, every corner and mode
+     - ec_top_160 setup +0.107 ns, hold +0.067 ns; ec_pair_160 setup
+       +0.089 ns, hold +0.090 ns
+     - met
+     - release_1_4, sign-off of both levels
+   * - flat timing over both levels, sign-off's wires
+     - setup +0.080 ns and hold +0.150 ns slow, hold +0.067 ns fast
+     - met
+     - release_1_4, ``make reports-ec_top_160``
+   * - clk_dsp insertion delay and skew, both levels
+     - 4.501 ns and 0.334 ns
+     - met
+     - release_1_4, clock report of the grade
+   * - partition clock pins
+     - 3.318 to 3.412 ns from the clk_dsp port
+     -
+     - release_1_4, clock report of the grade
+   * - regional gate outputs
+     - 1.853 to 1.875 ns
+     - met
+     - release_1_4, clock report of the grade
+   * - clk_afe and pclk insertion delay and skew
+     - 1.378 / 0.073 ns and 1.127 / 0.005 ns
+     - met
+     - release_1_4, clock report of the grade
+   * - trainer SRAM clocks ahead of the registers
+     - 0.285 to 0.446 ns
+     - met
+     - release_1_4, clock report of the grade
+   * - static IR drop per rail, both levels added
+     - 3.41 mV on VDD and 3.23 mV on VSS (ec_pair_160 1.18 and 1.17 mV,
+       ec_top_160 2.23 and 2.06 mV)
+     - met
+     - release_1_4, sign-off of both levels
+   * - power at the workload, typical corner
+     - 213.7 mW for ec_top_160, 49.1 mW for one ec_pair_160
+     -
+     - release_1_4, sign-off of both levels
+   * - idle standard-cell power, all pairs down
+     - 9.75% (13.33 mW against 136.7 mW)
+     - met
+     - release_1_4, ``make reports-ec_top_160``
+   * - global route
+     - 19 tracks over the adjusted capacity on 19 gcell edges at the first
+       route, all with free tracks; detailed routing clean
+     - open
+     - grade_160_routed and release_1_4
+   * - channel track use next to the hub
+     - 72% between u_pair1 and u_pair2, 45% between u_pair0 and u_pair1
+     - open
+     - grade_160_routed, ``make channels-ec_top_160``
+   * - DRC and LVS
+     - clean at both levels, and clean with the kit's extra rules in a run
+       of their own on each level's GDS (the top's with ec_pair_160 as a
+       black box)
+     - met
+     - release_1_4, sign-off of both levels; grade_160_routed (extra rules)
+   * - scan shift and four-state reset simulations
+     - 2 and 12 chains, 533 and 2,526 checks, on the routed netlists
+     - met
+     - release_1_4, ``make sim-ec_top_160``
+   * - mutants caught
+     - ec_pair_160 26 of 30 and 19 of 20; ec_top_160 27 of 30 and 18 of 20
+       in the plain run, 25 of 30 and 17 of 20 at the release bar
+     - met by the plain run
+     - release_1_4, sign-off of both levels

@@ -102,6 +102,25 @@ violations before sign-off's decks. Area is the die.
      - not routed
      - 8.196
 
+   * - :doc:`grade_160_routed`
+     - ec_pair_160
+     - GDS, timing ECO, full sign-off
+     - +0.089
+     - 0
+     - +0.090
+     - 11
+     - 0
+     - 1.078
+   * - :doc:`grade_160_routed`
+     - ec_top_160
+     - GDS, timing ECO, full sign-off
+     - +0.107
+     - 0
+     - +0.067
+     - 19
+     - 0
+     - 8.196
+
 Records
 -------
 
@@ -119,3 +138,5 @@ Records
    release_1_2
    release_1_3
    grade_160_placed
+   grade_160_routed
+   release_1_4
