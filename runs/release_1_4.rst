@@ -215,8 +215,10 @@ Four clean runs of this release were started before this one.
 
 The final DEFs and netlists of all five layouts (ec_pair, ec_pair_eco,
 ec_top, ec_pair_160, ec_top_160) were the same, byte for byte, in the
-fourth run and in this one. The GDS and SPEF files differ between the two,
-which was not looked into beyond that.
+fourth run and in this one. The four GDS files of the released and the
+grade's levels differ in their bytes, and ``strmcmp`` found no difference
+in their content (exit status 0 for each). The grade's slow SPEF files of
+the hand-off differ only in their ``*DATE`` line.
 
 Not checked
 -----------
