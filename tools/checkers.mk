@@ -82,3 +82,66 @@ checkers: $(CHECKERS_BINARY)
 	done; \
 	if [ $$failed -eq 0 ]; then echo "checkers: PASS ($$passed passed, 0 failed)"; \
 	else echo "checkers: FAIL ($$passed passed, $$failed failed)"; exit 1; fi
+
+# Training ended by a converter reset, at each trainer column count
+# The bench's list has no room for these runs, and no run may set a
+# parameter of the design, so each count is built against a copy of the RTL
+# whose top takes that count by default. The committed RTL stays at one
+# column. The runs go side by side, one simulator thread each.
+TRAIN_ABORT_DIR ?= $(BUILD)/train_abort
+TRAIN_ABORT_COLUMNS = 1 2 3
+TRAIN_ABORT_TIMEOUT ?= 300
+
+define TRAIN_ABORT_RUN
+columns=$$1
+folder=$(TRAIN_ABORT_DIR)/columns_$$columns
+rm -rf $$folder
+mkdir -p $$folder
+sources=""
+for file in $(CHECKERS_RTL); do
+    mkdir -p $$folder/$$(dirname $$file)
+    cp $$file $$folder/$$file
+    sources="$$sources $$folder/$$file"
+done
+sed -i "s/^\(  parameter int TRAIN_COLUMNS = \)1$$/\1$$columns/" $$folder/rtl/top/ec_top.sv
+log=$$folder/run.log
+verdict=pass
+tenths=0
+if ! grep -q "^  parameter int TRAIN_COLUMNS = $$columns$$" $$folder/rtl/top/ec_top.sv; then
+    verdict="fail, the column count of rtl/top/ec_top.sv could not be set"
+elif ! $(SIM_EXE) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        --top-module ec_top_tb -Mdir $$folder/obj -j 1 $(CHECKERS_MODELS) $$sources $(CHECKERS_BENCH) \
+        > $$folder/build.log 2>&1 || ! test -x $$folder/obj/Vec_top_tb; then
+    verdict="fail, the build did not finish, see $$folder/build.log"
+else
+    start=$$(date +%s%N)
+    timeout $(TRAIN_ABORT_TIMEOUT) $$folder/obj/Vec_top_tb +verilator+seed+1 +test=train_abort \
+        +period_ns=$(CHECKERS_PERIOD) > $$log 2>&1
+    status=$$?
+    tenths=$$(( ($$(date +%s%N) - start) / 100000000 ))
+    if [ $$status -eq 124 ]; then verdict="fail, timed out after $(TRAIN_ABORT_TIMEOUT) s"
+    elif [ $$status -ne 0 ]; then verdict="fail, exit $$status"
+    elif [ "$$(grep '^BENCH ' $$log | tail -1)" != "BENCH PASS" ]; then verdict="fail, the bench did not pass"
+    elif grep -q '^%Error' $$log; then verdict="fail, simulator error"
+    fi
+fi
+echo "$$verdict" > $$folder/verdict
+echo "train-abort: TRAIN_COLUMNS = $$columns, $$verdict after $$((tenths / 10)).$$((tenths % 10)) s"
+if [ "$$verdict" != pass ] && [ -f $$log ]; then
+    grep -E '^(%Error|BENCH FAIL)|\] error:' $$log | head -6 | sed 's/^/    /'
+fi
+endef
+export TRAIN_ABORT_RUN
+
+.PHONY: train-abort
+train-abort:
+	@mkdir -p $(TRAIN_ABORT_DIR)
+	@echo "train-abort: $(words $(TRAIN_ABORT_COLUMNS)) column counts side by side, logs in $(TRAIN_ABORT_DIR)"
+	@printf '%s\n' $(TRAIN_ABORT_COLUMNS) | xargs -P $(words $(TRAIN_ABORT_COLUMNS)) -I{} sh -c "$$TRAIN_ABORT_RUN" run {}
+	@passed=0; failed=0; \
+	for columns in $(TRAIN_ABORT_COLUMNS); do \
+	    if [ "$$(cat $(TRAIN_ABORT_DIR)/columns_$$columns/verdict 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "train-abort: PASS ($$passed passed, 0 failed)"; \
+	else echo "train-abort: FAIL ($$passed passed, $$failed failed)"; exit 1; fi
