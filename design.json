@@ -27,6 +27,7 @@
     "rtl/top/ec_hub_port.sv",
     "rtl/top/ec_hub_receive.sv",
     "rtl/top/ec_hub_registers.sv",
+    "rtl/top/ec_hub_settings.sv",
     "rtl/top/ec_hub_train.sv",
     "rtl/top/ec_top.sv"
   ],

@@ -27,6 +27,7 @@
     "build/grade_160/src/rtl/top/ec_hub_port.sv",
     "build/grade_160/src/rtl/top/ec_hub_receive.sv",
     "build/grade_160/src/rtl/top/ec_hub_registers.sv",
+    "build/grade_160/src/rtl/top/ec_hub_settings.sv",
     "build/grade_160/src/rtl/top/ec_hub_train.sv",
     "build/grade_160/src/rtl/top/ec_top.sv"
   ],

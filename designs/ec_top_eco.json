@@ -27,6 +27,7 @@
     "build/eco/src/rtl/top/ec_hub_port.sv",
     "build/eco/src/rtl/top/ec_hub_receive.sv",
     "build/eco/src/rtl/top/ec_hub_registers.sv",
+    "build/eco/src/rtl/top/ec_hub_settings.sv",
     "build/eco/src/rtl/top/ec_hub_train.sv",
     "build/eco/src/rtl/top/ec_top.sv"
   ],

@@ -99,7 +99,7 @@ registered enables. Every count and write is as before at every cycle.
    logic        link_running;
    logic        receive_flush;
    logic        restart_event;
-@@ -227,6 +228,7 @@
+@@ -239,6 +240,7 @@
      .rx_storage       (rx_storage),
      .rx_read_gray     (rx_read_gray),
      .link_live        (link_live),
@@ -107,17 +107,17 @@ registered enables. Every count and write is as before at every cycle.
      .link_running     (link_running),
      .receive_flush    (receive_flush),
      .restart_event    (restart_event),
-@@ -244,6 +246,7 @@
+@@ -256,6 +258,7 @@
      .clk            (clk_dsp),
      .rst_n          (dsp_rst_n),
      .link_live      (link_live),
 +    .link_live_next (link_live_next),
-     .delay          (delay),
+     .delay          (frame_delay),
      .rx_read        (rx_read),
      .output_load    (output_load),
 --- a/rtl/trainer/ec_trainer.sv
 +++ b/rtl/trainer/ec_trainer.sv
-@@ -23,14 +23,14 @@
+@@ -24,14 +24,14 @@
    localparam int GROUPS = (WORDS + COLUMNS - 1) / COLUMNS;
    localparam int SPAN = 2 * COLUMNS + 1;
    localparam int PROLOGUE_LAST = 7;
@@ -135,7 +135,7 @@ registered enables. Every count and write is as before at every cycle.
  
    // Scalar result tags
    localparam logic [4:0] T_EPS1 = 5'h10;
-@@ -386,7 +386,7 @@
+@@ -395,7 +395,7 @@
      .quotient (quotient)
    );
  
@@ -144,7 +144,7 @@ registered enables. Every count and write is as before at every cycle.
    // product is issued and a quotient 33 cycles after its start.
    always_comb begin
      scalar_issue      = 1'b0;
-@@ -441,13 +441,13 @@
+@@ -450,13 +450,13 @@
            {scalar_a, scalar_b, scalar_round, scalar_tag} = {eta2, eps2, 5'd31, T_ENERGY};
          end
          // Normalized forward errors and the last gain entries
@@ -160,7 +160,7 @@ registered enables. Every count and write is as before at every cycle.
            divide_start    = 1'b1;
            dividend        = 64'(magnitude(eps2)) << 20;
            divide_negative = eps2[31];
-@@ -456,31 +456,31 @@
+@@ -465,31 +465,31 @@
            {scalar_init, scalar_init_shift, scalar_a, scalar_b} = {last_k, 6'd27, next_a, phi1};
            {scalar_round, scalar_tag} = {5'd27, T_KAPPA1};
          end
@@ -198,7 +198,7 @@ registered enables. Every count and write is as before at every cycle.
            {scalar_issue, scalar_first, scalar_last} = 3'b111;
            {scalar_a, scalar_b, scalar_round, scalar_tag} = {rho, zeta2, 5'd24, T_SIGMA2};
          end
-@@ -830,7 +830,7 @@
+@@ -839,7 +839,7 @@
          sample1 <= step_in_window ? capture_sample(read_word[32'(step[8]) + 2], step[1:0]) : 14'sd0;
        end
        if (divide_start) begin

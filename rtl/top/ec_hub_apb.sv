@@ -32,13 +32,15 @@ module ec_hub_apb (
   typedef enum logic [1:0] {
     IDLE,
     WAIT,
-    DONE
+    DONE,
+    RESET
   } state_t;
 
   state_t state;
 
   logic answer_seen;
   logic alive_seen;
+  logic access_start;
 
   // Synchronize the answer, the alive flag and the interrupt
   ec_sync_bit u_sync_answer (
@@ -66,31 +68,42 @@ module ec_hub_apb (
     .q     (apb_irq)
   );
 
-  // Forward one access at a time. The access registers change only when the
-  // toggle moves, after the previous answer has been seen.
+  // Start an access once the previous answer has been seen
+  assign access_start = state == IDLE && apb_psel && alive_seen && answer_seen == access_toggle;
+
+  // Hold the request for the register side
+  // The request has no reset, so that an APB reset never changes it while
+  // the register side may be capturing it. It changes only with the toggle,
+  // and never in reset, which holds the state at RESET.
+  always_ff @(posedge pclk) begin
+    if (access_start) begin
+      access_write <= apb_pwrite;
+      access_address <= apb_paddr;
+      access_wdata <= apb_pwdata;
+    end
+  end
+
+  // Forward one access at a time
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
+      state <= RESET;
       access_toggle <= 1'b0;
-      access_write <= 1'b0;
-      access_address <= 12'd0;
-      access_wdata <= 32'd0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
     end else begin
       case (state)
+        RESET: begin
+          state <= IDLE;
+        end
         IDLE: begin
           if (apb_psel && !alive_seen) begin
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata <= 32'd0;
             state <= DONE;
-          end else if (apb_psel && answer_seen == access_toggle) begin
+          end else if (access_start) begin
             access_toggle <= !access_toggle;
-            access_write <= apb_pwrite;
-            access_address <= apb_paddr;
-            access_wdata <= apb_pwdata;
             state <= WAIT;
           end
         end

@@ -37,6 +37,7 @@ module ec_hub_port (
   output logic        train_ready,
 
   output logic        settings_idle,
+  output logic        read_outstanding,
   output logic        clock_request,
 
   output logic        bc_valid,
@@ -84,7 +85,6 @@ module ec_hub_port (
   logic        pending_ctrl;
   logic        pending_restart;
   logic        active;
-  logic        read_outstanding;
   logic        loads_open;
   logic        send_system;
   logic        send_request;
@@ -234,7 +234,7 @@ module ec_hub_port (
   assign send_ctrl = send_system && !pending_delay && !pending_mu_echo && !pending_mu_next;
   assign request_coefficient = request_write && (request_addr[11:10] == 2'b00);
   assign send_request = active && !read_outstanding && settings_idle && request_valid
-                        && !(coefficient_hold && request_coefficient);
+                        && !settings_changed && !(coefficient_hold && request_coefficient);
   assign send_train = active && !read_outstanding && settings_idle && !request_valid
                       && train_grant && train_valid && !coefficient_hold;
 

@@ -5,7 +5,7 @@ module ec_hub_registers #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        apb_side_rst_n,
+  input  logic        apb_side_alive,
 
   input  logic        access_toggle,
   input  logic        access_write,
@@ -44,7 +44,8 @@ module ec_hub_registers #(
   output logic [7:0]  port_request_wdata,
   input  logic [3:0]  port_accept,
   input  logic [3:0]  port_response_valid,
-  input  logic [31:0] port_response_data
+  input  logic [31:0] port_response_data,
+  input  logic [3:0]  train_loaded
 );
 
   localparam logic [9:0] WORD_ID = 10'h000;
@@ -79,6 +80,8 @@ module ec_hub_registers #(
   state_t state;
 
   logic        toggle_seen;
+  logic        toggle_settled;
+  logic        answer_owed;
   logic [1:0]  align_count;
   logic        captured_write;
   // Byte-offset bits and unused fields are ignored
@@ -110,6 +113,11 @@ module ec_hub_registers #(
   logic        clear_link_slip;
   logic [1:0]  clear_train_status;
   logic        start_refused;
+  logic [2:0]  trainer_touched [4];
+  logic        ld_byte3;
+  logic        ld_write_refused;
+  logic        execute_port;
+  logic        answer_now;
 
   // Synchronize the access toggle
   ec_sync_bit u_sync_access (
@@ -118,6 +126,18 @@ module ec_hub_registers #(
     .d     (access_toggle),
     .q     (toggle_seen)
   );
+
+  // Act on the toggle one cycle after its synchronizer. An APB reset clears
+  // the toggle, and the reset's own synchronizer is one stage shorter, so
+  // the reset is always seen here first and the cleared toggle is never
+  // taken for an access.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      toggle_settled <= 1'b0;
+    end else begin
+      toggle_settled <= toggle_seen;
+    end
+  end
 
   assign word = captured_address[11:2];
 
@@ -157,7 +177,14 @@ module ec_hub_registers #(
     end
   end
 
-  assign do_write = (state == EXECUTE) && captured_write && !write_refused;
+  assign do_write = (state == EXECUTE) && captured_write && !write_refused && apb_side_alive;
+
+  // Refuse LD_DATA writes to the pair under training, and a byte 3 that
+  // would store bytes that a training load left in the partition
+  assign ld_byte3 = (ld_address < 12'h3c0) && (ld_address[1:0] == 2'd3);
+  assign ld_write_refused = captured_write
+                            && ((train_busy && ld_pair == train_pair)
+                                || (ld_byte3 && trainer_touched[ld_pair] != 3'd0));
 
   // Decode the clearing writes
   assign clear_slip_count = do_write && word == WORD_SLIP_COUNT;
@@ -187,15 +214,21 @@ module ec_hub_registers #(
   assign port_complete = (port_request_valid & ~port_accept) == 4'd0
                          && (port_waiting & ~port_response_valid) == 4'd0;
 
-  // Take each access, answer it, and align after reset without acting
+  // Pass an LD_DATA access or a SWEEP_CYCLES access to the partitions
+  assign execute_port = (word == WORD_LD_DATA && pair_up[ld_pair] && !ld_write_refused)
+                        || (word == WORD_SWEEP_CYCLES && pair_up != 4'd0);
+
+  // Answer in EXECUTE, or once every partition has taken or answered
+  assign answer_now = answer_owed && apb_side_alive
+                      && ((state == EXECUTE && !execute_port) || (state == PORT && port_complete));
+
+  // Take each access and align after reset without acting
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= ALIGN;
       align_count <= 2'd0;
       registers_alive <= 1'b0;
-      answer_toggle <= 1'b0;
-      answer_error <= 1'b1;
-      answer_data <= 32'd0;
+      answer_owed <= 1'b0;
       captured_write <= 1'b0;
       captured_address <= 12'd0;
       captured_wdata <= 32'd0;
@@ -208,52 +241,40 @@ module ec_hub_registers #(
       port_data <= 32'd0;
       ld_address <= 12'd0;
       ld_pair <= 2'd0;
-    end else if (!apb_side_rst_n) begin
-      // Drop the access in flight and hold the answer toggle at the APB
-      // side's reset value. An access that starts right after the APB reset
-      // is then taken as new once this side is released.
-      if (state != ALIGN) begin
-        state <= IDLE;
-      end
-      answer_toggle <= 1'b0;
-      port_request_valid <= 4'd0;
-      port_waiting <= 4'd0;
     end else begin
       case (state)
         ALIGN: begin
           align_count <= align_count + 2'd1;
           if (align_count == 2'd3) begin
-            answer_toggle <= toggle_seen;
             registers_alive <= 1'b1;
             state <= IDLE;
           end
         end
         IDLE: begin
-          if (toggle_seen != answer_toggle) begin
+          if (apb_side_alive && toggle_settled != answer_toggle) begin
             captured_write <= access_write;
             captured_address <= access_address;
             captured_wdata <= access_wdata;
+            answer_owed <= 1'b1;
             state <= EXECUTE;
           end
         end
         EXECUTE: begin
-          if (word == WORD_LD_DATA) begin
-            if (!pair_up[ld_pair]) begin
-              answer_error <= 1'b1;
-              answer_data <= 32'd0;
-              answer_toggle <= !answer_toggle;
-              state <= IDLE;
-            end else begin
-              port_request_valid[ld_pair] <= 1'b1;
-              port_waiting[ld_pair] <= !captured_write;
-              port_request_write <= captured_write;
-              port_request_addr <= ld_address;
-              port_request_wdata <= captured_wdata[7:0];
-              port_sweep <= 1'b0;
-              port_data <= 32'd0;
-              state <= PORT;
-            end
-          end else if (word == WORD_SWEEP_CYCLES && pair_up != 4'd0) begin
+          // Drop an access that the APB reset overtook before it acted
+          if (!apb_side_alive) begin
+            state <= IDLE;
+          end else if (!execute_port) begin
+            state <= IDLE;
+          end else if (word == WORD_LD_DATA) begin
+            port_request_valid[ld_pair] <= 1'b1;
+            port_waiting[ld_pair] <= !captured_write;
+            port_request_write <= captured_write;
+            port_request_addr <= ld_address;
+            port_request_wdata <= captured_wdata[7:0];
+            port_sweep <= 1'b0;
+            port_data <= 32'd0;
+            state <= PORT;
+          end else begin
             port_request_valid <= pair_up;
             port_waiting <= captured_write ? 4'd0 : pair_up;
             port_request_write <= captured_write;
@@ -262,14 +283,11 @@ module ec_hub_registers #(
             port_sweep <= 1'b1;
             port_data <= 32'd0;
             state <= PORT;
-          end else begin
-            answer_error <= write_refused;
-            answer_data <= captured_write ? 32'd0 : read_data;
-            answer_toggle <= !answer_toggle;
-            state <= IDLE;
           end
         end
         PORT: begin
+          // A load-port access runs to its end even under an APB reset,
+          // because the partition may already have taken it
           port_request_valid <= port_request_valid & ~port_accept;
           port_waiting <= port_waiting & ~port_response_valid;
           port_data <= port_data_next;
@@ -282,20 +300,68 @@ module ec_hub_registers #(
         end
       endcase
 
-      // Answer a load-port access once every partition has taken or answered it
-      if (state == PORT && port_complete) begin
-        answer_error <= 1'b0;
-        answer_data <= port_request_write ? 32'd0 : port_data_next;
-        answer_toggle <= !answer_toggle;
-        if (!port_sweep) begin
-          ld_address <= ld_address + 12'd1;
-        end
+      if (state == PORT && port_complete && !port_sweep) begin
+        ld_address <= ld_address + 12'd1;
+      end
+
+      // Owe no answer to an access that an APB reset has overtaken
+      if (!apb_side_alive || answer_now) begin
+        answer_owed <= 1'b0;
       end
 
       // Write the load-port address
       if (do_write && word == WORD_LD_ADDR) begin
         ld_address <= captured_wdata[11:0];
         ld_pair <= captured_wdata[17:16];
+      end
+    end
+  end
+
+  // Answer each access
+  // The answer is not reset by rst_dsp_n, so that it never changes while the
+  // APB side may be copying it. Alignment after the reset answers an access
+  // taken before it with an error, at the same edge as its toggle.
+  always_ff @(posedge clk) begin
+    if (state == ALIGN) begin
+      if (align_count == 2'd3) begin
+        if (toggle_settled == answer_toggle) begin
+          answer_toggle <= apb_side_alive ? toggle_settled : 1'b0;
+        end else begin
+          answer_error <= 1'b1;
+          answer_data <= 32'd0;
+          answer_toggle <= apb_side_alive ? toggle_settled : 1'b0;
+        end
+      end
+    end else if (!apb_side_alive) begin
+      answer_toggle <= 1'b0;
+    end else if (answer_now) begin
+      if (state == PORT) begin
+        answer_error <= 1'b0;
+        answer_data <= port_request_write ? 32'd0 : port_data_next;
+      end else begin
+        answer_error <= write_refused || word == WORD_LD_DATA;
+        answer_data <= captured_write ? 32'd0 : read_data;
+      end
+      answer_toggle <= !answer_toggle;
+    end
+  end
+
+  // Note which held bytes of each partition a training load has written.
+  // Byte b is the host's again once LD_DATA has written byte b.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int q = 0; q < 4; q++) begin
+        trainer_touched[q] <= 3'd0;
+      end
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (train_loaded[q]) begin
+          trainer_touched[q] <= 3'b111;
+        end else if (state == EXECUTE && apb_side_alive && word == WORD_LD_DATA && captured_write
+                     && ld_pair == 2'(q) && pair_up[q] && !ld_write_refused
+                     && ld_address < 12'h3c0 && ld_address[1:0] != 2'd3) begin
+          trainer_touched[q][ld_address[1:0]] <= 1'b0;
+        end
       end
     end
   end

@@ -28,6 +28,7 @@ module ec_hub_train (
   output logic        trainer_start,
   output logic        cap_valid,
   output logic [13:0] cap_data,
+  input  logic        cap_ready,
   input  logic        trainer_busy,
   input  logic        trainer_done,
 
@@ -64,7 +65,10 @@ module ec_hub_train (
   logic        pattern_started;
   logic [11:0] pattern_base;
   logic [11:0] read_index;
+  logic        read_in_pattern;
   logic        capture_hit;
+  logic        flush_feed;
+  logic        start_queued;
   logic [9:0]  captured;
   logic        capture_done;
   logic        aborting;
@@ -108,10 +112,16 @@ module ec_hub_train (
   end
 
   // Pick out samples 320 to 831 of the pair under training
-  assign capture_hit = rx_valid && pattern_started
+  assign capture_hit = rx_valid && pattern_started && read_in_pattern
                        && (read_index >= CAPTURE_FIRST) && (read_index <= CAPTURE_LAST)
                        && (state == PATTERN || state == CAPTURE);
   assign capture_done = captured == CAPTURE_COUNT;
+
+  // Feed a zero after an abort only when the trainer can store it, and one
+  // at a time. A pass can hold the capture SRAM for longer than four
+  // samples take, and a word replaced before its write would never be
+  // counted, so the trainer would never finish.
+  assign flush_feed = state == FLUSH && !capture_done && cap_ready && !cap_valid;
 
   always_comb begin
     state_next = state;
@@ -167,7 +177,7 @@ module ec_hub_train (
       end
       STOP: begin
         if (wait_count == 2'd3 && !trainer_busy) begin
-          state_next = IDLE;
+          state_next = start_queued ? WAKE : IDLE;
         end
       end
       default: begin
@@ -179,11 +189,14 @@ module ec_hub_train (
   // A restart after the first pattern vector breaks the count pairing
   assign aborting = restart_event && pattern_started;
 
+  // Keep a start that comes while the last training stops, since the
+  // registers already show busy at 0 then
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       wait_count <= 2'd0;
       train_pair <= 2'd0;
+      start_queued <= 1'b0;
     end else begin
       state <= state_next;
       if (state_next != state) begin
@@ -191,8 +204,13 @@ module ec_hub_train (
       end else if (wait_count != 2'd3) begin
         wait_count <= wait_count + 2'd1;
       end
-      if (state == IDLE && start) begin
+      if ((state == IDLE || state == STOP) && start) begin
         train_pair <= pair;
+      end
+      if (state == STOP && start) begin
+        start_queued <= 1'b1;
+      end else if (state_next == WAKE) begin
+        start_queued <= 1'b0;
       end
     end
   end
@@ -215,23 +233,27 @@ module ec_hub_train (
     end
   end
 
-  // Feed the capture, or zeros after an abort so that the trainer finishes
+  // Feed the capture, or zeros after an abort so that the trainer finishes.
+  // A read in the cycle of the first pattern vector still comes before the
+  // pattern, and pattern_base changes only at the end of that cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_index <= 12'd0;
+      read_in_pattern <= 1'b0;
       captured <= 10'd0;
       cap_valid <= 1'b0;
       cap_data <= 14'd0;
     end else begin
       if (rx_read) begin
         read_index <= read_count - pattern_base;
+        read_in_pattern <= pattern_started;
       end
       if (state == WAKE) begin
         captured <= 10'd0;
-      end else if (capture_hit || (state == FLUSH && !capture_done)) begin
+      end else if (capture_hit || flush_feed) begin
         captured <= captured + 10'd1;
       end
-      cap_valid <= capture_hit || (state == FLUSH && !capture_done);
+      cap_valid <= capture_hit || flush_feed;
       if (capture_hit) begin
         cap_data <= rx_data[14 * train_pair +: 14];
       end else begin
@@ -272,7 +294,7 @@ module ec_hub_train (
   end
 
   assign load_discard = state == DISCARD;
-  assign busy = (state != IDLE) && (state != STOP);
+  assign busy = ((state != IDLE) && (state != STOP)) || start_queued;
   assign done_event = (state == ADAPT_ON) && (state_next == STOP);
   assign abort_event = (state == DISCARD) && (state_next == STOP);
   assign clock_request = state != IDLE;

@@ -45,7 +45,7 @@ module ec_top #(
   logic dsp_rst_n;
   logic afe_rst_n;
   logic apb_rst_n;
-  logic apb_side_rst_n;
+  logic apb_side_alive;
 
   // Link between the domains
   logic         link_request;
@@ -97,6 +97,14 @@ module ec_top #(
   logic [4:0]  mu_next;
   logic        settings_changed;
   logic [3:0]  register_adapt_changed;
+  logic [2:0]  frame_delay;
+  logic [4:0]  frame_mu_echo;
+  logic [4:0]  frame_mu_next;
+  logic [3:0]  frame_adapt;
+  logic        frame_settings_changed;
+  logic [3:0]  frame_adapt_changed;
+  logic        settings_waiting;
+  logic [3:0]  read_outstanding;
 
   // Register access to the load ports
   logic [3:0]  port_request_valid;
@@ -126,6 +134,7 @@ module ec_top #(
   logic        trainer_start;
   logic        cap_valid;
   logic [13:0] cap_data;
+  logic        cap_ready;
   logic        trainer_busy;
   logic        trainer_done;
   logic [15:0] trainer_symbol_cycles;
@@ -178,12 +187,15 @@ module ec_top #(
   );
 
   // Tell the register side when the APB side is in reset, so that the two
-  // ends of the access handshake restart from the same toggle value
-  ec_reset_sync u_reset_apb_seen (
-    .clk       (clk_dsp),
-    .rst_in_n  (rst_apb_n),
-    .test_mode (test_mode),
-    .rst_out_n (apb_side_rst_n)
+  // ends of the access handshake restart from the same toggle value. The
+  // register side uses it as data, so both its edges are synchronized.
+  ec_sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_apb_reset (
+    .clk   (clk_dsp),
+    .rst_n (dsp_rst_n),
+    .d     (rst_apb_n),
+    .q     (apb_side_alive)
   );
 
   // Converter side
@@ -244,7 +256,7 @@ module ec_top #(
     .clk            (clk_dsp),
     .rst_n          (dsp_rst_n),
     .link_live      (link_live),
-    .delay          (delay),
+    .delay          (frame_delay),
     .rx_read        (rx_read),
     .output_load    (output_load),
     .dsp_err_valid  (dsp_err_valid),
@@ -298,7 +310,7 @@ module ec_top #(
   ) u_registers (
     .clk                 (clk_dsp),
     .rst_n               (dsp_rst_n),
-    .apb_side_rst_n      (apb_side_rst_n),
+    .apb_side_alive      (apb_side_alive),
     .access_toggle       (access_toggle),
     .access_write        (access_write),
     .access_address      (access_address),
@@ -332,7 +344,31 @@ module ec_top #(
     .port_request_wdata  (port_request_wdata),
     .port_accept         (port_accept),
     .port_response_valid (port_response_valid),
-    .port_response_data  (port_response_data)
+    .port_response_data  (port_response_data),
+    .train_loaded        (train_ready)
+  );
+
+  // Settings of each frame, applied to every partition and the error
+  // pairing at once
+  ec_hub_settings u_settings (
+    .clk                    (clk_dsp),
+    .rst_n                  (dsp_rst_n),
+    .delay                  (delay),
+    .mu_echo                (mu_echo),
+    .mu_next                (mu_next),
+    .adapt                  (adapt),
+    .settings_changed       (settings_changed),
+    .adapt_changed          (register_adapt_changed),
+    .link_running           (link_running),
+    .frame_start            (frame_start),
+    .reads_outstanding      (read_outstanding),
+    .frame_delay            (frame_delay),
+    .frame_mu_echo          (frame_mu_echo),
+    .frame_mu_next          (frame_mu_next),
+    .frame_adapt            (frame_adapt),
+    .frame_settings_changed (frame_settings_changed),
+    .frame_adapt_changed    (frame_adapt_changed),
+    .settings_waiting       (settings_waiting)
   );
 
   // Training control
@@ -351,7 +387,7 @@ module ec_top #(
     .rx_data        (rx_data),
     .write_count    (write_count),
     .read_count     (read_count),
-    .settings_idle  (settings_idle),
+    .settings_idle  (settings_idle & ~{4{settings_waiting}}),
     .adapt_hold     (adapt_hold),
     .adapt_changed  (train_adapt_changed),
     .load_grant     (load_grant),
@@ -359,6 +395,7 @@ module ec_top #(
     .trainer_start  (trainer_start),
     .cap_valid      (cap_valid),
     .cap_data       (cap_data),
+    .cap_ready      (cap_ready),
     .trainer_busy   (trainer_busy),
     .trainer_done   (trainer_done),
     .busy           (train_busy),
@@ -376,6 +413,7 @@ module ec_top #(
     .window        (train_window),
     .cap_valid     (cap_valid),
     .cap_data      (cap_data),
+    .cap_ready     (cap_ready),
     .busy          (trainer_busy),
     .done          (trainer_done),
     .symbol_cycles (trainer_symbol_cycles),
@@ -410,12 +448,12 @@ module ec_top #(
       .clk              (clk_dsp),
       .rst_n            (dsp_rst_n),
       .pair_up          (pair_up[q]),
-      .adapt            (adapt[q] && !adapt_hold[q]),
-      .delay            (delay),
-      .mu_echo          (mu_echo),
-      .mu_next          (mu_next),
-      .settings_changed (settings_changed),
-      .adapt_changed    (register_adapt_changed[q] || train_adapt_changed[q]),
+      .adapt            (frame_adapt[q] && !adapt_hold[q]),
+      .delay            (frame_delay),
+      .mu_echo          (frame_mu_echo),
+      .mu_next          (frame_mu_next),
+      .settings_changed (frame_settings_changed),
+      .adapt_changed    (frame_adapt_changed[q] || train_adapt_changed[q]),
       .history_restart  (restart_event),
       .frame_start      (frame_start),
       .frame_symbols    (rotated_symbols),
@@ -424,7 +462,7 @@ module ec_top #(
       .rx_read          (rx_read),
       .lane_replica     (lane_replica[16 * q +: 16]),
       .lane_up          (lane_up[q]),
-      .request_valid    (port_request_valid[q]),
+      .request_valid    (port_request_valid[q] && !settings_waiting),
       .request_write    (port_request_write),
       .request_addr     (port_request_addr),
       .request_wdata    (port_request_wdata),
@@ -437,6 +475,7 @@ module ec_top #(
       .train_wdata      (trainer_ld_wdata),
       .train_ready      (train_ready[q]),
       .settings_idle    (settings_idle[q]),
+      .read_outstanding (read_outstanding[q]),
       .clock_request    (clock_request[q]),
       .bc_valid         (bc_valid[q]),
       .bc_sym           (bc_sym[q]),

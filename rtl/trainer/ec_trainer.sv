@@ -9,6 +9,7 @@ module ec_trainer #(
   input  logic [9:0]  window,
   input  logic        cap_valid,
   input  logic [13:0] cap_data,
+  output logic        cap_ready,
   output logic        busy,
   output logic        done,
   output logic [15:0] symbol_cycles,
@@ -131,6 +132,14 @@ module ec_trainer #(
       end
     end
   end
+
+  // Take a sample only where no pending word can be replaced before its
+  // write. The hub paces its zero samples after an abort by this.
+  assign cap_ready = !(capture_pending && stage_slot == 2'd3);
+
+  // Check that no capture word is replaced before its write
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(busy && cap_valid && captured != 10'd512 && !cap_ready && !capture_granted));
 
   // Regressor streams
   logic               head_restart;
