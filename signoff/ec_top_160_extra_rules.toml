@@ -114,9 +114,17 @@ reason = "rst_dsp_n is asserted asynchronously and released through the hub's tw
 [[crossing]]
 scheme = "reset"
 from = ["rst_apb_n"]
-to = ["u_reset_apb.stage1", "u_reset_apb.stage2", "u_reset_apb_seen.stage1", "u_reset_apb_seen.stage2"]
+to = ["u_reset_apb.stage1", "u_reset_apb.stage2"]
 modes = ["func"]
-reason = "rst_apb_n is released through a synchronizer in pclk and, to start the FIFO reset handshake, through one in clk_dsp"
+reason = "rst_apb_n is asserted asynchronously and released through the APB side's two-stage synchronizer"
+
+# The register side holds the access handshake while the APB side is in
+# reset. It reads rst_apb_n as data, so both edges pass a synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_apb_n"]
+to = ["u_sync_apb_reset.stage1"]
+reason = "rst_apb_n enters a two-stage synchronizer in clk_dsp, whose output the register side uses as a synchronous condition of the access handshake"
 
 [[crossing]]
 scheme = "reset"
