@@ -537,10 +537,23 @@ before the first broadcast to it.
        increments
 
 Unmapped addresses read 0 and ignore writes, without an error. An access in
-flight when ``rst_apb_n`` is asserted may or may not take effect. A write to
-CTRL, DELAY or STEP while TRAIN_STATUS.busy is 1, and an LD_DATA access to a
-pair that is down, complete with ``apb_pslverr = 1`` and no effect. A write to
-DELAY or STEP takes effect at the next frame of every partition that is up.
+flight when ``rst_apb_n`` is asserted may or may not take effect, but it takes
+effect whole or not at all, and no other register changes. An LD_DATA access
+that has reached the partition completes there and moves LD_ADDR. A read in
+flight when ``rst_dsp_n`` is asserted returns either its data or
+``apb_pslverr = 1`` with ``apb_prdata = 0``. A write to CTRL, DELAY or STEP
+while TRAIN_STATUS.busy is 1, and an LD_DATA access to a pair that is down,
+complete with ``apb_pslverr = 1`` and no effect.
+
+A write to DELAY or STEP, or a CTRL write that changes an adapt bit, takes
+effect at one frame for every partition that is up and for the pairing of
+errors. The hub applies the new values only in the first 64 ``clk_dsp``
+cycles after a frame has started, or while the link is not running, and
+holds LD_DATA and SWEEP_CYCLES accesses while a change waits. Every frame therefore uses one D,
+one MU_ECHO, one MU_NEXT and one adapt value, old or new, for all of its taps
+and for both its error and its amplitudes. The new values are used from the
+first or the second frame that starts after the register has been written,
+and by every frame after it.
 
 Pairs up and down
 ~~~~~~~~~~~~~~~~~
@@ -580,7 +593,18 @@ the vector of ``n = 831`` has been sent.
 The trainer solves the least-squares problem over the capture, clears the
 partition's adapt bit, loads the 240 coefficients through the load port,
 restores adapt from CTRL and sets TRAIN_STATUS.done. A TRAIN_CTRL start
-while a training runs is ignored and sets TRAIN_STATUS.refused.
+while a training runs is ignored and sets TRAIN_STATUS.refused. A start
+written once busy has fallen is taken, also in the few cycles in which the
+hub still ends the last training, and then waits for that end.
+
+While busy is 1, an LD_DATA write to the pair under training completes with
+``apb_pslverr = 1`` and no effect, and LD_ADDR stays. LD_DATA reads of that
+pair are served and may return a coefficient before or after its load. The
+load writes all four bytes of every word, so it replaces the bytes that the
+partition holds from earlier LD_DATA writes (*Load-port map*). After a
+training has loaded a pair, an LD_DATA write of byte 3 of a coefficient of
+that pair therefore completes with ``apb_pslverr = 1`` and no effect until
+bytes 0, 1 and 2 have each been written through LD_DATA again.
 
 The pattern starts when its vector ``n = 0`` is taken into the TX FIFO, which
 happens only while the link is running. A slip or a reset of ``rst_afe_n``

@@ -259,6 +259,13 @@ capture sits beside the gains.
 A capture word holds four samples, sample ``4q + i`` in bits
 [16i+13:16i]. In all, 793 of the 1,024 words are used.
 
+A full capture word waits in a register until a cycle in which the pass
+leaves its SRAM free, and is written then. Captured samples arrive once a
+symbol, so the word is always written before the next one fills. After an
+aborted training the hub feeds the rest of the 512 samples as zeros, much
+faster, and sends each only while the trainer's ``cap_ready`` shows that no
+waiting word can be overwritten.
+
 Pass schedule
 -------------
 
