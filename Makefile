@@ -232,11 +232,21 @@ project-checks:
 	exit $$status
 
 # DRC with the kit's extra rules
-# Sign-off leaves the extra rules out of a release of over 10,000 cells. Each
-# level's final GDS gets them once, from a configuration that differs from
-# the released one only there, into a folder of its own. The top takes
-# hours, so neither run is part of make signoff.
-drc-extra: drc-extra-ec_pair drc-extra-ec_top
+# Sign-off leaves the extra rules out of a release of over 10,000 cells. The
+# final GDS of every delivered level gets them once, from a configuration
+# that differs from its sign-off configuration only there, into a folder of
+# its own: the patched levels at 140 MHz and both levels of the 160 MHz
+# grade. The tops take over an hour each on one core, so the four runs go
+# side by side (make -j4 drc-extra) and are not part of make signoff. The
+# targets of the unpatched levels stay for the released configurations.
+.PHONY: drc-extra-ec_pair_eco drc-extra-ec_top_eco
+drc-extra: drc-extra-ec_pair_eco drc-extra-ec_top_eco drc-extra-ec_pair_160 drc-extra-ec_top_160
+
+drc-extra-ec_pair_eco:
+	signoff run signoff/ec_pair_eco_extra_rules.toml --only drc --out $(BUILD)/drc_extra_pair_eco
+
+drc-extra-ec_top_eco:
+	signoff run signoff/ec_top_eco_extra_rules.toml --only drc --out $(BUILD)/drc_extra_top_eco
 
 drc-extra-ec_pair:
 	signoff run signoff/ec_pair_extra_rules.toml --only drc --out $(BUILD)/drc_extra_pair

@@ -1,0 +1,144 @@
+include = "signoff/ec_top.limits.toml"
+design = "designs/ec_top_eco.json"
+patience = 3
+
+# Top of release 1.2 with the patched partition
+# The top's own netlist and routed DEF are the released files themselves,
+# with ec_pair a black box, so no frozen check is needed (the sign-off
+# command refuses a start that is the final layout). Only the merged GDS is
+# new.
+[files]
+synth = "build/ec_top/synth/ec_top.v"
+def = "build/ec_top/ec_top_final.def"
+gds = "build/ec_top_eco/ec_top.gds"
+
+# DRC with the kit's extra rules
+# This configuration differs from ec_top_eco.toml only here. It runs once
+# on the final GDS, with --only drc and an output folder of its own.
+[decks]
+extra_rules = true
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ec_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ec_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The patched partition, with its views written from the ECO's layout
+[[macro]]
+name = "ec_pair"
+lef = "build/ec_pair_eco/abstract/ec_pair.lef"
+gds = "build/ec_pair_eco/ec_pair.gds"
+lib = { slow = "build/ec_pair_eco/abstract/ec_pair_slow.lib", typical = "build/ec_pair_eco/abstract/ec_pair_typ.lib", fast = "build/ec_pair_eco/abstract/ec_pair_fast.lib" }
+report = "build/signoff_pair_eco/report.json"
+
+# Regional clock gates
+# The released top's extra testbench, from the patched copy of the sources:
+# the same runs with the gate checker bound to the gate cells, the SRAM
+# macros and the top's ports.
+[[extra_bench]]
+top = "ec_top_tb"
+files = ["build/eco/src/tb/ec_bench_pkg.sv", "build/eco/src/tb/ec_top_tb.sv", "build/eco/src/tb/ec_top_gate_checker.sv"]
+plusargs = ["+test=workload", "+test=train", "+test=d2", "+test=d4 +afe_ns=50.1", "+test=late +afe_ns=49.9", "+test=resets", "+test=pair_updown", "+test=slip", "+test=regs", "+test=slips", "+test=train_restart", "+test=random_start +verilator+rand+reset+2 +verilator+seed+7"]
+
+# Write-data and address bits that no register reads
+# Registers are word-aligned, penable carries nothing that psel does not,
+# and no register field sits at write-data bits 13 to 15 or 26 to 31.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the interface specification maps no register field to these bits, registers are word-aligned, and the access starts in the APB setup phase"
+
+# Synchronizers
+# Each toggle, Gray pointer and link handshake bit enters a two-stage
+# ec_sync_bit in the receiving domain.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.access_toggle", "u_converter.link_acknowledge", "u_converter.link_restart", "u_converter.rx_write_gray", "u_converter.tx_read_gray", "u_link.link_go", "u_link.link_request", "u_link.rx_read_gray", "u_link.tx_write_gray", "u_registers.answer_toggle", "u_registers.interrupt", "u_registers.registers_alive"]
+reason = "toggles, Gray-coded FIFO pointers and the reset handshake of the converter link, each into its own two-stage synchronizer"
+
+# Held data under a synchronized toggle or pointer
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.access_write", "u_apb.access_wdata", "u_apb.access_address"]
+to = ["u_registers.captured_write", "u_registers.captured_wdata", "u_registers.captured_address"]
+reason = "the APB request is held until its toggle has crossed, and captured on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.answer_error", "u_registers.answer_data"]
+to = ["u_apb.apb_pslverr", "u_apb.apb_prdata"]
+reason = "the register answer is held until its toggle has crossed, and captured on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_converter.rx_storage"]
+to = ["u_link.rx_data"]
+reason = "an RX FIFO word is read only after the synchronized Gray write pointer shows it written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.tx_storage"]
+to = ["u_converter.afe_tx_data"]
+reason = "a TX FIFO word is read only after the synchronized Gray write pointer shows it written"
+
+# Resets
+# Each domain's reset is released through its own synchronizer. In shift
+# the wrappers select the raw reset ports, which are held inactive.
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n"]
+to = ["u_reset_dsp.stage1", "u_reset_dsp.stage2"]
+modes = ["func"]
+reason = "rst_dsp_n is asserted asynchronously and released through the hub's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_apb_n"]
+to = ["u_reset_apb.stage1", "u_reset_apb.stage2"]
+modes = ["func"]
+reason = "rst_apb_n is asserted asynchronously and released through the APB side's two-stage synchronizer"
+
+# The register side holds the access handshake while the APB side is in
+# reset. It reads rst_apb_n as data, so both edges pass a synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_apb_n"]
+to = ["u_sync_apb_reset.stage1"]
+reason = "rst_apb_n enters a two-stage synchronizer in clk_dsp, whose output the register side uses as a synchronous condition of the access handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_afe_n"]
+to = ["u_reset_afe.stage1", "u_reset_afe.stage2"]
+modes = ["func"]
+reason = "rst_afe_n is asserted asynchronously and released through the converter side's two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n"]
+to = ["u_pair*.rst_dsp_n"]
+modes = ["func"]
+reason = "each ec_pair releases rst_dsp_n through its own two-stage synchronizer, which its own sign-off checks as a reset crossing"
+
+# Ports that no locked entry names (scan, resets, test controls)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
