@@ -74,7 +74,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/train_pair3.hex"
+      "tests/cases/train_pair3.hex",
+      "tests/cases/train_pair3_w64.hex"
     ],
     "seconds": 60,
     "plusargs": [
