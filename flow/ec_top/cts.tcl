@@ -13,6 +13,7 @@ set_max_fanout 8 [current_design]
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 -no_inverters \
   -clk_nets {clk_dsp_free clk_dsp_trainer clk_afe pclk}
 source [file join [file dirname [info script]] hub_cells.tcl]
+hub_gather_tree
 hub_adopt
 
 # Pad the ungated and trainer trees to the partitions' latency

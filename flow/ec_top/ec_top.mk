@@ -131,6 +131,12 @@ $(EC_TOP_RESULTS)/6_final.odb: $(EC_TOP_RESULTS)/5_route.odb
 # result is the fill step of a variant, from which the flow writes the final
 # reports and the GDS.
 EC_TOP_ECO_RESULTS = $(EC_TOP_WORK)/results/ihp-sg13g2/ec_top/eco
+# The ECO balances the clk_dsp trees with the partitions' trunks on its
+# extracted wires, in up to three rounds. The placement estimates that the
+# trees were padded on put the partitions' registers 0.3 ns later than
+# extraction does, which left the skew over both levels at 0.67 ns.
+EC_TOP_ROUTED_BALANCE ?= extracted
+ECO_ROUNDS ?= 3
 EC_TOP_LIB_DIR = $(EC_TOP_PLATFORM_DIR)/lib
 EC_TOP_SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 $(EC_TOP_ECO_RESULTS)/6_1_fill.odb: $(EC_TOP_RESULTS)/6_final.odb $(EC_TOP_ROOT)/flow/common/eco.tcl \
@@ -143,6 +149,7 @@ $(EC_TOP_ECO_RESULTS)/6_1_fill.odb: $(EC_TOP_RESULTS)/6_final.odb $(EC_TOP_ROOT)
 	  ECO_RCX_RULES=$(EC_TOP_PLATFORM_DIR)/rcx_patterns.rules ECO_LEFS="$(EC_TOP_LEFS)" \
 	  ECO_BEFORE_REPAIR=$(EC_TOP_HOOKS)/eco_trunks.tcl ECO_AFTER_REPAIR=$(EC_TOP_HOOKS)/eco_hub.tcl \
 	  EC_TOP_FLOW_DIR=$(EC_TOP_FLOW_DIR) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  EC_TOP_ROUTED_BALANCE="$(EC_TOP_ROUTED_BALANCE)" ECO_ROUNDS=$(ECO_ROUNDS) \
 	  $(PNR_RUN) $(EC_TOP_ROOT)/flow/common/eco.tcl > $(EC_TOP_ECO_RESULTS)/eco.log 2>&1 \
 	  || (tail -30 $(EC_TOP_ECO_RESULTS)/eco.log; exit 1)
 	grep -A1 "^eco:\|worst slack" $(EC_TOP_ECO_RESULTS)/eco.log

@@ -80,3 +80,58 @@ proc hub_gather {} {
   }
   puts "hub fence: $gathered stray cells gathered"
 }
+
+# Bring clock tree buffers back into the hub
+# The tree builder places a buffer at the centre of its pins, and where
+# that lies in the full hub the legalizer moves it out to the hub's edge,
+# from where its wires run round the SRAMs. Such a buffer moves back to the
+# centre of its pins and joins the hub. Two passes take a buffer that
+# drives another one outside.
+proc hub_gather_tree {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup hub]
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set gathered 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]] || [$inst getGroup] ne "NULL" || [$inst isFixed]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst} {
+            continue
+          }
+          lassign [$other getAvgXY] found px py
+          if {!$found} {
+            lassign [[$other getInst] getLocation] px py
+          }
+          lappend xs $px
+          lappend ys $py
+        }
+      }
+      if {[llength $xs] == 0} {
+        continue
+      }
+      set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      if {$cx < [$box xMin] || $cx >= [$box xMax] || $cy < [$box yMin] || $cy >= [$box yMax]} {
+        continue
+      }
+      $inst setLocation $cx $cy
+      $group addInst $inst
+      incr gathered
+    }
+  }
+  puts "hub fence: $gathered clock tree buffers gathered"
+}
