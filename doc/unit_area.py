@@ -48,9 +48,11 @@ UNITS = {
         ("converter side of the FIFOs", "ec_hub_converter", ["u_converter"]),
         ("APB registers", "ec_hub_registers", ["u_registers"]),
         ("APB bridge", "ec_hub_apb", ["u_apb"]),
+        ("frame settings", "ec_hub_settings", ["u_settings"]),
         ("training switch and pattern", "ec_hub_train", ["u_train"]),
         ("gate control and regional gates", "ec_hub_gates", ["u_gates"]),
         ("reset synchronizers", "ec_reset_sync", ["u_reset_*"]),
+        ("APB reset synchronizer in clk_dsp", "ec_sync_bit", ["u_sync_apb_reset"]),
     ],
 }
 
