@@ -388,10 +388,10 @@ congestion of the first routed top lay in channel A.
 
 The channel check (``make channels-ec_top``) counts the nets that the global
 route of the placed top puts across a cut near the hub end of each channel,
-and fails at 60%. On the present build it finds channel A at 45% (74 nets on
-166 tracks) and channel B at 77% (147 nets on 190 tracks), above the
+and fails at 60%. On the layout of release 1.5 it finds channel A at 43% (72
+nets on 166 tracks) and channel B at 72% (137 nets on 190 tracks), above the
 generator's estimates, and the margins and the channel between u_pair2 and
-u_pair3 at 16% to 46% (``ec_top_channels.txt``).
+u_pair3 at 22% to 48% (``ec_top_channels.txt``).
 
 Port budgets
 ------------
@@ -665,6 +665,14 @@ tree cell (the library's fanout limit) and 0.3 ns of skew asked. Inverters
 are left out because the flow copies every clock inverter next to each of its
 loads after the hook, which once left tree cells driving 37 copies.
 
+The legalizer moves a tree buffer whose place falls inside the full hub out
+to the hub's edge, from where its nets run round the SRAMs. On the layout of
+release 1.5 three buffers of the trainer's tree sat there, with nets of up
+to 1.2 mm, and the trainer's SRAMs ended up clocked 0.74 ns ahead of their
+read registers. The hook therefore moves every tree buffer that lies
+outside the hub back to the centre of its pins and into the hub before the
+balance below (``hub_gather_tree``).
+
 ``clock_balance.tcl`` then takes the partitions' register latency as the mean
 arrival at the four partition clock pins plus the partition's own insertion
 delay. The insertion delay is read from the partition's slow timing view, as
@@ -672,6 +680,12 @@ the mean of its shortest and longest clock tree path. The ungated tree is
 padded ahead of its tap, and the trainer's tree between its gate and the
 tree's root, with the same delay stages until each tree's mean arrival is
 within 0.05 ns of that latency.
+
+Placement estimates put the partitions' registers 0.3 to 0.4 ns later than
+extraction does. The ECO therefore measures the trees and the partitions'
+trunks again on its extracted wires, and pads every group that arrives more
+than 0.05 ns ahead of the latest with delay stages ahead of its root, in up
+to three rounds (``clock_rebalance.tcl``). Both grades take this step.
 
 The tree builder leaves the trainer SRAMs' clock pins up to 0.45 ns after the
 registers, and the hold cells that this calls for on the SRAM inputs then break
@@ -695,17 +709,19 @@ wires and the partition's view.
    * - figure
      - value
    * - loads on the root
-     - 5 regional gates and 1,804 ungated registers
+     - 5 regional gates and 1,854 ungated registers
    * - pre-gate trunk
-     - 3 delay stages, gate outputs at 1.967 ns
+     - 3 delay stages, gate outputs at 1.958 ns
+   * - tree buffers moved back into the hub
+     - 6
    * - partition registers
-     - 4.243 ns, of which 0.880 ns inside the partition
+     - 4.182 ns, of which 0.880 ns inside the partition
    * - ungated registers
-     - 4.287 ns after 4 pad stages
+     - 4.212 ns after 3 pad stages
    * - trainer registers
-     - 4.211 ns after 2 pad stages
+     - 4.219 ns after 3 pad stages
    * - trainer SRAM clock pins
-     - 3.926 to 4.260 ns
+     - 3.987 to 4.120 ns
 
 .. list-table::
    :header-rows: 1
@@ -716,38 +732,35 @@ wires and the partition's view.
      - latency from its root
      - skew
    * - clk_dsp_free
-     - 1,804
-     - 321
-     - 1.039 to 1.107 ns
-     - 0.068 ns
-   * - clk_dsp_trainer
+     - 1,854
+     - 606
+     - 1.025 to 1.105 ns
+     - 0.080 ns
+   * - clk_dsp_trainer, before the buffers are moved back
      - 3,181
-     - 622
-     - 1.642 to 1.851 ns
-     - 0.209 ns
+     - 536
+     - 1.136 to 1.966 ns
+     - 0.830 ns
    * - clk_afe
      - 510
-     - 88
-     - 1.162 to 1.170 ns
-     - 0.008 ns
+     - 104
+     - 1.057 to 1.087 ns
+     - 0.031 ns
    * - pclk
      - 79
      - 15
-     - 1.423 to 1.426 ns
+     - 1.430 to 1.434 ns
      - 0.004 ns
 
 The clock report (``make clock-report``, generated into the *Clock report*)
 measures the built tree on the routed levels at the slow corner with
-sign-off's wires, flat across both levels. On the present build every clock
-target is met: the gate outputs stand at 1.881 to 1.911 ns, the partitions'
-clock pins at 2.927 to 3.010 ns, clk_dsp's insertion delay is 4.339 ns and
-its skew over both levels 0.479 ns, 90.2% of the clk_dsp registers are behind
-a regional gate, and the trainer SRAMs' clocks are 0.267 to 0.428 ns early.
-The partitions' registers arrive at 3.91 to 3.94 ns (mean), 0.28 ns before
-the top's (4.19 ns). The balance padded the top's trees to the partition
-clock pins at 3.36 ns on placement wires, and the routed trunks reach them at
-2.93 to 3.01 ns. The ECO trims the trunks only to each other, so that
-difference stays within the skew target rather than being removed.
+sign-off's wires, flat across both levels. On the layout of release 1.5
+every clock target is met: the gate outputs stand at 1.840 to 1.869 ns, the
+partitions' clock pins at 3.280 to 3.324 ns after one or two delay stages of
+the ECO, clk_dsp's insertion delay is 4.474 ns and its skew over both levels
+0.405 ns, 89.9% of the clk_dsp registers are behind a regional gate, and the
+trainer SRAMs' clocks are 0.152 to 0.339 ns early. The partitions' registers
+arrive at 4.27 to 4.32 ns (mean), the top's at 4.16 to 4.20 ns.
 
 Scan chains
 -----------
@@ -896,9 +909,9 @@ The outline and the steps are written under ``build/ec_top/floorplan``.
 Present state
 -------------
 
-The present build (run record ec_top_route_3) ran both levels from their
-netlists to the GDS, with the timing ECOs, and through the full sign-off
-command. Setup, hold, recovery, removal, transition and every clock target
+The layout of release 1.5 (run record release_1_5) ran both levels from
+their netlists to the GDS, with the timing ECOs, and through the full
+sign-off command. Setup, hold, recovery, removal, transition and every clock target
 are met. These targets are not met:
 
 .. list-table::
@@ -908,9 +921,8 @@ are met. These targets are not met:
      - present build
      - source
    * - channel B under 60% of its tracks
-     - 77% (147 nets on 190 tracks)
+     - 72% (137 nets on 190 tracks)
      - ``ec_top_channels.txt``
    * - global route within the adjusted capacity
-     - 65 tracks over on 49 gcell edges at the first route, 68 on 52 after
-       its repairs, all with free tracks
+     - 44 tracks over at the first route, 85 after its repairs
      - ``5_1_grt.log``
