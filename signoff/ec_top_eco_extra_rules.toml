@@ -100,20 +100,16 @@ to = ["u_reset_dsp.stage1", "u_reset_dsp.stage2"]
 modes = ["func"]
 reason = "rst_dsp_n is asserted asynchronously and released through the hub's two-stage synchronizer"
 
+# The register side holds the access handshake while the APB side is in
+# reset. Its reset synchronizer in clk_dsp stretches a short pulse, and
+# two more clk_dsp flops take its asynchronous assertion before the
+# register side uses it.
 [[crossing]]
 scheme = "reset"
 from = ["rst_apb_n"]
-to = ["u_reset_apb.stage1", "u_reset_apb.stage2"]
+to = ["u_reset_apb.stage1", "u_reset_apb.stage2", "u_reset_apb_seen.stage1", "u_reset_apb_seen.stage2"]
 modes = ["func"]
-reason = "rst_apb_n is asserted asynchronously and released through the APB side's two-stage synchronizer"
-
-# The register side holds the access handshake while the APB side is in
-# reset. It reads rst_apb_n as data, so both edges pass a synchronizer.
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_apb_n"]
-to = ["u_sync_apb_reset.stage1"]
-reason = "rst_apb_n enters a two-stage synchronizer in clk_dsp, whose output the register side uses as a synchronous condition of the access handshake"
+reason = "rst_apb_n is asserted asynchronously and released through the APB side's two-stage synchronizer in pclk and through one in clk_dsp, whose only load is the two-flop synchronizer that the register side's access handshake reads"
 
 [[crossing]]
 scheme = "reset"

@@ -45,6 +45,7 @@ module ec_top #(
   logic dsp_rst_n;
   logic afe_rst_n;
   logic apb_rst_n;
+  logic apb_side_rst_n;
   logic apb_side_alive;
 
   // Link between the domains
@@ -188,13 +189,22 @@ module ec_top #(
 
   // Tell the register side when the APB side is in reset, so that the two
   // ends of the access handshake restart from the same toggle value. The
-  // register side uses it as data, so both its edges are synchronized.
+  // reset synchronizer holds even a short pulse for two clk_dsp edges, and
+  // two more flops synchronize its asynchronous assertion, because the
+  // register side uses it as a synchronous condition.
+  ec_reset_sync u_reset_apb_seen (
+    .clk       (clk_dsp),
+    .rst_in_n  (rst_apb_n),
+    .test_mode (test_mode),
+    .rst_out_n (apb_side_rst_n)
+  );
+
   ec_sync_bit #(
     .RESET_VALUE (1'b1)
   ) u_sync_apb_reset (
     .clk   (clk_dsp),
     .rst_n (dsp_rst_n),
-    .d     (rst_apb_n),
+    .d     (apb_side_rst_n),
     .q     (apb_side_alive)
   );
 
