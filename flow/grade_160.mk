@@ -183,6 +183,9 @@ $(TOP_160_GENERATED)/ec_top_floorplan.tcl: $(TOP_NETLIST) $(TOP_160_NETLIST) $(P
 	    > $(TOP_160_GENERATED)/grade_netlist/ec_top_floorplan.log 2>&1 || (tail -20 $(TOP_160_GENERATED)/grade_netlist/ec_top_floorplan.log; exit 1)
 	grep "^die\|^hub\|^utilization" $(TOP_160_GENERATED)/ec_top_outline.txt
 	sed -n 's/^\(hub\|utilization of the hub\)/grade netlist alone, &/p' $(TOP_160_GENERATED)/grade_netlist/ec_top_outline.txt
+	# Start the grade's layout again from its floorplan. The top's make takes
+	# these steps as old, so it would keep a layout of the last netlist.
+	rm -f $(TOP_160_RESULTS)/[2-6]_*
 endif
 
 # ec_top_160 layout
