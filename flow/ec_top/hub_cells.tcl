@@ -85,10 +85,12 @@ proc hub_gather {} {
 # The tree builder places a buffer at the centre of its pins, and where
 # that lies in the full hub the legalizer moves it out to the hub's edge,
 # from where its wires run round the SRAMs. Such a buffer moves back to the
-# centre of its pins and joins the hub. Two passes take a buffer that
-# drives another one outside.
+# centre of its pins, joins the hub and takes the tree's strongest buffer,
+# because it was sized for the wires at the edge. Two passes take a buffer
+# that drives another one outside.
 proc hub_gather_tree {} {
   set block [ord::get_db_block]
+  set strongest [[ord::get_db] findMaster sg13g2_buf_16]
   set group [$block findGroup hub]
   set box [lindex [[$group getRegion] getBoundaries] 0]
   set gathered 0
@@ -129,6 +131,7 @@ proc hub_gather_tree {} {
         continue
       }
       $inst setLocation $cx $cy
+      $inst swapMaster $strongest
       $group addInst $inst
       incr gathered
     }
