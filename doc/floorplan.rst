@@ -176,21 +176,21 @@ would have to be wider.
    * - quantity (``ec_top_outline.txt``)
      - value
    * - top cells (without the 8 macros)
-     - 33,893
+     - 34,106
    * - flops
-     - 5,570
+     - 5,622
    * - cell area
-     - 531,706 um2, 612,556 um2 after scan
+     - 535,878 um2, 617,482 um2 after scan
    * - hub
-     - 1,395.36 x 1,137.78 um, set by the cells at 52% (1,395.0 um)
+     - 1,403.52 x 1,137.78 um, set by the cells at 52% (1,403.4 um)
    * - die
-     - 3,430.56 x 2,388.96 um (8.196 mm2 for the bounding box)
+     - 3,438.72 x 2,388.96 um (8.215 mm2 for the bounding box)
    * - notch
-     - 41.6% of the width, 49.0% of the height
+     - 41.7% of the width, 49.0% of the height
 
 The specification plans about 17,000 cells at the top, for which the pin
 corner would set the hub. The present netlist has twice as many and needs a
-hub 237 um wider, which widens the bottom arm and the notch by as much.
+hub 245 um wider, which widens the bottom arm and the notch by as much.
 
 Blocks
 ------
@@ -389,9 +389,9 @@ congestion of the first routed top lay in channel A.
 The channel check (``make channels-ec_top``) counts the nets that the global
 route of the placed top puts across a cut near the hub end of each channel,
 and fails at 60%. On the layout of release 1.5 it finds channel A at 43% (72
-nets on 166 tracks) and channel B at 72% (137 nets on 190 tracks), above the
+nets on 166 tracks) and channel B at 76% (144 nets on 190 tracks), above the
 generator's estimates, and the margins and the channel between u_pair2 and
-u_pair3 at 22% to 48% (``ec_top_channels.txt``).
+u_pair3 at 17% to 46% (``ec_top_channels.txt``).
 
 Port budgets
 ------------
@@ -497,11 +497,11 @@ reported, and neither alone describes the top:
    * - free area of the L
      - cell area after scan over the die, less the notch, the partitions and
        the SRAMs (``ec_top_outline.txt``)
-     - 33.3%
+     - 33.4%
    * - core
      - cells and macros over the core box, notch included, as the detailed
        placer reports it (``3_5_place_dp.log``, ``5_1_grt.log``)
-     - 65.6% after placement, 66.3% after the repairs of global routing
+     - 65.7% after placement, 66.5% after the repairs of global routing
 
 Power grid
 ----------
@@ -671,7 +671,8 @@ release 1.5 three buffers of the trainer's tree sat there, with nets of up
 to 1.2 mm, and the trainer's SRAMs ended up clocked 0.74 ns ahead of their
 read registers. The hook therefore moves every tree buffer that lies
 outside the hub back to the centre of its pins and into the hub before the
-balance below (``hub_gather_tree``).
+balance below, and gives it the tree's strongest buffer (sg13g2_buf_16),
+because it was sized for its wires at the edge (``hub_gather_tree``).
 
 ``clock_balance.tcl`` then takes the partitions' register latency as the mean
 arrival at the four partition clock pins plus the partition's own insertion
@@ -709,19 +710,19 @@ wires and the partition's view.
    * - figure
      - value
    * - loads on the root
-     - 5 regional gates and 1,854 ungated registers
+     - 5 regional gates and 1,856 ungated registers
    * - pre-gate trunk
-     - 3 delay stages, gate outputs at 1.958 ns
+     - 3 delay stages, gate outputs at 1.959 ns
    * - tree buffers moved back into the hub
      - 6
    * - partition registers
-     - 4.182 ns, of which 0.880 ns inside the partition
+     - 4.224 ns, of which 0.880 ns inside the partition
    * - ungated registers
-     - 4.212 ns after 3 pad stages
-   * - trainer registers
      - 4.219 ns after 3 pad stages
+   * - trainer registers
+     - 4.267 ns after 3 pad stages
    * - trainer SRAM clock pins
-     - 3.987 to 4.120 ns
+     - 4.041 to 4.106 ns
 
 .. list-table::
    :header-rows: 1
@@ -732,35 +733,35 @@ wires and the partition's view.
      - latency from its root
      - skew
    * - clk_dsp_free
-     - 1,854
-     - 606
-     - 1.025 to 1.105 ns
-     - 0.080 ns
+     - 1,856
+     - 298
+     - 1.028 to 1.064 ns
+     - 0.036 ns
    * - clk_dsp_trainer, before the buffers are moved back
      - 3,181
-     - 536
-     - 1.136 to 1.966 ns
-     - 0.830 ns
+     - 523
+     - 1.165 to 1.551 ns
+     - 0.387 ns
    * - clk_afe
      - 510
-     - 104
-     - 1.057 to 1.087 ns
-     - 0.031 ns
+     - 119
+     - 1.150 to 1.171 ns
+     - 0.021 ns
    * - pclk
      - 79
      - 15
-     - 1.430 to 1.434 ns
-     - 0.004 ns
+     - 1.384 to 1.388 ns
+     - 0.003 ns
 
 The clock report (``make clock-report``, generated into the *Clock report*)
 measures the built tree on the routed levels at the slow corner with
 sign-off's wires, flat across both levels. On the layout of release 1.5
-every clock target is met: the gate outputs stand at 1.840 to 1.869 ns, the
-partitions' clock pins at 3.280 to 3.324 ns after one or two delay stages of
-the ECO, clk_dsp's insertion delay is 4.474 ns and its skew over both levels
-0.405 ns, 89.9% of the clk_dsp registers are behind a regional gate, and the
-trainer SRAMs' clocks are 0.152 to 0.339 ns early. The partitions' registers
-arrive at 4.27 to 4.32 ns (mean), the top's at 4.16 to 4.20 ns.
+every clock target is met: the gate outputs stand at 1.873 to 1.891 ns, the
+partitions' clock pins at 3.335 to 3.457 ns after two delay stages of the
+ECO, clk_dsp's insertion delay is 4.533 ns and its skew over both levels
+0.437 ns, 89.9% of the clk_dsp registers are behind a regional gate, and the
+trainer SRAMs' clocks are 0.276 to 0.417 ns early. The partitions' registers
+arrive at 4.32 to 4.45 ns (mean), the top's at 4.26 to 4.31 ns.
 
 Scan chains
 -----------
@@ -921,8 +922,9 @@ are met. These targets are not met:
      - present build
      - source
    * - channel B under 60% of its tracks
-     - 72% (137 nets on 190 tracks)
+     - 76% (144 nets on 190 tracks)
      - ``ec_top_channels.txt``
    * - global route within the adjusted capacity
-     - 44 tracks over at the first route, 85 after its repairs
+     - 55 tracks over on 46 gcell edges at the first route, 56 on 47
+       after its repairs, all with free tracks
      - ``5_1_grt.log``

@@ -20,3 +20,4 @@ integration guide is for the chip team that places ec_top.
    release_1_2
    release_1_3
    release_1_4
+   release_1_5

@@ -140,3 +140,4 @@ Records
    grade_160_placed
    grade_160_routed
    release_1_4
+   release_1_5
