@@ -427,8 +427,8 @@ The block comes in two grades that differ only in clk_dsp's functional
 period and in two RTL changes of the grade's top (*Design specification*,
 section "Clock grades"). ec_top has the same ports, outline, notch, pin
 positions, supply straps, layers, resets and scan chains in both grades:
-the final DEFs of the two grades in the clean run of run record
-release_1_4 have the same die area and the same pin and blockage sections.
+the final DEFs of the two grades of run record release_1_5 have the same
+die area and the same pin section.
 Inside, the grade's partition places its 36 broadcast inputs (bc_valid,
 bc_sym, bc_err, bc_err_ok) elsewhere on its edge, which concerns only the
 ec_pair views of the hand-off. Both levels keep their names (ec_pair,
@@ -465,9 +465,9 @@ period less the setup uncertainty. The budgets between the top and its
 partitions are re-split for the grade (*Floorplan and clock structure*,
 port budgets), which does not change any port of ec_top.
 
-**Outline.** The same as the 140 MHz grade: ec_top 3,430.56 x 2,388.96 um
+**Outline.** The same as the 140 MHz grade: ec_top 3,439.68 x 2,388.96 um
 with the notch at the same place, and ec_pair 947.52 x 1,137.78 um (final
-DEFs of run record release_1_4).
+DEFs of run record release_1_5).
 
 Open items
 ----------
@@ -495,9 +495,9 @@ Present figures
 ---------------
 
 Figures of the latest recorded runs, each from the run named. Update this
-table when a run record lands. The layout figures are those of the run record
-ec_top_route_3 (both levels rebuilt from their netlists, the timing ECOs on
-sign-off's wires, and the full sign-off command on each level). The sign-off
+table when a run record lands. The layout figures are those of run record
+release_1_5 (the top laid out again from the mended RTL, the timing ECOs on
+sign-off's wires, and the sign-off command on each level). The sign-off
 timing of ec_top times each partition through its timing view, and the flat
 timing reads the netlists and wires of both levels.
 
@@ -512,115 +512,116 @@ timing reads the netlists and wires of both levels.
      - run and source
    * - ec_top bounding box
      - at most 8.25 mm2
-     - 3,430.56 x 2,388.96 um, 8.196 mm2
+     - 3,438.72 x 2,388.96 um, 8.215 mm2
      - met
-     - ec_top_route_3, floorplan generator
+     - release_1_5, floorplan generator
    * - notch
      -
-     - x from 2,005.04 um, y from 1,217.78 um (41.6% of the width, 49.0%
+     - x from 2,005.04 um, y from 1,217.78 um (41.7% of the width, 49.0%
        of the height)
      -
-     - ec_top_route_3, floorplan generator
+     - release_1_5, floorplan generator
    * - ec_pair outline
      - at most 1.085 mm2
      - 947.52 x 1,137.78 um, 1.078 mm2
      - met
-     - ec_top_route_3, sign-off of ec_pair
+     - release_1_5, sign-off of ec_pair
    * - setup, hold, recovery and removal, every corner and mode
      - at least 0
-     - ec_top setup +0.333 ns (recovery) and +0.392 ns (clk_dsp), hold +0.069 ns; ec_pair setup +0.844 ns, hold +0.090 ns
+     - ec_top setup +0.482 ns, hold +0.055 ns; ec_pair setup +0.844 ns, hold +0.090 ns
      - met
-     - ec_top_route_3, sign-off of both levels
+     - release_1_5, sign-off of both levels
    * - transition, capacitance and fanout
      - 0.59 ns, and Liberty's limits
-     - no miss at either level
+     - no miss (worst slew 0.538 ns of 0.59)
      - met
-     - ec_top_route_3, sign-off of both levels
+     - release_1_5, sign-off of both levels
    * - flat timing over both levels, sign-off's wires
      - at least 0
-     - setup +0.333 ns and hold +0.076 ns slow, hold +0.034 ns fast
+     - setup +0.482 ns and hold +0.245 ns slow, hold +0.055 ns fast
      - met
-     - ec_top_route_3, ``make flat-timing``
+     - release_1_5, ``make flat-timing``
    * - clk_dsp insertion delay and skew, both levels
      - at most 5.1 ns and 0.6 ns
-     - 4.339 ns and 0.479 ns
+     - 4.533 ns and 0.437 ns
      - met
-     - ec_top_route_3, *Clock report*
+     - release_1_5, *Clock report*
    * - partition clock pins
      -
-     - 2.927 to 3.010 ns from the clk_dsp port
+     - 3.335 to 3.457 ns from the clk_dsp port
      -
-     - ec_top_route_3, *Clock report*
+     - release_1_5, *Clock report*
    * - regional gate outputs
      - 2.0 +/- 0.2 ns
-     - 1.881 to 1.911 ns
+     - 1.873 to 1.891 ns
      - met
-     - ec_top_route_3, *Clock report*
+     - release_1_5, *Clock report*
    * - clk_afe insertion delay and skew
      - at most 3.0 and 0.6 ns
-     - 1.301 ns and 0.020 ns
+     - 1.301 ns and 0.045 ns
      - met
-     - ec_top_route_3, *Clock report*
+     - release_1_5, *Clock report*
    * - pclk insertion delay and skew
      - at most 3.0 and 0.6 ns
-     - 1.158 ns and 0.006 ns
+     - 1.164 ns and 0.007 ns
      - met
-     - ec_top_route_3, *Clock report*
+     - release_1_5, *Clock report*
    * - trainer SRAM clocks ahead of the registers
      - at most 0.5 ns
-     - 0.267 to 0.428 ns
+     - 0.276 to 0.417 ns
      - met
-     - ec_top_route_3, *Clock report*
+     - release_1_5, *Clock report*
    * - static IR drop per rail, both levels added
      - at most 30 mV
-     - 3.28 mV on VDD and 3.22 mV on VSS (ec_pair 1.16 and 1.25 mV, ec_top
-       2.12 and 1.97 mV, fed on every supply pin)
+     - 3.28 mV on VDD, 3.22 mV on VSS (ec_pair 1.16 and 1.25 mV, ec_top
+       2.12 and 1.97 mV)
      - met
-     - release_1_3, sign-off of both levels
+     - release_1_5, sign-off of both levels
    * - power at the workload, typical corner
      -
-     - 202.8 mW for ec_top, 46.8 mW for one ec_pair
+     - 204.5 mW for ec_top, 46.8 mW for one ec_pair
      -
-     - release_1_3, sign-off of both levels, each ec_pair with its own
+     - release_1_5, sign-off of both levels, each ec_pair with its own
        workload
    * - idle standard-cell power, all pairs down
      - at most 15% of full load
-     - 9.7% (11.96 mW against 123.4 mW)
+     - 10.7% (13.32 mW against 124.3 mW)
      - met
-     - release_1_1, ``make idle-power``
+     - release_1_5, ``make idle-power``
    * - global route
      - no overflow
-     - 65 tracks over the adjusted capacity on 49 gcell edges at the first
-       route, all with free tracks; detailed routing clean
+     - 55 tracks over the adjusted capacity on 46 gcell edges at the first
+       route, 56 after its repairs, all with free tracks; detailed routing
+       clean
      - open
-     - ec_top_route_3
+     - release_1_5
    * - channel track use next to the hub
      - at most 60%
-     - 77% between u_pair1 and u_pair2, 45% between u_pair0 and u_pair1
+     - 76% between u_pair1 and u_pair2, 43% between u_pair0 and u_pair1
      - open
-     - ec_top_route_3, ``make channels-ec_top``
+     - release_1_5, ``make channels-ec_top``
    * - DRC and LVS
      - clean
-     - clean at both levels, with the kit's main rules as the sign-off's
-       release bar sets them at this size, and clean with the extra rules
-       too in a run of their own on each level's final GDS
+     - clean at both levels with the sign-off's deck, and clean with the
+       kit's extra rules on ec_pair_eco's and ec_top_eco's final GDS
      - met
-     - ec_top_route_3, sign-off of both levels, release_1_1 (extra rules)
+     - release_1_5, sign-off of both levels; ``make drc-extra`` (extra
+       rules on ec_pair_eco's and ec_top_eco's GDS)
    * - scan shift and four-state reset simulations
      - every chain and check passes
      - 2 and 12 chains, 533 and 2,526 checks, on the routed netlists
      - met
-     - ec_top_route_3
+     - release_1_5
    * - mutants caught
      - at least 26 of 30, and 14 of 20 in control logic
-     - ec_pair 26 of 30 and 19 of 20, ec_top 27 of 30 (26 where one
-       equivalence proof does not end) and 18 of 20
-     - met
-     - release_1_1, sign-off of both levels
+     - ec_pair 26 of 30 and 19 of 20; ec_top_eco 26 of 30 and 17 of 20 in
+       the plain run, 24 of 30 and 17 of 20 by its own testbench alone
+     - met by the plain run
+     - release_1_5, sign-off of both levels
 
-The 160 MHz grade's figures are those of the clean ``make signoff`` of run
-record release_1_4, with the targets of the table above. Outline, notch,
-pins and channel widths are the 140 MHz grade's.
+The 160 MHz grade's figures are those of run record release_1_5, with the
+targets of the table above. Outline, notch, pins and channel widths are the
+140 MHz grade's.
 
 .. list-table::
    :header-rows: 1
@@ -631,68 +632,68 @@ pins and channel widths are the 140 MHz grade's.
      - status
      - run and source
    * - setup and hold at sign-off, every corner and mode
-     - ec_top_160 setup +0.107 ns, hold +0.067 ns; ec_pair_160 setup
-       +0.089 ns, hold +0.090 ns
+     - ec_top_160 setup +0.261 ns, hold +0.070 ns; ec_pair_160 setup +0.089 ns, hold +0.090 ns
      - met
-     - release_1_4, sign-off of both levels
+     - release_1_5, sign-off of both levels
    * - flat timing over both levels, sign-off's wires
-     - setup +0.080 ns and hold +0.150 ns slow, hold +0.067 ns fast
+     - setup +0.205 ns and hold +0.150 ns slow, hold +0.070 ns fast
      - met
-     - release_1_4, ``make reports-ec_top_160``
+     - release_1_5, ``make reports-ec_top_160``
    * - clk_dsp insertion delay and skew, both levels
-     - 4.501 ns and 0.334 ns
+     - 4.376 ns and 0.269 ns
      - met
-     - release_1_4, clock report of the grade
+     - release_1_5, clock report of the grade
    * - partition clock pins
-     - 3.318 to 3.412 ns from the clk_dsp port
+     - 3.241 to 3.295 ns from the clk_dsp port
      -
-     - release_1_4, clock report of the grade
+     - release_1_5, clock report of the grade
    * - regional gate outputs
-     - 1.853 to 1.875 ns
+     - 1.864 to 1.891 ns
      - met
-     - release_1_4, clock report of the grade
+     - release_1_5, clock report of the grade
    * - clk_afe and pclk insertion delay and skew
-     - 1.378 / 0.073 ns and 1.127 / 0.005 ns
+     - 1.221 / 0.027 ns and 1.112 / 0.007 ns
      - met
-     - release_1_4, clock report of the grade
+     - release_1_5, clock report of the grade
    * - trainer SRAM clocks ahead of the registers
-     - 0.285 to 0.446 ns
+     - 0.210 to 0.264 ns
      - met
-     - release_1_4, clock report of the grade
+     - release_1_5, clock report of the grade
    * - static IR drop per rail, both levels added
-     - 3.41 mV on VDD and 3.23 mV on VSS (ec_pair_160 1.18 and 1.17 mV,
+     - 3.41 mV on VDD, 3.23 mV on VSS (ec_pair_160 1.18 and 1.17 mV,
        ec_top_160 2.23 and 2.06 mV)
      - met
-     - release_1_4, sign-off of both levels
+     - release_1_5, sign-off of both levels
    * - power at the workload, typical corner
-     - 213.7 mW for ec_top_160, 49.1 mW for one ec_pair_160
+     - 214.3 mW for ec_top_160, 49.1 mW for one ec_pair_160
      -
-     - release_1_4, sign-off of both levels
+     - release_1_5, sign-off of both levels
    * - idle standard-cell power, all pairs down
-     - 9.75% (13.33 mW against 136.7 mW)
+     - 10.1% (13.90 mW against 137.3 mW)
      - met
-     - release_1_4, ``make reports-ec_top_160``
+     - release_1_5, ``make reports-ec_top_160``
    * - global route
-     - 19 tracks over the adjusted capacity on 19 gcell edges at the first
-       route, all with free tracks; detailed routing clean
+     - 37 tracks over the adjusted capacity at the first route, 31 after
+       its repairs, all with free tracks; detailed routing clean
      - open
-     - grade_160_routed and release_1_4
+     - release_1_5
    * - channel track use next to the hub
-     - 72% between u_pair1 and u_pair2, 45% between u_pair0 and u_pair1
+     - 72% between u_pair1 and u_pair2, 43% between u_pair0 and u_pair1
      - open
-     - grade_160_routed, ``make channels-ec_top_160``
+     - release_1_5, ``make channels-ec_top_160``
    * - DRC and LVS
-     - clean at both levels, and clean with the kit's extra rules in a run
-       of their own on each level's GDS (the top's with ec_pair_160 as a
-       black box)
+     - clean at both levels, and clean with the kit's extra rules on
+       ec_pair_160's and ec_top_160's final GDS (the top's with the
+       partition as a black box)
      - met
-     - release_1_4, sign-off of both levels; grade_160_routed (extra rules)
+     - release_1_5, sign-off of both levels; ``make drc-extra`` (extra
+       rules)
    * - scan shift and four-state reset simulations
      - 2 and 12 chains, 533 and 2,526 checks, on the routed netlists
      - met
-     - release_1_4, ``make sim-ec_top_160``
+     - release_1_5, ``make sim-ec_top_160``
    * - mutants caught
-     - ec_pair_160 26 of 30 and 19 of 20; ec_top_160 27 of 30 and 18 of 20
-       in the plain run, 25 of 30 and 17 of 20 at the release bar
+     - ec_pair_160 26 of 30 and 19 of 20; ec_top_160 26 of 30 and 17 of 20
+       in the plain run, 24 of 30 and 17 of 20 by its own testbench alone
      - met by the plain run
-     - release_1_4, sign-off of both levels
+     - release_1_5, sign-off of both levels

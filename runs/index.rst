@@ -120,6 +120,24 @@ violations before sign-off's decks. Area is the die.
      - 19
      - 0
      - 8.196
+   * - :doc:`release_1_5`
+     - ec_top
+     - GDS, timing ECO, sign-off with ec_pair_eco
+     - +0.482
+     - 0
+     - +0.055
+     - 55
+     - 0
+     - 8.215
+   * - :doc:`release_1_5`
+     - ec_top_160
+     - GDS, timing ECO, full sign-off
+     - +0.261
+     - 0
+     - +0.070
+     - 37
+     - 0
+     - 8.215
 
 Records
 -------
