@@ -253,5 +253,18 @@ What was not run
 No clean ``make signoff`` of release 1.5 ran: the relayouts of the
 session left no time for its two hours and more, so the runs above stand
 in for it. ec_top's full plain run and the three tops' release runs did not
-run. CI was not run before the landing, so its time with the new checks is
-not known.
+run.
+
+CI
+--
+
+``.ci/run`` ran alone on the machine from a clean clone of commit
+``7e0dd45`` beside the working copy, with an empty HOME and an empty build
+folder. It passed in 1,439 s, 239 s over its aim of 20 minutes.
+
+.. code-block:: text
+
+   ci: ci-function-top pass after 1273 s
+   ci: mutants-ec_top_160 pass after 1430 s
+   ci: train-abort pass after 36 s
+   20 passed, 0 failed
