@@ -386,22 +386,22 @@ vector that was accepted and not yet sent is then discarded. A vector missing
 at its broadcast is seen one symbol before the strobe that would find the TX
 FIFO empty, so the quiet time of such a slip can start up to ``S`` cycles
 before that strobe. The receive vector whose read found the vector missing
-still leaves on ``dsp_out``, and no frame is started for the missing vector. So does the release of ``rst_dsp_n`` or ``rst_afe_n``: a reset of
-either domain alone resets both sides of both FIFOs by a request and
-acknowledge between the domains, and both leave reset together. A restart
-also writes a history restart into every partition that is up, because its
-symbol history is no longer continuous. The release of ``rst_dsp_n`` counts
-as a slip like any other, so after power-up SLIP_COUNT reads 1 and
-LINK_STATUS.slip is set until software clears them. ``dsp_sym_ready`` and
-``dsp_out_valid`` are 0 from at most 4 ``clk_dsp`` cycles after ``rst_afe_n``
-is asserted, because the reset reaches the ``clk_dsp`` side through a
-synchronizer, and the vectors accepted in those cycles are discarded with the
-rest.
+still leaves on ``dsp_out``, and no frame is started for the missing vector.
+
+The release of ``rst_dsp_n`` or ``rst_afe_n`` also restarts the link and counts
+as one slip, so after power-up SLIP_COUNT reads 1 and LINK_STATUS.slip is set
+until software clears them. A reset of either domain alone resets both sides of
+both FIFOs by a request and acknowledge between the domains, and both leave
+reset together. A restart also writes a history restart into every partition
+that is up, because its symbol history is no longer continuous.
+``dsp_sym_ready`` and ``dsp_out_valid`` are 0 from at most 4 ``clk_dsp`` cycles
+after ``rst_afe_n`` is asserted, because the reset reaches the ``clk_dsp`` side
+through a synchronizer, and the vectors accepted in those cycles are discarded
+with the rest.
 
 ``dsp_sym_ready`` is 0 while the TX FIFO holds 8 vectors, during the quiet
-time, during a reset of either domain, and from the switch to the training
-pattern until the switch back. Apart from a slip or a reset, no vector that
-was accepted is lost.
+time, during a reset of either domain, and during a training as given under
+*Training*. Apart from a slip or a reset, no vector that was accepted is lost.
 
 Data port
 ~~~~~~~~~
@@ -414,14 +414,20 @@ pair that is down its lane is 0.
 ``dsp_err_valid`` is a one-cycle pulse per error vector. Errors return in the
 order of the outputs, one vector per output. The error of output ``m`` is on
 time when it arrives before the read of receive vector ``m + D - 1``, which
-starts frame ``m + D``. At nominal clocks that is at least
+starts frame ``m + D``. At the ports, the error is on time when
+``dsp_err_valid`` is sampled at least 6 ``clk_dsp`` edges before the first edge
+that samples ``dsp_out_valid = 1`` for output ``m + D - 1``. An error sampled
+at the edge of that read, or later, is late. At nominal clocks that is at least
 ``S (D - 1) - 12`` cycles after ``dsp_out_valid`` of output ``m`` (100 cycles
-at D = 2 and 324 at D = 4 at 140 MHz, 116 and 372 at 160 MHz). A late error still takes its place in the order, is not used, and
-increments LATE_COUNT. An error that arrives while no output awaits one is
-dropped. The equalizer must return every error within 400 cycles of its
-output, so that no error of an output sent before a restart arrives after the
-quiet time. At 160 MHz the deadline at D = 4 comes 28 cycles before that
-limit.
+at D = 2 and 324 at D = 4 at 140 MHz, 116 and 372 at 160 MHz). A late error
+still takes its place in the order and increments LATE_COUNT. Lateness is
+judged with the D held when the error arrives. A frame ``n`` uses ``e[n - D]``
+with its own D whenever that error arrived before the read that starts the
+frame, even if the error was counted as late. An error that arrives while no
+output awaits one is dropped. The equalizer must return every error within 400
+cycles of its output, so that no error of an output sent before a restart
+arrives after the quiet time. At 160 MHz the deadline at D = 4 comes 28 cycles
+before that limit.
 
 APB registers
 ~~~~~~~~~~~~~
@@ -479,19 +485,20 @@ before the first broadcast to it.
      - SLIP_COUNT
      - read; a write clears
      - 0
-     - [15:0]
+     - [15:0] slips, stops at 65,535
    * - 0x01C
      - LATE_COUNT
      - read; a write clears
      - 0
-     - [15:0] late errors
+     - [15:0] late errors, stops at 65,535
    * - 0x020
      - TRAIN_CTRL
      - read, write
      - 0x02000000
-     - [0] start (write 1; reads as busy), [5:4] pair, [25:16] window length
-       (0 and values over 512 give 512, 1 to 63 give 64; use 320 or more,
-       because windows near the order of 264 give inaccurate coefficients)
+     - [0] start (write 1; reads as busy), [5:4] pair, [25:16] window length,
+       read back as written (0 and values over 512 give 512, 1 to 63 give
+       64; use 320 or more, because windows near the order of 264 give
+       inaccurate coefficients)
    * - 0x024
      - TRAIN_STATUS
      - read, write 1 to clear
@@ -501,8 +508,8 @@ before the first broadcast to it.
      - TRAIN_CYCLES
      - read
      - 0
-     - [15:0] the most ``clk_dsp`` cycles that one capture symbol took in the
-       last training
+     - [15:0] the most ``clk_dsp`` cycles of one step of the last solve,
+       counted from its scalar phase, so without waits for capture samples
    * - 0x02C
      - TRAIN_PROGRESS
      - read
@@ -528,32 +535,42 @@ before the first broadcast to it.
      - LD_ADDR
      - read, write
      - 0
-     - [11:0] partition byte address, [17:16] pair
+     - [11:0] partition byte address, [17:16] pair. [11:0] increments after
+       every LD_DATA access that completes without an error, wraps from
+       0xFFF to 0 and keeps the pair.
    * - 0x054
      - LD_DATA
      - read, write
      - 0
-     - [7:0] one byte at LD_ADDR of that pair's load port; LD_ADDR then
-       increments
+     - [7:0] one byte at LD_ADDR of that pair's load port. A write
+       completes only after the partition has taken its byte (edge ``T`` of
+       *Load-port map*). LD_DATA must not write 0x400 to 0x403 (use CTRL,
+       DELAY and STEP), because such a write changes the partition alone
+       while the hub's error pairing keeps its own D. Writes to STATUS and
+       SWEEP_MAX are allowed.
 
-Unmapped addresses read 0 and ignore writes, without an error. An access in
-flight when ``rst_apb_n`` is asserted may or may not take effect, but it takes
-effect whole or not at all, and no other register changes. An LD_DATA access
-that has reached the partition completes there and moves LD_ADDR. A read in
-flight when ``rst_dsp_n`` is asserted returns either its data or
-``apb_pslverr = 1`` with ``apb_prdata = 0``. A write to CTRL, DELAY or STEP
-while TRAIN_STATUS.busy is 1, and an LD_DATA access to a pair that is down,
-complete with ``apb_pslverr = 1`` and no effect.
+Bits outside the fields read 0 and are ignored on write (a DELAY write of 0x13
+sets D = 3), and ``apb_paddr[1:0]`` is ignored. Unmapped addresses read 0 and
+ignore writes, without an error. A write to a read-only register (ID, CAPS,
+TRAIN_CYCLES, TRAIN_PROGRESS) completes without an error and changes nothing.
+An access in flight when ``rst_apb_n`` is asserted may or may not take effect,
+but it takes effect whole or not at all, and no other register changes. An
+LD_DATA access that has reached the partition completes there and moves
+LD_ADDR. A read in flight when ``rst_dsp_n`` is asserted returns either its
+data or ``apb_pslverr = 1`` with ``apb_prdata = 0``. A write to CTRL, DELAY or
+STEP while TRAIN_STATUS.busy is 1, and an LD_DATA access to a pair that is
+down, complete with ``apb_pslverr = 1`` and no effect.
 
 A write to DELAY or STEP, or a CTRL write that changes an adapt bit, takes
 effect at one frame for every partition that is up and for the pairing of
-errors. The hub applies the new values only in the first 64 ``clk_dsp``
-cycles after a frame has started, or while the link is not running, and
-holds LD_DATA and SWEEP_CYCLES accesses while a change waits. Every frame therefore uses one D,
-one MU_ECHO, one MU_NEXT and one adapt value, old or new, for all of its taps
-and for both its error and its amplitudes. The new values are used from the
-first or the second frame that starts after the register has been written,
-and by every frame after it.
+errors. The hub applies the new values only in the first 64 ``clk_dsp`` cycles
+after a frame has started, or while the link is not running, and holds LD_DATA
+and SWEEP_CYCLES accesses while a change waits. Every frame therefore uses one
+D, one MU_ECHO, one MU_NEXT and one adapt value, old or new, for all of its
+taps and for both its error and its amplitudes. Every frame broadcast more than
+``S - 64`` ``clk_dsp`` cycles (48 at 140 MHz, 64 at 160 MHz) after the access
+completes on APB uses the new values, and no frame broadcast before the
+access's setup phase does.
 
 Pairs up and down
 ~~~~~~~~~~~~~~~~~
@@ -589,13 +606,15 @@ training pattern on all four pairs: pair ``p`` sends ``s[n]`` and pair
 ``p + 1 + j`` sends ``s[n - 176 - 32j]``, where ``s[n]`` is the training
 sequence and ``s[n] = 0`` (code) for ``n < 0``. It captures the receive samples
 of pair ``p`` for ``n = 320`` to ``831`` and switches back to ``dsp_sym`` once
-the vector of ``n = 831`` has been sent.
-The trainer solves the least-squares problem over the capture, clears the
-partition's adapt bit, loads the 240 coefficients through the load port,
-restores adapt from CTRL and sets TRAIN_STATUS.done. A TRAIN_CTRL start
-while a training runs is ignored and sets TRAIN_STATUS.refused. A start
-written once busy has fallen is taken, also in the few cycles in which the
-hub still ends the last training, and then waits for that end.
+the vector of ``n = 831`` has been sent. The hub clears the partition's adapt
+bit as soon as the capture is complete, so the pair does not adapt while the
+trainer solves, and CTRL keeps the value written. The trainer solves the
+least-squares problem over the capture and loads the 240 coefficients through
+the load port. The hub then restores adapt from CTRL and sets
+TRAIN_STATUS.done. A TRAIN_CTRL write while busy is 1 changes no field,
+completes without an error, and with bit 0 set also sets TRAIN_STATUS.refused.
+A start written once busy has fallen is taken, also in the few cycles in which
+the hub still ends the last training, and then waits for that end.
 
 While busy is 1, an LD_DATA write to the pair under training completes with
 ``apb_pslverr = 1`` and no effect, and LD_ADDR stays. LD_DATA reads of that
@@ -606,14 +625,20 @@ training has loaded a pair, an LD_DATA write of byte 3 of a coefficient of
 that pair therefore completes with ``apb_pslverr = 1`` and no effect until
 bytes 0, 1 and 2 have each been written through LD_DATA again.
 
-The pattern starts when its vector ``n = 0`` is taken into the TX FIFO, which
-happens only while the link is running. A slip or a reset of ``rst_afe_n``
-after that, during the pattern or the capture, ends the training: no
-coefficient is loaded and TRAIN_STATUS.refused is set. A restart before the
-pattern has started does not end the training. This covers a training started
-while ``rst_afe_n`` is asserted, during a restart or during its quiet time.
-The pattern then starts from ``n = 0`` once the link runs again, and the
-training goes on as usual.
+The pattern is taken into the TX FIFO once the link's quiet time has ended,
+and its vectors count toward the prefill of 4 vectors, so the link starts
+without ``dsp_sym``. The pattern starts when its vector ``n = 0`` is taken. A
+slip or a reset of ``rst_afe_n`` after that, during the pattern or the
+capture, ends the training. The trainer then runs the solve of its window to
+the end with zeros for the missing samples, no coefficient is loaded, and
+TRAIN_STATUS.busy falls at the edge that sets TRAIN_STATUS.refused. That edge
+comes at most ``(L + 264) C + L + 2,640`` ``clk_dsp`` cycles after the slip or
+the release of ``rst_afe_n``, with the window ``L`` in use and the step length
+``C`` of TRAIN_CYCLES (4,130, 2,150 and 1,535 cycles at one, two and three
+trainer columns). A restart before the pattern has started does not end the
+training. This covers a training started while ``rst_afe_n`` is asserted,
+during a restart or during its quiet time. The pattern then starts from
+``n = 0`` once the quiet time has ended, and the training goes on as usual.
 
 The cycles that the hub and the trainer take between these steps are not
 fixed at any port, and neither is the frame at which the partition first uses
@@ -623,8 +648,9 @@ the new coefficients. The order is fixed:
   stays 1 until TRAIN_STATUS.done is set. The read that first shows done shows
   busy at 0.
 * TRAIN_PROGRESS never falls during a training and reads 512 once done is set.
-* ``dsp_sym_ready`` stays 0 from the switch to the pattern until the last
-  pattern vector has been taken.
+* ``dsp_sym_ready`` is 0 from the completion of the TRAIN_CTRL write that
+  starts a training until the last pattern vector has been taken, or until a
+  slip or a reset of ``rst_afe_n`` ends the pattern.
 * The partition's adapt bit is 0 while its coefficients are loaded and equals
   its CTRL bit again when done is set.
 * The loaded coefficients are exactly those of the fixed-point trainer model
