@@ -37,7 +37,7 @@ module ec_checker_summary;
     '{"slip", 4'b0001, FRAMES | IDLE_READ},
     '{"regs", 4'b0001, FRAMES | REGISTER | IDLE_READ | OVERRUN},
     '{"slips", 4'b0001, FRAMES | IDLE_READ | BUSY_READ},
-    '{"train_restart", 4'b0010, FRAMES | DIVISION},
+    '{"train_restart", 4'b0001, FRAMES | DIVISION},
     '{"random_start", 4'b1111, FRAMES | IDLE_READ | BUSY_READ}
   };
 
