@@ -635,7 +635,7 @@ TRAIN_STATUS.busy falls at the edge that sets TRAIN_STATUS.refused. That edge
 comes at most ``(L + 264) C + L + 2,640`` ``clk_dsp`` cycles after the slip or
 the release of ``rst_afe_n``, with the window ``L`` in use and the step length
 ``C`` of TRAIN_CYCLES (4,130, 2,150 and 1,535 cycles at one, two and three
-trainer columns). A restart before the pattern has started does not end the
+trainer columns in ec_top, 4,529, 2,351 and 1,670 in ec_top_160). A restart before the pattern has started does not end the
 training. This covers a training started while ``rst_afe_n`` is asserted,
 during a restart or during its quiet time. The pattern then starts from
 ``n = 0`` once the quiet time has ended, and the training goes on as usual.
