@@ -33,6 +33,18 @@ What changed since 1.4
   the frame in the ``d2`` and ``d4`` runs, rst_apb_n cutting a coefficient
   write in the ``regs`` run, and ``make train-abort`` at one, two and three
   trainer columns, which CI runs.
+* The *Interface specification* states what a reader had to guess before:
+  the error deadline at port edges, lateness across a change of D, unused
+  register bits and read-only writes, LD_ADDR's increment and wrap, the
+  frames that take a settings change (more than ``S - 64`` cycles after
+  the access completes), the start of the training pattern in the quiet
+  time, and how long busy stays after a training ended by a slip or a
+  converter reset.
+* The top's testbench checks those statements. The ``d2`` run also writes
+  two adapt changes of different pairs where the second comes while the
+  first waits, and the ``train_restart`` run trains pair 0 to its end and
+  writes the held bytes of the loaded pair, which catch two mutants that
+  survived before.
 * The top's clock tree hook moves tree buffers that the legalizer left
   outside the hub back into it, and the released top's ECO balances the
   clk_dsp trees on extracted wires as the grade's does.

@@ -138,6 +138,24 @@ violations before sign-off's decks. Area is the die.
      - 37
      - 0
      - 8.215
+   * - :doc:`release_1_5`
+     - ec_top_eco
+     - clean make signoff, plain PASS, release FAIL (mutants)
+     - +0.482
+     - 0
+     - +0.055
+     - 55
+     - 0
+     - 8.215
+   * - :doc:`release_1_5`
+     - ec_top_160
+     - clean make signoff, plain PASS, release FAIL (mutants)
+     - +0.261
+     - 0
+     - +0.070
+     - 37
+     - 0
+     - 8.215
 
 Records
 -------

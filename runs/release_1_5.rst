@@ -247,13 +247,143 @@ earlier layouts of the session were stopped when those layouts were
 replaced. The runs went side by side with the sign-off runs, whose load
 made the tops take longer than the 4,336 s of release 1.4.
 
+The clean make signoff
+----------------------
+
+A clean clone of commit ``ddaca33`` beside the working copy, with an empty
+build folder, ran ``make signoff`` from 21:06 on 25 December to 00:49 on 26
+December UTC, 13,370 s (3 hours 43 minutes). Commits after ``ddaca33``
+change documents, the top's testbench and its checker summary, and no RTL,
+constraint or layout script. The run ended with make's status 2, because
+the three top release runs failed on mutants, and left the checkout clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - from
+     - to
+     - what ran
+   * - build
+     - 21:06:03
+     - 21:13:08
+     - both released levels to GDS, the ECO, the patched views and GDS
+   * - partitions
+     - 21:13:08
+     - 21:36:23
+     - ec_pair and ec_pair_eco with ``--release`` and plainly (two jobs,
+       951 to 987 s each), beside the grade's layout to GDS and its
+       checks, then ec_pair_160 with ``--release`` and plainly (three jobs,
+       702 and 680 s)
+   * - tops
+     - 21:36:29
+     - 23:08:44
+     - ec_top and ec_top_eco with ``--release`` (4,862 and 4,841 s) and
+       plainly (5,533 and 5,484 s), three jobs each, beside the project's
+       own checks on the released and patched netlists
+   * - grade's tops
+     - 23:08:54
+     - 00:48:53
+     - ec_top_160 with ``--release`` (4,157 s) and plainly (4,695 s), six
+       jobs each, then the grade's reports, scan and reset runs and
+       hand-off views
+
+The top runs took longer than in release 1.4 (3,650 to 3,960 s), mostly in
+their mutant steps, and the grade's tops shared the machine with the runs
+of the next section.
+
+.. code-block:: text
+
+   SIGNOFF PASS ec_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults              (--release and plain)
+   SIGNOFF PASS ec_pair_eco: 31 passed; not applicable: rebuilt, levels, faults                  (--release and plain)
+   SIGNOFF PASS ec_pair_160: 30 passed; not applicable: frozen, rebuilt, levels, faults          (--release and plain)
+   SIGNOFF FAIL ec_top (not signed off): 31 passed; failed: mutants; not applicable: frozen, rebuilt          (--release)
+   SIGNOFF PASS ec_top: 32 passed; not applicable: frozen, rebuilt                               (plain)
+   SIGNOFF FAIL ec_top_eco (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults  (--release)
+   SIGNOFF PASS ec_top_eco: 31 passed; not applicable: frozen, rebuilt, faults                   (plain)
+   SIGNOFF FAIL ec_top_160 (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults  (--release)
+   SIGNOFF PASS ec_top_160: 31 passed; not applicable: frozen, rebuilt, faults                   (plain)
+
+The three top release runs fail only on mutants: the own testbench alone
+catches 24 of 30 over all modules (80.0%, at least 85 at a release) and 17
+of 20 in control logic, the same survivors as the session's plain runs
+above. The rebuilt layouts gave the same slack as the session's: setup
++0.482 and hold +0.055 ns for ec_top and ec_top_eco, and the plain runs'
+record check held every figure of ``runs/signoff.csv``. ec_top's plain run
+is its first full run of this release, including the four faults of its
+configuration. The project's own checks passed on the released and patched
+netlists: scan shift (2 and 12 chains), the four-state reset runs (533 and
+2,526 checks), ``make checkers`` (12 of 12), the clock report (58 targets,
+idle ratio 10.7%), flat timing (setup +0.482 ns, hold +0.055 ns at the fast
+corner) and the hand-off views.
+
+Testbench checks after the clean run
+------------------------------------
+
+After the clean run the top's testbench gained the checks that the
+*Interface specification* now states, and two survivors of the draw got a
+test:
+
+* The settings model holds every frame broadcast more than S - 64 cycles
+  after a DELAY, STEP or adapt write completes to the new values, and every
+  frame broadcast before the write's setup phase to the old ones. On the
+  RTL the latest frame with old values came 38 to 40 cycles after
+  completion at 140 MHz (bound 48) and 53 to 55 at 160 MHz (bound 64). A
+  copy of the RTL whose hub window ends after 40 cycles instead of 64
+  fails the ``d2`` and ``d4`` runs.
+* The ``d2`` run ends with two CTRL writes that change the adapt bits of
+  pairs 2 and 0, the second completing while the first change waits for
+  the next frame. Mutant 21 (bit 2 of the pending adapt changes stuck at 0
+  in its own hold) fails it: "Frame 2135 was broadcast at cycle 273658,
+  122 cycles after the CTRL write completed at cycle 273536, and must run
+  with the new value after 48."
+* The ``regs`` run checks the reset values at full width, unused bits,
+  ``apb_paddr[1:0]``, writes to read-only registers, TRAIN_CTRL[25:16] and
+  LD_ADDR's increment and wrap. The ``train`` run checks TRAIN_CTRL writes
+  while busy.
+* The ``train_restart`` run now trains pair 0 to its end and writes the
+  held bytes of the loaded pair. Mutant 104 had survived because in the
+  flat copy that the command mutates it sits in pair 0's copy of the loop
+  that clears the held-byte marks, and no run trained pair 0. It now fails:
+  "byte 3 of tap 37 of pair 0 completed with pslverr at cycle 1362693
+  after bytes 0, 1 and 2 were written again, expected no error".
+* ``make train-abort`` checks the bound on busy from the release of
+  rst_afe_n: busy fell 1,311,870, 663,035 and 461,427 cycles after the
+  release at one, two and three columns, against 1,357,344, 707,904 and
+  506,184.
+
+Every run of the bench's list passed on the RTL at 7.142 and 6.25 ns and
+on ec_top_eco's patched RTL, ``make checkers`` passed 12 of 12 and ``make
+train-abort`` 3 of 3. The plain runs of the three tops then ran again with
+this testbench, in a clone of commit ``3c827b1`` with a copy of the clean
+run's layouts, partition reports and views, three or four jobs each, beside
+the clean run's last steps:
+
+.. code-block:: text
+
+   SIGNOFF PASS ec_top_eco: 31 passed; not applicable: frozen, rebuilt, faults       (plain, 4,642 s of mutants)
+   SIGNOFF PASS ec_top_160: 31 passed; not applicable: frozen, rebuilt, faults       (plain, 5,977 s of mutants)
+   SIGNOFF PASS ec_top: 32 passed; not applicable: frozen, rebuilt                   (plain, 6,399 s of mutants)
+
+   all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 2 set aside)
+   all: 83.3% by the design's own bench alone, which is what binds at a release
+   control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent, 2 set aside)
+   survivors 14, 17, 33 (all) and 90, 92 (control)
+
+The own testbench alone now catches 25 of 30, one short of the release
+bar, so the tops' release runs would still fail on mutants. The three
+remaining survivors of all modules change nothing that a port shows
+(``signoff/pending``). The bench's runs took 42 s in all at 140 MHz and
+45 s at 160 MHz, over the 40 s after which the command warns that gatesim
+and mutants slow down. The ``train_restart`` run's full training adds about
+11 s to each mutant that reaches it.
+
 What was not run
 ----------------
 
-No clean ``make signoff`` of release 1.5 ran: the relayouts of the
-session left no time for its two hours and more, so the runs above stand
-in for it. ec_top's full plain run and the three tops' release runs did not
-run.
+The tops' release runs did not run again with the new testbench, because
+its own-bench count (25 of 30) already shows that they would fail on
+mutants.
 
 CI
 --
