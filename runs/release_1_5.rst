@@ -398,3 +398,15 @@ folder. It passed in 1,439 s, 239 s over its aim of 20 minutes.
    ci: mutants-ec_top_160 pass after 1430 s
    ci: train-abort pass after 36 s
    20 passed, 0 failed
+
+After the testbench checks, ``.ci/run`` ran alone from a clean clone of
+commit ``3c827b1`` in the same way. It passed in 1,813 s, 613 s over the
+aim, the two mutant lanes taking 374 and 338 s longer than before. The same
+commit had passed in 1,986 s in a run beside ec_top's plain sign-off run.
+
+.. code-block:: text
+
+   ci: ci-function-top pass after 1611 s
+   ci: mutants-ec_top_160 pass after 1804 s
+   ci: train-abort pass after 36 s
+   20 passed, 0 failed
