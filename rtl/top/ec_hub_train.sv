@@ -177,7 +177,7 @@ module ec_hub_train (
       end
       STOP: begin
         if (wait_count == 2'd3 && !trainer_busy) begin
-          state_next = start_queued ? WAKE : IDLE;
+          state_next = (start_queued || start) ? WAKE : IDLE;
         end
       end
       default: begin
@@ -207,10 +207,10 @@ module ec_hub_train (
       if ((state == IDLE || state == STOP) && start) begin
         train_pair <= pair;
       end
-      if (state == STOP && start) begin
-        start_queued <= 1'b1;
-      end else if (state_next == WAKE) begin
+      if (state_next == WAKE) begin
         start_queued <= 1'b0;
+      end else if (state == STOP && start) begin
+        start_queued <= 1'b1;
       end
     end
   end
