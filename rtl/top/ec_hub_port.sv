@@ -234,7 +234,8 @@ module ec_hub_port (
   assign send_ctrl = send_system && !pending_delay && !pending_mu_echo && !pending_mu_next;
   assign request_coefficient = request_write && (request_addr[11:10] == 2'b00);
   assign send_request = active && !read_outstanding && settings_idle && request_valid
-                        && !settings_changed && !(coefficient_hold && request_coefficient);
+                        && !settings_changed && !adapt_changed && !history_restart
+                        && !(coefficient_hold && request_coefficient);
   assign send_train = active && !read_outstanding && settings_idle && !request_valid
                       && train_grant && train_valid && !coefficient_hold;
 
