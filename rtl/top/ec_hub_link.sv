@@ -138,7 +138,7 @@ module ec_hub_link (
   assign fill_queued = tx_write_pointer - broadcast_pointer;
   assign tx_full = (fill_sent >= 4'd8) || (fill_queued >= 4'd8);
   assign accept = dsp_sym_valid && dsp_sym_ready;
-  assign pattern_taken = pattern_active && !dsp_sym_ready && link_live && !restart_seen && !tx_full;
+  assign pattern_taken = pattern_active && !dsp_sym_ready && link_live && !restart && !tx_full;
   assign tx_write = accept || pattern_taken;
   assign tx_word = pattern_taken ? pattern_data : dsp_sym_data;
   assign tx_write_next = tx_write_pointer + 4'd1;
