@@ -145,3 +145,86 @@ train-abort:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "train-abort: PASS ($$passed passed, 0 failed)"; \
 	else echo "train-abort: FAIL ($$passed passed, $$failed failed)"; exit 1; fi
+
+# Race runs of the top's testbench, outside the bench's list
+# adapt_load sweeps a CTRL write that clears adapt, with the write of a
+# coefficient's byte 3 behind it, over the frame, and pattern_slip sweeps a
+# training start over the read that finds the symbol queue empty. Each runs
+# on the released sources at 7.142 ns and on the 160 MHz grade's sources at
+# 6.25 ns. Both source sets are built side by side first, then the four runs
+# go side by side, one simulator thread each.
+RACE_RUNS_DIR ?= $(BUILD)/race_runs
+RACE_RUNS_DESIGNS = design.json designs/ec_top_160.json
+RACE_RUNS_TESTS = adapt_load pattern_slip
+RACE_RUNS_JOBS ?= 4
+RACE_RUNS_TIMEOUT ?= 300
+
+# Argument: the design description
+define RACE_RUNS_BUILD
+design=$$1
+folder=$(RACE_RUNS_DIR)/$$(basename $$design .json)
+rm -rf $$folder
+mkdir -p $$folder
+sources=$$($(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+    print(" ".join(design["files"] + design["bench"]["files"]))' $$design)
+$(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $$design \
+    > $$folder/period
+if $(SIM_EXE) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        --top-module ec_top_tb -Mdir $$folder/obj -j 1 $(CHECKERS_MODELS) $$sources \
+        > $$folder/build.log 2>&1 && test -x $$folder/obj/Vec_top_tb; then
+    echo "race-runs: built $$design"
+else
+    echo "race-runs: the build of $$design did not finish, see $$folder/build.log"
+fi
+endef
+export RACE_RUNS_BUILD
+
+# Arguments: the design description and the run
+define RACE_RUNS_RUN
+design=$$1
+test=$$2
+folder=$(RACE_RUNS_DIR)/$$(basename $$design .json)
+log=$$folder/$$test.log
+verdict=pass
+tenths=0
+period=$$(cat $$folder/period 2>/dev/null)
+if ! test -x $$folder/obj/Vec_top_tb || [ -z "$$period" ]; then
+    verdict="fail, no binary for $$design"
+else
+    start=$$(date +%s%N)
+    timeout $(RACE_RUNS_TIMEOUT) $$folder/obj/Vec_top_tb +verilator+seed+1 +test=$$test +period_ns=$$period \
+        > $$log 2>&1
+    status=$$?
+    tenths=$$(( ($$(date +%s%N) - start) / 100000000 ))
+    if [ $$status -eq 124 ]; then verdict="fail, timed out after $(RACE_RUNS_TIMEOUT) s"
+    elif [ $$status -ne 0 ]; then verdict="fail, exit $$status"
+    elif [ "$$(grep '^BENCH ' $$log | tail -1)" != "BENCH PASS" ]; then verdict="fail, the bench did not pass"
+    elif grep -q '^%Error' $$log; then verdict="fail, simulator error"
+    fi
+fi
+echo "$$verdict" > $$folder/$$test.verdict
+echo "race-runs: $$test of $$design at $$period ns, $$verdict after $$((tenths / 10)).$$((tenths % 10)) s"
+if [ -f $$log ]; then
+    grep -E "^\[[^]]*\] $$test: " $$log | grep -v "outputs checked" | sed 's/^/    /'
+    if [ "$$verdict" != pass ]; then
+        grep -E '^(%Error|BENCH FAIL)|\] error:' $$log | head -6 | cut -c1-400 | sed 's/^/    /'
+    fi
+fi
+endef
+export RACE_RUNS_RUN
+
+.PHONY: race-runs
+race-runs:
+	@$(MAKE) --no-print-directory grade-160-source > /dev/null
+	@mkdir -p $(RACE_RUNS_DIR)
+	@echo "race-runs: $(RACE_RUNS_TESTS) on $(RACE_RUNS_DESIGNS), $(RACE_RUNS_JOBS) at a time, logs in $(RACE_RUNS_DIR)"
+	@printf '%s\n' $(RACE_RUNS_DESIGNS) | xargs -P $(words $(RACE_RUNS_DESIGNS)) -I{} sh -c "$$RACE_RUNS_BUILD" build {}
+	@for design in $(RACE_RUNS_DESIGNS); do for test in $(RACE_RUNS_TESTS); do echo "$$design $$test"; done; done \
+	    | xargs -P $(RACE_RUNS_JOBS) -L 1 sh -c "$$RACE_RUNS_RUN" run
+	@passed=0; failed=0; \
+	for design in $(RACE_RUNS_DESIGNS); do for test in $(RACE_RUNS_TESTS); do \
+	    if [ "$$(cat $(RACE_RUNS_DIR)/$$(basename $$design .json)/$$test.verdict 2>/dev/null)" = pass ]; then \
+	        passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; done; \
+	if [ $$failed -eq 0 ]; then echo "race-runs: PASS ($$passed passed, 0 failed)"; \
+	else echo "race-runs: FAIL ($$passed passed, $$failed failed)"; exit 1; fi
