@@ -44,51 +44,51 @@ ec_pair_eco,wire_length_um,1.07258e+06
 ec_top,bench_sweep_cycles,94
 ec_top,bench_train_columns,1
 ec_top,bench_train_cycles,4130
-ec_top,cell_area_um2,750977
-ec_top,core_area_um2,8.21496e+06
-ec_top,die_area_um2,8.21496e+06
+ec_top,cell_area_um2,764675
+ec_top,core_area_um2,8.22643e+06
+ec_top,die_area_um2,8.22643e+06
 ec_top,excepted_endpoints,11846
 ec_top,exceptions,16
-ec_top,hold_slack_ns,0.054844
+ec_top,hold_slack_ns,0.067401
 ec_top,max_delays_ns,117.142
 ec_top,period_ns,7.142
-ec_top,power_mw,204.468
-ec_top,setup_slack_ns,0.482144
-ec_top,synth_cells,34106
-ec_top,timed_endpoints,34780
+ec_top,power_mw,203.306
+ec_top,setup_slack_ns,0.386056
+ec_top,synth_cells,34241
+ec_top,timed_endpoints,34956
 ec_top,train_column_cycles,4130
-ec_top,wire_length_um,3.51416e+06
+ec_top,wire_length_um,3.58393e+06
 ec_top_160,bench_sweep_cycles,94
 ec_top_160,bench_train_columns,1
 ec_top_160,bench_train_cycles,4529
-ec_top_160,cell_area_um2,771031
-ec_top_160,core_area_um2,8.21496e+06
-ec_top_160,die_area_um2,8.21496e+06
+ec_top_160,cell_area_um2,754435
+ec_top_160,core_area_um2,8.22643e+06
+ec_top_160,die_area_um2,8.22643e+06
 ec_top_160,excepted_endpoints,12152
 ec_top_160,exceptions,16
-ec_top_160,hold_slack_ns,0.069554
+ec_top_160,hold_slack_ns,0.052118
 ec_top_160,max_delays_ns,116.25
 ec_top_160,period_ns,6.25
-ec_top_160,power_mw,214.345
-ec_top_160,setup_slack_ns,0.260883
-ec_top_160,synth_cells,34773
+ec_top_160,power_mw,215.81
+ec_top_160,setup_slack_ns,0.21609
+ec_top_160,synth_cells,34669
 ec_top_160,timed_endpoints,35874
 ec_top_160,train_column_cycles,4529
-ec_top_160,wire_length_um,3.65773e+06
+ec_top_160,wire_length_um,3.41422e+06
 ec_top_eco,bench_sweep_cycles,94
 ec_top_eco,bench_train_columns,1
 ec_top_eco,bench_train_cycles,4130
-ec_top_eco,cell_area_um2,750977
-ec_top_eco,core_area_um2,8.21496e+06
-ec_top_eco,die_area_um2,8.21496e+06
+ec_top_eco,cell_area_um2,764675
+ec_top_eco,core_area_um2,8.22643e+06
+ec_top_eco,die_area_um2,8.22643e+06
 ec_top_eco,excepted_endpoints,11846
 ec_top_eco,exceptions,16
-ec_top_eco,hold_slack_ns,0.054844
+ec_top_eco,hold_slack_ns,0.067401
 ec_top_eco,max_delays_ns,117.142
 ec_top_eco,period_ns,7.142
-ec_top_eco,power_mw,204.474
-ec_top_eco,setup_slack_ns,0.482144
-ec_top_eco,synth_cells,34106
+ec_top_eco,power_mw,203.312
+ec_top_eco,setup_slack_ns,0.386056
+ec_top_eco,synth_cells,34241
 ec_top_eco,timed_endpoints,34956
 ec_top_eco,train_column_cycles,4130
-ec_top_eco,wire_length_um,3.51416e+06
+ec_top_eco,wire_length_um,3.58393e+06
