@@ -83,65 +83,97 @@ checkers: $(CHECKERS_BINARY)
 	if [ $$failed -eq 0 ]; then echo "checkers: PASS ($$passed passed, 0 failed)"; \
 	else echo "checkers: FAIL ($$passed passed, $$failed failed)"; exit 1; fi
 
-# Training ended by a converter reset, at each trainer column count
+# Runs of the top's testbench at each trainer column count
 # The bench's list has no room for these runs, and no run may set a
 # parameter of the design, so each count is built against a copy of the RTL
 # whose top takes that count by default. The committed RTL stays at one
-# column. The runs go side by side, one simulator thread each.
-TRAIN_ABORT_DIR ?= $(BUILD)/train_abort
-TRAIN_ABORT_COLUMNS = 1 2 3
-TRAIN_ABORT_TIMEOUT ?= 300
-
-define TRAIN_ABORT_RUN
-columns=$$1
-folder=$(TRAIN_ABORT_DIR)/columns_$$columns
+# column. Each run takes its RTL, bench and clk_dsp period from a
+# description, design.json or one in designs/. The runs go side by side, one
+# simulator thread each.
+# Arguments of one run: target, test, time-out in seconds, folder of the
+# target's runs, description, column count, folder of the run below it.
+define TRAIN_COLUMNS_RUN
+target=$$1
+test=$$2
+timeout=$$3
+description=$$5
+columns=$$6
+folder=$$4/$$7
+rtl=$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$description)
+bench=$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $$description)
+period=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $$description)
+label="TRAIN_COLUMNS = $$columns"
+if [ $$description != design.json ]; then label="$$label of $$description at $$period ns"; fi
 rm -rf $$folder
 mkdir -p $$folder
 sources=""
-for file in $(CHECKERS_RTL); do
+for file in $$rtl; do
     mkdir -p $$folder/$$(dirname $$file)
     cp $$file $$folder/$$file
     sources="$$sources $$folder/$$file"
 done
-sed -i "s/^\(  parameter int TRAIN_COLUMNS = \)1$$/\1$$columns/" $$folder/rtl/top/ec_top.sv
+top=$$(echo "$$sources" | tr ' ' '\n' | grep '/rtl/top/ec_top.sv$$')
+sed -i "s/^\(  parameter int TRAIN_COLUMNS = \)1$$/\1$$columns/" $$top
+printf '%s\n' -DFUNCTIONAL $(GATE_MODELS) $$sources $$bench > $$folder/files.f
 log=$$folder/run.log
 verdict=pass
 tenths=0
-if ! grep -q "^  parameter int TRAIN_COLUMNS = $$columns$$" $$folder/rtl/top/ec_top.sv; then
-    verdict="fail, the column count of rtl/top/ec_top.sv could not be set"
-elif ! $(SIM_EXE) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        --top-module ec_top_tb -Mdir $$folder/obj -j 1 $(CHECKERS_MODELS) $$sources $(CHECKERS_BENCH) \
-        > $$folder/build.log 2>&1 || ! test -x $$folder/obj/Vec_top_tb; then
-    verdict="fail, the build did not finish, see $$folder/build.log"
+if ! grep -q "^  parameter int TRAIN_COLUMNS = $$columns$$" $$top; then
+    verdict="fail, the column count of $$top could not be set"
 else
     start=$$(date +%s%N)
-    timeout $(TRAIN_ABORT_TIMEOUT) $$folder/obj/Vec_top_tb +verilator+seed+1 +test=train_abort \
-        +period_ns=$(CHECKERS_PERIOD) > $$log 2>&1
+    timeout $$timeout $(SIM_EXE) sim --seed 1 --threads 1 --build-threads 1 -f $$folder/files.f --top ec_top_tb \
+        --timescale 1ns/1ps +test=$$test +period_ns=$$period > $$log 2>&1
     status=$$?
     tenths=$$(( ($$(date +%s%N) - start) / 100000000 ))
-    if [ $$status -eq 124 ]; then verdict="fail, timed out after $(TRAIN_ABORT_TIMEOUT) s"
+    if [ $$status -eq 124 ]; then verdict="fail, timed out after $$timeout s"
     elif [ $$status -ne 0 ]; then verdict="fail, exit $$status"
     elif [ "$$(grep '^BENCH ' $$log | tail -1)" != "BENCH PASS" ]; then verdict="fail, the bench did not pass"
-    elif grep -q '^%Error' $$log; then verdict="fail, simulator error"
+    elif grep -qE '^(%Error|ERROR)' $$log; then verdict="fail, simulator error"
     fi
 fi
 echo "$$verdict" > $$folder/verdict
-echo "train-abort: TRAIN_COLUMNS = $$columns, $$verdict after $$((tenths / 10)).$$((tenths % 10)) s"
+echo "$$target: $$label, $$verdict after $$((tenths / 10)).$$((tenths % 10)) s"
 if [ "$$verdict" != pass ] && [ -f $$log ]; then
-    grep -E '^(%Error|BENCH FAIL)|\] error:' $$log | head -6 | sed 's/^/    /'
+    grep -E '^(%Error|ERROR|BENCH FAIL)|\] error:' $$log | head -6 | sed 's/^/    /'
 fi
 endef
-export TRAIN_ABORT_RUN
+export TRAIN_COLUMNS_RUN
+
+# Arguments: target, test, time-out in seconds, folder, runs as
+# description:columns:name, each in the folder of its name below the folder.
+define train_columns
+@mkdir -p $(4)
+@echo "$(1): $(words $(5)) runs side by side, logs in $(4)"
+@printf '%s\n' $(5) | tr ':' ' ' | xargs -P $(words $(5)) -L 1 sh -c "$$TRAIN_COLUMNS_RUN" run $(1) $(2) $(3) $(4)
+@passed=0; failed=0; \
+for run in $(5); do \
+    if [ "$$(cat $(4)/$${run##*:}/verdict 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
+    else failed=$$((failed + 1)); fi; \
+done; \
+if [ $$failed -eq 0 ]; then echo "$(1): PASS ($$passed passed, 0 failed)"; \
+else echo "$(1): FAIL ($$passed passed, $$failed failed)"; exit 1; fi
+endef
+
+# Training ended by a converter reset, at each trainer column count
+TRAIN_ABORT_DIR ?= $(BUILD)/train_abort
+TRAIN_ABORT_COLUMNS = 1 2 3
+TRAIN_ABORT_TIMEOUT ?= 300
+TRAIN_ABORT_RUNS = $(foreach columns,$(TRAIN_ABORT_COLUMNS),design.json:$(columns):columns_$(columns))
 
 .PHONY: train-abort
 train-abort:
-	@mkdir -p $(TRAIN_ABORT_DIR)
-	@echo "train-abort: $(words $(TRAIN_ABORT_COLUMNS)) column counts side by side, logs in $(TRAIN_ABORT_DIR)"
-	@printf '%s\n' $(TRAIN_ABORT_COLUMNS) | xargs -P $(words $(TRAIN_ABORT_COLUMNS)) -I{} sh -c "$$TRAIN_ABORT_RUN" run {}
-	@passed=0; failed=0; \
-	for columns in $(TRAIN_ABORT_COLUMNS); do \
-	    if [ "$$(cat $(TRAIN_ABORT_DIR)/columns_$$columns/verdict 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); fi; \
-	done; \
-	if [ $$failed -eq 0 ]; then echo "train-abort: PASS ($$passed passed, 0 failed)"; \
-	else echo "train-abort: FAIL ($$passed passed, $$failed failed)"; exit 1; fi
+	$(call train_columns,train-abort,train_abort,$(TRAIN_ABORT_TIMEOUT),$(TRAIN_ABORT_DIR),$(TRAIN_ABORT_RUNS))
+
+# Starts written across the end of a training, at each trainer column count
+# and at one column on the 160 MHz grade's sources at 6.25 ns
+TRAIN_END_DIR ?= $(BUILD)/train_end
+TRAIN_END_COLUMNS = 1 2 3
+TRAIN_END_TIMEOUT ?= 600
+TRAIN_END_RUNS = $(foreach columns,$(TRAIN_END_COLUMNS),design.json:$(columns):columns_$(columns)) \
+	designs/ec_top_160.json:1:grade_160
+
+.PHONY: train-end
+train-end:
+	@$(MAKE) --no-print-directory grade-160-source > /dev/null
+	$(call train_columns,train-end,train_end,$(TRAIN_END_TIMEOUT),$(TRAIN_END_DIR),$(TRAIN_END_RUNS))
