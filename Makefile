@@ -62,8 +62,10 @@ all: place-ec_pair abstract-ec_pair synth-ec_top
 # and a step that left none counts as failed. Both patched copies of the
 # sources are written before the lanes start, because several lanes read
 # them.
-# The layout lane also runs the top's testbench on a training ended by a
-# converter reset at one, two and three trainer columns (make train-abort).
+# The layout lane also runs the top's testbench at one, two and three
+# trainer columns on a training ended by a converter reset (make
+# train-abort) and on starts written across the end of a training, which
+# also runs at one column on the 160 MHz grade's sources (make train-end).
 # The grade's partition has the patched partition's RTL, so CI runs only its
 # testbench and its early sign-off. The grade's top has RTL of its own, and
 # its mutant step also runs its testbench.
@@ -73,7 +75,7 @@ CI_GRADE_MUTANT_STEPS = mutants-ec_top_160
 CI_GRADE_STEPS = bench-ec_pair_160 early-ec_pair_160 phase-ec_top_160 bench-ec_top_160-140 trainer-exact-160 error-equiv-160 \
 	early-ec_top_160
 CI_LAYOUT_STEPS = place-ec_pair equiv-ec_pair early-ec_pair synth-ec_top check-floorplan check-floorplan-faults \
-	early-ec_top scan-sim-ec_pair xcheck train-abort
+	early-ec_top scan-sim-ec_pair xcheck train-abort train-end
 
 ci:
 	rm -rf $(CI_VERDICTS)
