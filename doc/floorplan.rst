@@ -176,17 +176,17 @@ would have to be wider.
    * - quantity (``ec_top_outline.txt``)
      - value
    * - top cells (without the 8 macros)
-     - 34,106
+     - 34,241
    * - flops
      - 5,622
    * - cell area
-     - 535,878 um2, 617,482 um2 after scan
+     - 538,626 um2, 620,231 um2 after scan
    * - hub
-     - 1,403.52 x 1,137.78 um, set by the cells at 52% (1,403.4 um)
+     - 1,408.32 x 1,137.78 um, set by the cells at 52% (1,408.0 um)
    * - die
-     - 3,438.72 x 2,388.96 um (8.215 mm2 for the bounding box)
+     - 3,443.52 x 2,388.96 um (8.226 mm2 for the bounding box)
    * - notch
-     - 41.7% of the width, 49.0% of the height
+     - 41.8% of the width, 49.0% of the height
 
 The specification plans about 17,000 cells at the top, for which the pin
 corner would set the hub. The present netlist has twice as many and needs a
@@ -212,15 +212,15 @@ Blocks
      - the hub's top edge, across channel A
    * - u_pair2
      - MX
-     - hub + 80, 40 (1475.36, 40)
+     - hub + 80, 40 (1488.32, 40)
      - the hub's top-right corner
    * - u_pair3
      - R0
-     - hub + 1067.52, 40 (2462.88, 40)
+     - hub + 1067.52, 40 (2475.84, 40)
      - the bottom margin
    * - hub fence
      -
-     - 40, 40 to hub + 40, 1177.78 (1435.36, 1177.78)
+     - 40, 40 to hub + 40, 1177.78 (1448.32, 1177.78)
      -
 
 Channel A runs between u_pair0 and u_pair1, channel B between u_pair1 and
@@ -501,7 +501,7 @@ reported, and neither alone describes the top:
    * - core
      - cells and macros over the core box, notch included, as the detailed
        placer reports it (``3_5_place_dp.log``, ``5_1_grt.log``)
-     - 65.7% after placement, 66.5% after the repairs of global routing
+     - 65.6% after placement, 66.5% after the repairs of global routing
 
 Power grid
 ----------
