@@ -388,10 +388,10 @@ congestion of the first routed top lay in channel A.
 
 The channel check (``make channels-ec_top``) counts the nets that the global
 route of the placed top puts across a cut near the hub end of each channel,
-and fails at 60%. On the layout of release 1.5 it finds channel A at 43% (72
-nets on 166 tracks) and channel B at 76% (144 nets on 190 tracks), above the
-generator's estimates, and the margins and the channel between u_pair2 and
-u_pair3 at 17% to 46% (``ec_top_channels.txt``).
+and fails at 60%. On the layout of release 1.6 it finds channel A at 43% (72
+nets on 166 tracks) and channel B at 72% (136 nets on 190 tracks), and the
+channel between u_pair2 and u_pair3 at 22% (``ec_top_channels.txt``). The
+grade's top has channel B at 76% (145 nets).
 
 Port budgets
 ------------
@@ -623,22 +623,22 @@ back to the legalizer, since a buffer that grows can overlap its neighbour.
      - arrival at the pin
    * - u_pair0
      - 1,498 um
-     - 2, 2, 2, 16, 16
-     - 2.113 ns
+     - 2, 2, 2, 2, 16
+     - 3.134 ns
    * - u_pair1
      - 1,615 um
-     - 4, 2, 2, 16, 16
-     - 2.115 ns
+     - 2, 2, 2, 4, 16
+     - 3.128 ns
    * - u_pair2
      - 2,059 um
-     - 4, 2, 16, 16, 16
-     - 2.113 ns
+     - 2, 2, 4, 16, 16
+     - 3.173 ns
    * - u_pair3
      - 3,059 um
      - 16, 16, 16, 16, 16
-     - 2.153 ns
+     - 3.159 ns
 
-The spread is 0.040 ns after 12 rounds. The arrivals count from the clk_dsp
+The spread is 0.045 ns after 17 rounds. The arrivals count from the clk_dsp
 port on the placed top, with the root still driving the gates and the ungated
 flops directly, so they compare the trunks only. The trunks are not trimmed
 again once the pre-gate trunk and the trees are built.
@@ -712,17 +712,17 @@ wires and the partition's view.
    * - loads on the root
      - 5 regional gates and 1,856 ungated registers
    * - pre-gate trunk
-     - 3 delay stages, gate outputs at 1.959 ns
+     - 3 delay stages, gate outputs at 1.953 ns
    * - tree buffers moved back into the hub
-     - 6
+     - 5
    * - partition registers
-     - 4.224 ns, of which 0.880 ns inside the partition
+     - 4.344 ns, of which 0.880 ns inside the partition
    * - ungated registers
-     - 4.219 ns after 3 pad stages
+     - 4.331 ns after 2 pad stages
    * - trainer registers
-     - 4.267 ns after 3 pad stages
+     - 4.363 ns after 3 pad stages
    * - trainer SRAM clock pins
-     - 4.041 to 4.106 ns
+     - 4.114 to 4.186 ns
 
 .. list-table::
    :header-rows: 1
@@ -734,34 +734,34 @@ wires and the partition's view.
      - skew
    * - clk_dsp_free
      - 1,856
-     - 298
-     - 1.028 to 1.064 ns
-     - 0.036 ns
+     - 356
+     - 1.039 to 1.080 ns
+     - 0.041 ns
    * - clk_dsp_trainer, before the buffers are moved back
      - 3,181
-     - 523
-     - 1.165 to 1.551 ns
-     - 0.387 ns
+     - 555
+     - 1.372 to 1.813 ns
+     - 0.441 ns
    * - clk_afe
      - 510
-     - 119
-     - 1.150 to 1.171 ns
-     - 0.021 ns
+     - 83
+     - 1.124 to 1.140 ns
+     - 0.016 ns
    * - pclk
      - 79
-     - 15
-     - 1.384 to 1.388 ns
-     - 0.003 ns
+     - 16
+     - 1.369 to 1.373 ns
+     - 0.004 ns
 
 The clock report (``make clock-report``, generated into the *Clock report*)
 measures the built tree on the routed levels at the slow corner with
-sign-off's wires, flat across both levels. On the layout of release 1.5
-every clock target is met: the gate outputs stand at 1.873 to 1.891 ns, the
-partitions' clock pins at 3.335 to 3.457 ns after two delay stages of the
-ECO, clk_dsp's insertion delay is 4.533 ns and its skew over both levels
-0.437 ns, 89.9% of the clk_dsp registers are behind a regional gate, and the
-trainer SRAMs' clocks are 0.276 to 0.417 ns early. The partitions' registers
-arrive at 4.32 to 4.45 ns (mean), the top's at 4.26 to 4.31 ns.
+sign-off's wires, flat across both levels. On the layout of release 1.6
+every clock target is met: the gate outputs stand at 1.856 to 1.880 ns, the
+partitions' clock pins at 3.602 to 3.620 ns, clk_dsp's insertion delay is
+4.731 ns and its skew over both levels 0.411 ns, 89.9% of the clk_dsp
+registers are behind a regional gate, and the trainer SRAMs' clocks are
+0.158 to 0.277 ns early. The partitions' registers arrive at 4.59 to 4.61 ns
+(mean), the top's at 4.46 to 4.47 ns.
 
 Scan chains
 -----------
@@ -910,10 +910,10 @@ The outline and the steps are written under ``build/ec_top/floorplan``.
 Present state
 -------------
 
-The layout of release 1.5 (run record release_1_5) ran both levels from
-their netlists to the GDS, with the timing ECOs, and through the full
-sign-off command. Setup, hold, recovery, removal, transition and every clock target
-are met. These targets are not met:
+The layout of release 1.6 (run record release_1_6) ran ec_top from its
+netlist to the GDS, with the timing ECOs, and through the full sign-off
+command, with the partition of release 1.4. Setup, hold, recovery, removal,
+transition and every clock target are met. These targets are not met:
 
 .. list-table::
    :header-rows: 1
@@ -922,9 +922,9 @@ are met. These targets are not met:
      - present build
      - source
    * - channel B under 60% of its tracks
-     - 76% (144 nets on 190 tracks)
+     - 72% (136 nets on 190 tracks)
      - ``ec_top_channels.txt``
    * - global route within the adjusted capacity
-     - 55 tracks over on 46 gcell edges at the first route, 56 on 47
+     - 26 tracks over on 25 gcell edges at the first route, 32 on 32
        after its repairs, all with free tracks
      - ``5_1_grt.log``
