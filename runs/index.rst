@@ -156,6 +156,24 @@ violations before sign-off's decks. Area is the die.
      - 37
      - 0
      - 8.215
+   * - :doc:`release_1_6`
+     - ec_top
+     - GDS, timing ECO, clean make signoff, plain PASS, release FAIL (mutants)
+     - +0.386
+     - 0
+     - +0.067
+     - 26
+     - 0
+     - 8.226
+   * - :doc:`release_1_6`
+     - ec_top_160
+     - GDS, timing ECO, clean make signoff, plain PASS, release FAIL (mutants)
+     - +0.216
+     - 0
+     - +0.052
+     - 40
+     - 0
+     - 8.226
 
 Records
 -------
@@ -177,3 +195,4 @@ Records
    grade_160_routed
    release_1_4
    release_1_5
+   release_1_6
