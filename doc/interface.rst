@@ -623,7 +623,8 @@ load writes all four bytes of every word, so it replaces the bytes that the
 partition holds from earlier LD_DATA writes (*Load-port map*). After a
 training has loaded a pair, an LD_DATA write of byte 3 of a coefficient of
 that pair therefore completes with ``apb_pslverr = 1`` and no effect until
-bytes 0, 1 and 2 have each been written through LD_DATA again.
+bytes 0, 1 and 2 have each been written through LD_DATA again, or until
+``rst_dsp_n`` is asserted.
 
 The pattern is taken into the TX FIFO once the link's quiet time has ended,
 and its vectors count toward the prefill of 4 vectors, so the link starts
