@@ -260,3 +260,71 @@ race-runs:
 	done; done; \
 	if [ $$failed -eq 0 ]; then echo "race-runs: PASS ($$passed passed, 0 failed)"; \
 	else echo "race-runs: FAIL ($$passed passed, $$failed failed)"; exit 1; fi
+
+# Two-port SRAM ports in every run of the top's testbench
+# The port checker is bound to each lane and history unit of the four
+# partitions, 16 in all, and flags a read and a write of one address at one
+# edge. A run passes on a clean exit with BENCH PASS, 16 checker lines and
+# no flagged edge, and the target needs an edge with both ports active.
+SRAM_PORTS_DIR ?= $(BUILD)/sram_ports
+SRAM_PORTS_BINARY = $(SRAM_PORTS_DIR)/obj/Vec_top_tb
+SRAM_PORTS_UNITS = 16
+
+$(SRAM_PORTS_BINARY): $(CHECKERS_RTL) $(CHECKERS_BENCH) tests/checkers/ec_sram_port_checker.sv design.json tools/checkers.mk
+	@mkdir -p $(SRAM_PORTS_DIR)
+	@echo "sram-ports: building the top's testbench with the SRAM port checker"
+	@$(SIM_EXE) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module ec_top_tb -Mdir $(SRAM_PORTS_DIR)/obj -j $(CHECKERS_THREADS) \
+	    $(CHECKERS_MODELS) $(CHECKERS_RTL) tests/checkers/ec_sram_port_checker.sv $(CHECKERS_BENCH) \
+	    > $(SRAM_PORTS_DIR)/build.log 2>&1 \
+	    || (grep -E "%Error|error" $(SRAM_PORTS_DIR)/build.log | head -20; exit 1)
+	@test -x $@ || (echo "sram-ports: no binary in $(SRAM_PORTS_DIR)/obj"; exit 1)
+
+define SRAM_PORTS_RUN
+index=$$1
+plusargs=$$($(PYTHON) -c 'import json, sys; \
+    print(json.load(open("design.json"))["bench"]["plusargs"][int(sys.argv[1]) - 1])' $$index)
+log=$(SRAM_PORTS_DIR)/run_$$index.log
+start=$$(date +%s%N)
+timeout $(CHECKERS_TIMEOUT) $(SRAM_PORTS_BINARY) +verilator+seed+1 $$plusargs +period_ns=$(CHECKERS_PERIOD) > $$log 2>&1
+status=$$?
+tenths=$$(( ($$(date +%s%N) - start) / 100000000 ))
+units=$$(grep -c '^sram: .* judged ' $$log)
+both=$$(grep '^sram: .* judged ' $$log | awk '{ sum += $$4 } END { print sum + 0 }')
+flagged=$$(grep '^sram: .* judged ' $$log | awk '{ sum += $$10 } END { print sum + 0 }')
+verdict=pass
+if [ $$status -eq 124 ]; then verdict="fail, timed out after $(CHECKERS_TIMEOUT) s"
+elif [ $$status -ne 0 ]; then verdict="fail, exit $$status"
+elif [ "$$(grep '^BENCH ' $$log | tail -1)" != "BENCH PASS" ]; then verdict="fail, the bench did not pass"
+elif grep -q '^%Error' $$log; then verdict="fail, simulator error"
+elif [ $$units -ne $(SRAM_PORTS_UNITS) ]; then verdict="fail, $$units checker lines, expected $(SRAM_PORTS_UNITS)"
+elif [ $$flagged -ne 0 ] || grep -q '\] sram: error' $$log; then verdict="fail, $$flagged edges with one address on both ports"
+fi
+echo "$$verdict" > $(SRAM_PORTS_DIR)/run_$$index.verdict
+echo "$$both" > $(SRAM_PORTS_DIR)/run_$$index.both
+echo "sram-ports: run $$index ($$plusargs) $$verdict after $$((tenths / 10)).$$((tenths % 10)) s, $$both edges with both ports active"
+if [ "$$verdict" != pass ]; then
+    grep -E '^(%Error|BENCH FAIL)|\] sram: error' $$log | head -4 | cut -c1-300 | sed 's/^/    /'
+fi
+endef
+export SRAM_PORTS_RUN
+
+.PHONY: sram-ports
+sram-ports: $(SRAM_PORTS_BINARY)
+	@rm -f $(SRAM_PORTS_DIR)/run_*.log $(SRAM_PORTS_DIR)/run_*.verdict $(SRAM_PORTS_DIR)/run_*.both
+	@$(CHECKERS_SELECT) > $(SRAM_PORTS_DIR)/runs.txt
+	@test -s $(SRAM_PORTS_DIR)/runs.txt \
+	    || (echo "sram-ports: FAIL, no run of the bench is +test=$(CHECKERS_TEST)"; exit 1)
+	@echo "sram-ports: $$(wc -l < $(SRAM_PORTS_DIR)/runs.txt) runs, $(CHECKERS_THREADS) at a time, logs in $(SRAM_PORTS_DIR)"
+	@xargs -P $(CHECKERS_THREADS) -I{} sh -c "$$SRAM_PORTS_RUN" run {} < $(SRAM_PORTS_DIR)/runs.txt
+	@passed=0; failed=0; both=0; \
+	for index in $$(cat $(SRAM_PORTS_DIR)/runs.txt); do \
+	    both=$$((both + $$(cat $(SRAM_PORTS_DIR)/run_$$index.both 2>/dev/null || echo 0))); \
+	    case "$$(cat $(SRAM_PORTS_DIR)/run_$$index.verdict 2>/dev/null)" in \
+	        pass) passed=$$((passed + 1)) ;; \
+	        *) failed=$$((failed + 1)) ;; \
+	    esac; \
+	done; \
+	if [ $$both -eq 0 ]; then echo "sram-ports: FAIL, no run had both ports of an SRAM active at one edge"; exit 1; fi; \
+	if [ $$failed -eq 0 ]; then echo "sram-ports: PASS ($$passed passed, 0 failed)"; \
+	else echo "sram-ports: FAIL ($$passed passed, $$failed failed)"; exit 1; fi
