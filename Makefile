@@ -233,6 +233,7 @@ project-checks:
 	$(MAKE) --no-print-directory xcheck xcheck-netlist SCAN_PAIR_NETLIST=$(FINAL_PAIR_NETLIST) \
 	    SCAN_TOP_NETLIST=$(FINAL_TOP_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory checkers || status=1; \
+	$(MAKE) --no-print-directory sram-ports || status=1; \
 	$(MAKE) --no-print-directory clock-report flat-timing idle-power || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
