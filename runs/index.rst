@@ -196,3 +196,4 @@ Records
    release_1_4
    release_1_5
    release_1_6
+   hazard_reading
