@@ -206,8 +206,11 @@ module ec_pair_lane #(
 
   // Take load-port writes and hold one load-port read. The load port
   // schedules its writes clear of the write-back and of a read of the
-  // same address, so they go straight to port B.
-  assign load_read_issue = pending_read & ~frame_read_next;
+  // same address, so they go straight to port B. A held read also waits
+  // while the write-back sends its address to port B, because the macro
+  // has no conflict handling and would return undefined data.
+  assign load_read_issue = pending_read & ~frame_read_next
+                           & ~(tag_write[1] & frame_update & (tag_waddr[1] == pending_addr));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
