@@ -56,8 +56,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [frozen]
 start = "build/ec_pair/ec_pair_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_29848_"]
-reason = "the functional ECO of the frame spacing removes _29848_, the next-state gate of u_replica.busy, and puts one new gate (eco_cell_1) beside the register in its place"
+except = ["_29983_"]
+reason = "the functional ECO of the frame spacing removes _29983_, the next-state gate of u_replica.busy, and puts one new gate (eco_cell_1) beside the register in its place"
 
 # Size of the change
 # From the cones of the patched synthesis (build/ec_pair_eco/cones): one
