@@ -141,7 +141,7 @@ EC_TOP_LIB_DIR = $(EC_TOP_PLATFORM_DIR)/lib
 EC_TOP_SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 $(EC_TOP_ECO_RESULTS)/6_1_fill.odb: $(EC_TOP_RESULTS)/6_final.odb $(EC_TOP_ROOT)/flow/common/eco.tcl \
   $(EC_TOP_ROOT)/flow/common/wire_corners.tcl $(EC_TOP_ROOT)/flow/common/extract.tcl \
-  $(addprefix $(EC_TOP_HOOKS)/,eco_trunks.tcl eco_hub.tcl clock_rebalance.tcl)
+  $(addprefix $(EC_TOP_HOOKS)/,eco_trunks.tcl eco_reset.tcl eco_hub.tcl clock_rebalance.tcl)
 	mkdir -p $(EC_TOP_ECO_RESULTS)
 	ECO_DB=$(EC_TOP_RESULTS)/6_final.odb ECO_OUT=$@ ECO_OUT_SDC=$(EC_TOP_ECO_RESULTS)/6_1_fill.sdc ECO_SDC=$(EC_TOP_SDC) \
 	  ECO_SLOW_LIBS="$(EC_TOP_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(EC_TOP_SRAM_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(EC_PAIR_LIB_SLOW)" \

@@ -57,3 +57,6 @@ if {[info exists ::env(EC_TOP_ROUTED_BALANCE)] && "extracted" in $::env(EC_TOP_R
   source [file join $::env(EC_TOP_FLOW_DIR) clock_rebalance.tcl]
   balance_routed_clocks extracted 0.05
 }
+
+# Keep the reset port's tree out of the repair
+source [file join $::env(EC_TOP_FLOW_DIR) eco_reset.tcl]
