@@ -77,7 +77,7 @@ CI_GRADE_MUTANT_STEPS = mutants-ec_top_160
 CI_GRADE_STEPS = bench-ec_pair_160 early-ec_pair_160 phase-ec_top_160 bench-ec_top_160-140 trainer-exact-160 error-equiv-160 \
 	early-ec_top_160
 CI_LAYOUT_STEPS = place-ec_pair equiv-ec_pair early-ec_pair synth-ec_top check-floorplan check-floorplan-faults \
-	early-ec_top scan-sim-ec_pair xcheck train-abort train-end race-runs
+	early-ec_top scan-sim-ec_pair xcheck train-abort train-end race-runs sram-ports
 
 ci:
 	rm -rf $(CI_VERDICTS)
