@@ -22,3 +22,4 @@ integration guide is for the chip team that places ec_top.
    release_1_4
    release_1_5
    release_1_6
+   release_1_7

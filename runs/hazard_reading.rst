@@ -6,8 +6,7 @@ pulse meets a state that changes in the same cycle, or two requests meet on
 one SRAM port, queue slot or register. That reading left out the trainer's
 units and the partition's internals (run record :doc:`release_1_6`). This
 record covers them. It found one fault in the partition, which ``make
-sram-ports`` now shows, and no fault in the trainer. No RTL and no layout
-changed.
+sram-ports`` shows and release 1.7 mends, and no fault in the trainer.
 
 What was read
 -------------
@@ -46,8 +45,8 @@ read of those taps on an adapting pair can meet it, since the hub does not
 time its reads to the frame.
 
 ``make sram-ports`` binds a port checker to every lane and history unit,
-16 in all, and makes the 12 runs of the bench's list. On the RTL of this
-release two runs fail::
+16 in all, and makes the 12 runs of the bench's list. On the RTL of
+release 1.6 two runs fail::
 
     sram-ports: run 1 (+test=workload) fail, 1 edges with one address on both ports after 9.4 s, 879343 edges with both ports active
         [1192668 ns] sram: error: ec_top_tb.dut.u_pair0.u_lane2.u_sram_port_checker: port A reads and port B writes address 65 at one edge
@@ -69,12 +68,11 @@ in which the write-back sends the same address to port B,
                             & ~(tag_write[1] & frame_update & (tag_waddr[1] == pending_addr));
 
 so it reaches the macro one edge later and returns the updated word, within
-the bound of ``T + 128``. On a copy of the RTL with that term, ``make
-sram-ports`` passed all 12 runs, each with BENCH PASS and with the same
-counts of edges with both ports active. The mend changes ec_pair, so it
-needs new layouts of every level and a new clean ``make signoff``, which
-this record did not run. The fault stays open in ``signoff/pending`` under
-``sram_ports``.
+the bound of ``T + 128``. Release 1.7 applies it (commit ``3be31b4``).
+``make sram-ports`` then passes all 12 runs, each with BENCH PASS and with
+the same counts of edges with both ports active as before. The mend changes
+ec_pair, so every level was laid out again and signed off (run record
+:doc:`release_1_7`).
 
 Other findings
 --------------
