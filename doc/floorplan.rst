@@ -388,10 +388,10 @@ congestion of the first routed top lay in channel A.
 
 The channel check (``make channels-ec_top``) counts the nets that the global
 route of the placed top puts across a cut near the hub end of each channel,
-and fails at 60%. On the layout of release 1.6 it finds channel A at 43% (72
+and fails at 60%. On the layout of release 1.7 it finds channel A at 43% (72
 nets on 166 tracks) and channel B at 72% (136 nets on 190 tracks), and the
 channel between u_pair2 and u_pair3 at 22% (``ec_top_channels.txt``). The
-grade's top has channel B at 76% (145 nets).
+grade's top has channel B at 77% (146 nets).
 
 Port budgets
 ------------
@@ -712,17 +712,17 @@ wires and the partition's view.
    * - loads on the root
      - 5 regional gates and 1,856 ungated registers
    * - pre-gate trunk
-     - 3 delay stages, gate outputs at 1.953 ns
+     - 3 delay stages, gate outputs at 1.966 ns
    * - tree buffers moved back into the hub
      - 5
    * - partition registers
-     - 4.344 ns, of which 0.880 ns inside the partition
+     - 4.092 ns, of which 0.756 ns inside the partition
    * - ungated registers
-     - 4.331 ns after 2 pad stages
+     - 4.066 ns after 3 pad stages
    * - trainer registers
-     - 4.363 ns after 3 pad stages
+     - 4.121 ns after 2 pad stages
    * - trainer SRAM clock pins
-     - 4.114 to 4.186 ns
+     - 3.878 to 3.919 ns
 
 .. list-table::
    :header-rows: 1
@@ -755,13 +755,13 @@ wires and the partition's view.
 
 The clock report (``make clock-report``, generated into the *Clock report*)
 measures the built tree on the routed levels at the slow corner with
-sign-off's wires, flat across both levels. On the layout of release 1.6
-every clock target is met: the gate outputs stand at 1.856 to 1.880 ns, the
-partitions' clock pins at 3.602 to 3.620 ns, clk_dsp's insertion delay is
-4.731 ns and its skew over both levels 0.411 ns, 89.9% of the clk_dsp
+sign-off's wires, flat across both levels. On the layout of release 1.7
+every clock target is met: the gate outputs stand at 1.859 to 1.894 ns, the
+partitions' clock pins at 3.309 to 3.377 ns, clk_dsp's insertion delay is
+4.337 ns and its skew over both levels 0.387 ns, 89.9% of the clk_dsp
 registers are behind a regional gate, and the trainer SRAMs' clocks are
-0.158 to 0.277 ns early. The partitions' registers arrive at 4.59 to 4.61 ns
-(mean), the top's at 4.46 to 4.47 ns.
+0.226 to 0.298 ns early. The partitions' registers arrive at 4.19 to 4.27 ns
+(mean), the top's at 4.10 to 4.14 ns.
 
 Scan chains
 -----------
@@ -910,9 +910,9 @@ The outline and the steps are written under ``build/ec_top/floorplan``.
 Present state
 -------------
 
-The layout of release 1.6 (run record release_1_6) ran ec_top from its
+The layout of release 1.7 (run record release_1_7) ran ec_top from its
 netlist to the GDS, with the timing ECOs, and through the full sign-off
-command, with the partition of release 1.4. Setup, hold, recovery, removal,
+command, with the partition of the same release. Setup, hold, recovery, removal,
 transition and every clock target are met. These targets are not met:
 
 .. list-table::
@@ -925,6 +925,6 @@ transition and every clock target are met. These targets are not met:
      - 72% (136 nets on 190 tracks)
      - ``ec_top_channels.txt``
    * - global route within the adjusted capacity
-     - 26 tracks over on 25 gcell edges at the first route, 32 on 32
+     - 20 tracks over on 20 gcell edges at the first route, 24 on 24
        after its repairs, all with free tracks
      - ``5_1_grt.log``

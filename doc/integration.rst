@@ -418,7 +418,7 @@ view and ec_top's GDS come from the patched layout, ec_top's timing views are
 written with the patched partition's views, and the rest of ec_top is as
 released. The file ``PATCHED`` in that folder names the patched views.
 The partition's LEF and pins are unchanged, and its timing views differ from
-the released ones by 1.3 ps at most.
+the released ones by 10.3 ps at most (slow corner, views of release 1.7).
 
 The 160 MHz grade
 -----------------
@@ -427,7 +427,7 @@ The block comes in two grades that differ only in clk_dsp's functional
 period and in two RTL changes of the grade's top (*Design specification*,
 section "Clock grades"). ec_top has the same ports, outline, notch, pin
 positions, supply straps, layers, resets and scan chains in both grades:
-the final DEFs of the two grades of run record release_1_6 have the same
+the final DEFs of the two grades of run record release_1_7 have the same
 die area and the same pin section.
 Inside, the grade's partition places its 36 broadcast inputs (bc_valid,
 bc_sym, bc_err, bc_err_ok) elsewhere on its edge, which concerns only the
@@ -467,16 +467,16 @@ port budgets), which does not change any port of ec_top.
 
 **Outline.** The same as the 140 MHz grade: ec_top 3,443.52 x 2,388.96 um
 with the notch at the same place, and ec_pair 947.52 x 1,137.78 um (final
-DEFs of run record release_1_6).
+DEFs of run record release_1_7).
 
 Open items
 ----------
 
 The items that ``signoff/pending`` lists are the rows marked open in
-`Present figures`_: the global route of ec_top (26 tracks over its adjusted
+`Present figures`_: the global route of ec_top (20 tracks over its adjusted
 capacity at the first route, all with free tracks, detailed routing clean)
-and channel B at 72% of its tracks, and at the 160 MHz grade 40 tracks and
-76%. The mutants that survive at each level are listed there too, with the
+and channel B at 72% of its tracks, and at the 160 MHz grade 50 tracks and
+77%. The mutants that survive at each level are listed there too, with the
 sequence that keeps each from every port. The *Design review* table
 keeps this row open:
 
@@ -497,8 +497,8 @@ Present figures
 
 Figures of the latest recorded runs, each from the run named. Update this
 table when a run record lands. The layout figures are those of run record
-release_1_6 (the top laid out again from the mended RTL, the timing ECOs on
-sign-off's wires, and the sign-off command on each level). The sign-off
+release_1_7 (every level laid out again from the mended RTL, the timing ECOs
+on sign-off's wires, and the sign-off command on each level). The sign-off
 timing of ec_top times each partition through its timing view, and the flat
 timing reads the netlists and wires of both levels.
 
@@ -515,112 +515,112 @@ timing reads the netlists and wires of both levels.
      - at most 8.25 mm2
      - 3,443.52 x 2,388.96 um, 8.226 mm2
      - met
-     - release_1_6, floorplan generator
+     - release_1_7, floorplan generator
    * - notch
      -
      - x from 2,005.04 um, y from 1,217.78 um (41.8% of the width, 49.0%
        of the height)
      -
-     - release_1_6, floorplan generator
+     - release_1_7, floorplan generator
    * - ec_pair outline
      - at most 1.085 mm2
      - 947.52 x 1,137.78 um, 1.078 mm2
      - met
-     - release_1_6, sign-off of ec_pair
+     - release_1_7, sign-off of ec_pair
    * - setup, hold, recovery and removal, every corner and mode
      - at least 0
-     - ec_top setup +0.386 ns, hold +0.067 ns; ec_pair setup +0.844 ns, hold +0.090 ns
+     - ec_top setup +0.433 ns, hold +0.056 ns; ec_pair setup +0.485 ns, hold +0.089 ns
      - met
-     - release_1_6, sign-off of both levels
+     - release_1_7, sign-off of both levels
    * - transition, capacitance and fanout
      - 0.59 ns, and Liberty's limits
-     - no miss (worst slew 0.561 ns of 0.59)
+     - no miss (worst slew 0.577 ns of 0.59)
      - met
-     - release_1_6, sign-off of both levels
+     - release_1_7, sign-off of both levels
    * - flat timing over both levels, sign-off's wires
      - at least 0
-     - setup +0.286 ns and hold +0.245 ns slow, hold +0.067 ns fast
+     - setup +0.485 ns and hold +0.227 ns slow, hold +0.056 ns fast
      - met
-     - release_1_6, ``make flat-timing``
+     - release_1_7, ``make flat-timing``
    * - clk_dsp insertion delay and skew, both levels
      - at most 5.1 ns and 0.6 ns
-     - 4.731 ns and 0.411 ns
+     - 4.337 ns and 0.387 ns
      - met
-     - release_1_6, *Clock report*
+     - release_1_7, *Clock report*
    * - partition clock pins
      -
-     - 3.602 to 3.620 ns from the clk_dsp port
+     - 3.309 to 3.377 ns from the clk_dsp port
      -
-     - release_1_6, *Clock report*
+     - release_1_7, *Clock report*
    * - regional gate outputs
      - 2.0 +/- 0.2 ns
-     - 1.856 to 1.880 ns
+     - 1.859 to 1.894 ns
      - met
-     - release_1_6, *Clock report*
+     - release_1_7, *Clock report*
    * - clk_afe insertion delay and skew
      - at most 3.0 and 0.6 ns
-     - 1.280 ns and 0.036 ns
+     - 1.138 ns and 0.016 ns
      - met
-     - release_1_6, *Clock report*
+     - release_1_7, *Clock report*
    * - pclk insertion delay and skew
      - at most 3.0 and 0.6 ns
-     - 1.114 ns and 0.007 ns
+     - 1.143 ns and 0.010 ns
      - met
-     - release_1_6, *Clock report*
+     - release_1_7, *Clock report*
    * - trainer SRAM clocks ahead of the registers
      - at most 0.5 ns
-     - 0.158 to 0.277 ns
+     - 0.226 to 0.298 ns
      - met
-     - release_1_6, *Clock report*
+     - release_1_7, *Clock report*
    * - static IR drop per rail, both levels added
      - at most 30 mV
-     - 3.28 mV on VDD, 3.22 mV on VSS (ec_pair 1.16 and 1.25 mV, ec_top
-       2.12 and 1.97 mV)
+     - 3.51 mV on VDD, 3.30 mV on VSS (ec_pair 1.35 and 1.29 mV, ec_top
+       2.16 and 2.01 mV)
      - met
-     - release_1_6, sign-off of both levels
+     - release_1_7, sign-off of both levels
    * - power at the workload, typical corner
      -
-     - 203.3 mW for ec_top, 46.8 mW for one ec_pair
+     - 206.8 mW for ec_top, 47.7 mW for one ec_pair
      -
-     - release_1_6, sign-off of both levels, each ec_pair with its own
+     - release_1_7, sign-off of both levels, each ec_pair with its own
        workload
    * - idle standard-cell power, all pairs down
      - at most 15% of full load
-     - 10.1% (12.43 mW against 123.4 mW)
+     - 9.8% (12.42 mW against 126.1 mW)
      - met
-     - release_1_6, ``make idle-power``
+     - release_1_7, ``make idle-power``
    * - global route
      - no overflow
-     - 26 tracks over the adjusted capacity on 25 gcell edges at the first
-       route, 32 after its repairs, all with free tracks; detailed routing
+     - 20 tracks over the adjusted capacity on 20 gcell edges at the first
+       route, 24 after its repairs, all with free tracks; detailed routing
        clean
      - open
-     - release_1_6
+     - release_1_7
    * - channel track use next to the hub
      - at most 60%
      - 72% between u_pair1 and u_pair2, 43% between u_pair0 and u_pair1
      - open
-     - release_1_6, ``make channels-ec_top``
+     - release_1_7, ``make channels-ec_top``
    * - DRC and LVS
      - clean
      - clean at both levels with the sign-off's deck, and clean with the
        kit's extra rules on ec_pair_eco's and ec_top_eco's final GDS
      - met
-     - release_1_6, sign-off of both levels; ``make drc-extra`` (extra
+     - release_1_7, sign-off of both levels; ``make drc-extra`` (extra
        rules on ec_pair_eco's and ec_top_eco's GDS)
    * - scan shift and four-state reset simulations
      - every chain and check passes
      - 2 and 12 chains, 533 and 2,526 checks, on the routed netlists
      - met
-     - release_1_6
+     - release_1_7
    * - mutants caught
      - at least 26 of 30, and 14 of 20 in control logic
      - ec_pair 26 of 30 and 19 of 20; ec_top_eco 27 of 30 and 18 of 20 in
        the plain run, 25 of 30 and 18 of 20 by its own testbench alone
      - met by the plain run
-     - release_1_6, sign-off of both levels
+     - release_1_7, sign-off of both levels
 
-The 160 MHz grade's figures are those of run record release_1_6, with the
+The 160 MHz grade's figures are those of run record release_1_7, with the
 targets of the table above. Outline, notch, pins and channel widths are the
 140 MHz grade's.
 
@@ -633,68 +633,68 @@ targets of the table above. Outline, notch, pins and channel widths are the
      - status
      - run and source
    * - setup and hold at sign-off, every corner and mode
-     - ec_top_160 setup +0.216 ns, hold +0.052 ns; ec_pair_160 setup +0.089 ns, hold +0.090 ns
+     - ec_top_160 setup +0.168 ns, hold +0.056 ns; ec_pair_160 setup +0.064 ns, hold +0.083 ns
      - met
-     - release_1_6, sign-off of both levels
+     - release_1_7, sign-off of both levels
    * - flat timing over both levels, sign-off's wires
-     - setup +0.187 ns and hold +0.150 ns slow, hold +0.052 ns fast
+     - setup +0.106 ns and hold +0.221 ns slow, hold +0.056 ns fast
      - met
-     - release_1_6, ``make reports-ec_top_160``
+     - release_1_7, ``make reports-ec_top_160``
    * - clk_dsp insertion delay and skew, both levels
-     - 4.462 ns and 0.306 ns
+     - 4.592 ns and 0.329 ns
      - met
-     - release_1_6, clock report of the grade
+     - release_1_7, clock report of the grade
    * - partition clock pins
-     - 3.315 to 3.352 ns from the clk_dsp port
+     - 3.353 to 3.492 ns from the clk_dsp port
      -
-     - release_1_6, clock report of the grade
+     - release_1_7, clock report of the grade
    * - regional gate outputs
-     - 1.860 to 1.893 ns
+     - 1.873 to 1.892 ns
      - met
-     - release_1_6, clock report of the grade
+     - release_1_7, clock report of the grade
    * - clk_afe and pclk insertion delay and skew
-     - 1.306 / 0.050 ns and 1.120 / 0.010 ns
+     - 1.262 / 0.047 ns and 1.109 / 0.007 ns
      - met
-     - release_1_6, clock report of the grade
+     - release_1_7, clock report of the grade
    * - trainer SRAM clocks ahead of the registers
-     - 0.230 to 0.324 ns
+     - 0.234 to 0.389 ns
      - met
-     - release_1_6, clock report of the grade
+     - release_1_7, clock report of the grade
    * - static IR drop per rail, both levels added
-     - 3.41 mV on VDD, 3.23 mV on VSS (ec_pair_160 1.18 and 1.17 mV,
-       ec_top_160 2.23 and 2.06 mV)
+     - 3.29 mV on VDD, 3.91 mV on VSS (ec_pair_160 1.13 and 1.91 mV,
+       ec_top_160 2.16 and 2.00 mV)
      - met
-     - release_1_6, sign-off of both levels
+     - release_1_7, sign-off of both levels
    * - power at the workload, typical corner
-     - 215.8 mW for ec_top_160, 49.1 mW for one ec_pair_160
+     - 208.6 mW for ec_top_160, 47.6 mW for one ec_pair_160
      -
-     - release_1_6, sign-off of both levels
+     - release_1_7, sign-off of both levels
    * - idle standard-cell power, all pairs down
-     - 10.9% (15.06 mW against 138.4 mW)
+     - 10.6% (14.08 mW against 132.6 mW)
      - met
-     - release_1_6, ``make reports-ec_top_160``
+     - release_1_7, ``make reports-ec_top_160``
    * - global route
-     - 40 tracks over the adjusted capacity at the first route, 42 after
+     - 50 tracks over the adjusted capacity at the first route, 78 after
        its repairs, all with free tracks; detailed routing clean
      - open
-     - release_1_6
+     - release_1_7
    * - channel track use next to the hub
-     - 76% between u_pair1 and u_pair2, 44% between u_pair0 and u_pair1
+     - 77% between u_pair1 and u_pair2, 44% between u_pair0 and u_pair1
      - open
-     - release_1_6, ``make channels-ec_top_160``
+     - release_1_7, ``make channels-ec_top_160``
    * - DRC and LVS
      - clean at both levels, and clean with the kit's extra rules on
        ec_pair_160's and ec_top_160's final GDS (the top's with the
        partition as a black box)
      - met
-     - release_1_6, sign-off of both levels; ``make drc-extra`` (extra
+     - release_1_7, sign-off of both levels; ``make drc-extra`` (extra
        rules)
    * - scan shift and four-state reset simulations
      - 2 and 12 chains, 533 and 2,526 checks, on the routed netlists
      - met
-     - release_1_6, ``make sim-ec_top_160``
+     - release_1_7, ``make sim-ec_top_160``
    * - mutants caught
      - ec_pair_160 26 of 30 and 19 of 20; ec_top_160 27 of 30 and 18 of 20, of which its own testbench
        alone 25 and 18
      - met by the plain run
-     - release_1_6, sign-off of both levels
+     - release_1_7, sign-off of both levels

@@ -174,6 +174,53 @@ violations before sign-off's decks. Area is the die.
      - 40
      - 0
      - 8.226
+   * - :doc:`release_1_7`
+     - ec_pair
+     - GDS, timing ECO, clean make signoff, PASS at the release bars
+     - +0.485
+     - 0
+     - +0.089
+     - 12
+     - 0
+     - 1.078
+   * - :doc:`release_1_7`
+     - ec_pair_160
+     - GDS, timing ECO, clean make signoff, PASS at the release bars
+     - +0.064
+     - 0
+     - +0.083
+     - 18
+     - 0
+     - 1.078
+   * - :doc:`release_1_7`
+     - ec_top
+     - GDS, timing ECO that restrung the rst_dsp_n tree, sign-off of slack
+       with ``--record``, setup FAIL
+     - -2.944
+     - -2.944
+     - +0.056
+     - 20
+     - 0
+     - 8.226
+   * - :doc:`release_1_7`
+     - ec_top
+     - GDS, timing ECO with the rst_dsp_n tree kept, clean make signoff,
+       plain PASS, release FAIL (mutants)
+     - +0.433
+     - 0
+     - +0.056
+     - 20
+     - 0
+     - 8.226
+   * - :doc:`release_1_7`
+     - ec_top_160
+     - GDS, timing ECO, clean make signoff, plain PASS, release FAIL (mutants)
+     - +0.168
+     - 0
+     - +0.056
+     - 50
+     - 0
+     - 8.226
 
 Records
 -------
@@ -197,3 +244,4 @@ Records
    release_1_5
    release_1_6
    hazard_reading
+   release_1_7
