@@ -237,26 +237,33 @@ mutant 8 equivalent, so its survivors are those of release 1.6.
 DRC with the kit's extra rules
 ------------------------------
 
-@DRC@
+``make drc-extra-ec_pair_eco`` and ``make drc-extra-ec_pair_160`` ran the
+kit's extra rules on the final GDS of the working copy, whose DEFs equal
+those of the clean run byte for byte, and passed in 945 s and 948 s.
+``make drc-extra-ec_top_eco`` was started beside the clean run's last
+round. Eight of its nine rule decks ended with no violation. The ninth
+(``extra0``) was killed by the kernel for memory at 13 GB, 14 minutes
+after it started beside the clean run's two last top runs, so the run
+failed with "klayout exited with -9" and ec_top_eco's extra rules stand
+unfinished. A first run had
+been stopped while the clean run's top round held most of the machine's
+memory. ec_top_160's final GDS did not get the extra rules.
 
 CI
 --
 
-CI was not run on the final commit before it landed. Its steps ran as
-follows. The layout lane (``make ci-layout``, 13 steps with ``make
-sram-ports``) passed on a clean clone of commit ``78c7565``, with
-``make sram-ports`` taking 98 s. The function and mutant lanes run the
-checks that the plain sign-off runs above passed on the same RTL, and the
-grade's lane runs the steps that ``make signoff`` ran in the grade's
-layout step. CI on a clean clone of commit ``b47cb87``, release 1.6 with
-the new check, which failed there and was not yet in CI, passed 22 of 22
-in 1,688 s beside the layout runs of this release.
+CI on a clean clone of commit ``01bd1a6``, with ``make sram-ports`` in its
+layout lane, passed 23 of 23 steps in 1,781 s beside the extra DRC run of
+ec_top_eco. ``make sram-ports`` took 244 s there. The commits after it
+change only documents. CI on a clean clone of commit ``b47cb87``, release
+1.6 with the new check, which failed there and was not yet in CI, passed
+22 of 22 in 1,688 s beside the layout runs of this release.
 
 What was not run
 ----------------
 
-* The kit's extra DRC rules did not run on ec_top_160's final GDS of this
-  release. Each top's run holds about 20 GB for two hours, and only one fit
+* The kit's extra DRC rules did not finish on ec_top_eco's final GDS and did
+  not run on ec_top_160's of this release. Each top's run holds about 20 GB for two hours, and only one fit
   beside the clean run's last round.
 * The kit's SRAM model returns the old word on a read and a write of one
   address, so no simulation here shows the data that the collision gave in
