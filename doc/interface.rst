@@ -293,9 +293,10 @@ the words still queued and on the traffic of the history memory, but it is
 bounded. A word whose byte 3 is taken at edge ``T`` while ``q`` words are
 queued ahead of it is stored no later than edge ``T + 20 + 2q``. While a frame
 that updates runs, the bound counts from the edge after its last write instead
-of ``T``. So a frame uses a word taken more than ``20 + 2q`` edges before the
-frame reads its coefficient, and never one taken at or after that edge. Every
-later frame uses the new value.
+of ``T``. So a frame uses a word that these bounds store before the edge at
+which the frame reads its coefficient, and never one taken at or after that
+edge. A frame that updates never uses a word that is still queued after its
+edge ``t0``. Every later frame uses the new value.
 
 ec_top ports
 ------------
@@ -646,8 +647,9 @@ fixed at any port, and neither is the frame at which the partition first uses
 the new coefficients. The order is fixed:
 
 * TRAIN_STATUS.busy reads 1 from the first read after the start write and
-  stays 1 until TRAIN_STATUS.done is set. The read that first shows done shows
-  busy at 0.
+  falls at the edge that sets TRAIN_STATUS.done. A training that starts leaves
+  done and refused as they are, so clear them before the start to see those
+  of the new training.
 * TRAIN_PROGRESS never falls during a training and reads 512 once done is set.
 * ``dsp_sym_ready`` is 0 from the completion of the TRAIN_CTRL write that
   starts a training until the last pattern vector has been taken, or until a
