@@ -181,13 +181,16 @@ train-end:
 # Race runs of the top's testbench, outside the bench's list
 # adapt_load sweeps a CTRL write that clears adapt, with the write of a
 # coefficient's byte 3 behind it, over the frame, and pattern_slip sweeps a
-# training start over the read that finds the symbol queue empty. Each runs
-# on the released sources at 7.142 ns and on the 160 MHz grade's sources at
-# 6.25 ns. Both source sets are built side by side first, then the four runs
-# go side by side, one simulator thread each.
+# training start over the read that finds the symbol queue empty.
+# held_reset trains a pair and writes byte 3 of one of its coefficients
+# alone, which is refused, then again after an rst_dsp_n in mid-traffic,
+# which must have ended the refusal. Each runs on the released sources at
+# 7.142 ns and on the 160 MHz grade's sources at 6.25 ns. Both source sets
+# are built side by side first, then the six runs go four at a time, one
+# simulator thread each.
 RACE_RUNS_DIR ?= $(BUILD)/race_runs
 RACE_RUNS_DESIGNS = design.json designs/ec_top_160.json
-RACE_RUNS_TESTS = adapt_load pattern_slip
+RACE_RUNS_TESTS = adapt_load pattern_slip held_reset
 RACE_RUNS_JOBS ?= 4
 RACE_RUNS_TIMEOUT ?= 300
 
