@@ -66,8 +66,8 @@ all: place-ec_pair abstract-ec_pair synth-ec_top
 # trainer columns on a training ended by a converter reset (make
 # train-abort) and on starts written across the end of a training, which
 # also runs at one column on the 160 MHz grade's sources (make train-end),
-# and its adapt_load and pattern_slip runs at both clock grades (make
-# race-runs).
+# and its adapt_load, pattern_slip and held_reset runs at both clock grades
+# (make race-runs).
 # The grade's partition has the patched partition's RTL, so CI runs only its
 # testbench and its early sign-off. The grade's top has RTL of its own, and
 # its mutant step also runs its testbench.

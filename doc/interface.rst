@@ -226,8 +226,9 @@ The hub waits for each answer before it sends the next read.
      - COEF
      - read, write
      - unknown
-     - byte ``b`` of coefficient ``i`` at ``4i + b``. Bytes 0 to 2 are held;
-       the write of byte 3 stores the word of the address's coefficient.
+     - byte ``b`` of coefficient ``i`` at ``4i + b``. Bytes 0 to 2 are held,
+       and are 0 after a reset; the write of byte 3 stores the word of the
+       address's coefficient.
    * - 0x400
      - CTRL
      - read, write
