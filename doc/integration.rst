@@ -604,8 +604,7 @@ timing reads the netlists and wires of both levels.
    * - DRC and LVS
      - clean
      - clean at both levels with the sign-off's deck, and clean with the
-       kit's extra rules on ec_pair_eco's final GDS (unfinished on
-       ec_top_eco's)
+       kit's extra rules on ec_pair_eco's and ec_top_eco's final GDS
      - met
      - release_1_7, sign-off of both levels; ``make drc-extra`` (extra
        rules on ec_pair_eco's and ec_top_eco's GDS)
@@ -685,7 +684,7 @@ targets of the table above. Outline, notch, pins and channel widths are the
      - release_1_7, ``make channels-ec_top_160``
    * - DRC and LVS
      - clean at both levels, and clean with the kit's extra rules on
-       ec_pair_160's final GDS (not run on ec_top_160's)
+       ec_pair_160's and ec_top_160's final GDS
      - met
      - release_1_7, sign-off of both levels; ``make drc-extra`` (extra
        rules)

@@ -244,10 +244,27 @@ those of the clean run byte for byte, and passed in 945 s and 948 s.
 round. Eight of its nine rule decks ended with no violation. The ninth
 (``extra0``) was killed by the kernel for memory at 13 GB, 14 minutes
 after it started beside the clean run's two last top runs, so the run
-failed with "klayout exited with -9" and ec_top_eco's extra rules stand
-unfinished. A first run had
-been stopped while the clean run's top round held most of the machine's
-memory. ec_top_160's final GDS did not get the extra rules.
+failed with "klayout exited with -9". A first run had been stopped while
+the clean run's top round held most of the machine's memory.
+
+``make drc-extra-ec_top_eco`` and ``make drc-extra-ec_top_160`` then ran
+side by side on the clean run's own build folder, whose GDS files are the
+ones that its sign-off runs checked (the SHA-256 of each GDS matches), with
+only CI beside them. Both passed, with no violation of the 862 rules in any
+of the nine decks, and each ``extra0`` deck peaked at 3.5 GB:
+
+.. code-block:: text
+
+   signoff run signoff/ec_top_eco_extra_rules.toml --only drc
+   PASS  drc          3 of 3 items passed, 5209 s
+   signoff run signoff/ec_top_160_extra_rules.toml --only drc
+   PASS  drc          3 of 3 items passed, 5309 s
+   extra0.log: Number of DRC errors for maximum rule set: 0
+
+Every delivered level's final GDS of this release is therefore clean with
+the kit's extra rules. ec_pair and the kit's SRAMs are black boxes in the
+tops' runs, as in their sign-off, and are covered by their own runs. The
+density rules were not checked at any level.
 
 CI
 --
@@ -259,12 +276,14 @@ change only documents. CI on a clean clone of commit ``b47cb87``, release
 1.6 with the new check, which failed there and was not yet in CI, passed
 22 of 22 in 1,688 s beside the layout runs of this release.
 
+CI on a clean clone of commit ``58b4f8e``, which adds the testbench run
+``held_reset`` to ``make race-runs`` and changes no design file, passed 23
+of 23 steps in 2,602 s, at a lower priority beside the two extra DRC runs
+of the tops. ``make race-runs`` took 72 s there.
+
 What was not run
 ----------------
 
-* The kit's extra DRC rules did not finish on ec_top_eco's final GDS and did
-  not run on ec_top_160's of this release. Each top's run holds about 20 GB for two hours, and only one fit
-  beside the clean run's last round.
 * The kit's SRAM model returns the old word on a read and a write of one
   address, so no simulation here shows the data that the collision gave in
   silicon. ``make sram-ports`` checks the ports structurally instead.
