@@ -69,6 +69,11 @@ patch = "tests/cases/faults/held_bytes_reset_kept.patch"
 command = "make bench-rtl BENCH_RUN='+test=held_reset'"
 says = "completed with pslverr after rst_dsp_n"
 
+[[fault]]
+patch = "tests/cases/faults/setup_leaves_early.patch"
+command = "make bench-rtl BENCH_RUN='+test=pair_updown'"
+says = "with history incomplete"
+
 # Write-data and address bits that no register reads
 # Registers are word-aligned, penable carries nothing that psel does not,
 # and no register field sits at write-data bits 13 to 15 or 26 to 31.
