@@ -245,3 +245,4 @@ Records
    release_1_6
    hazard_reading
    release_1_7
+   pair_bringup
