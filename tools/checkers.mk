@@ -269,7 +269,10 @@ race-runs:
 # partitions, 16 in all, and flags a read and a write of one address at one
 # edge. A run passes on a clean exit with BENCH PASS, 16 checker lines and
 # no flagged edge, and the target needs an edge with both ports active.
+# Each run has SRAM_PORTS_TIMEOUT seconds. Its train run took 206 s alone
+# and over 400 s in CI's layout lane beside the two mutant lanes.
 SRAM_PORTS_DIR ?= $(BUILD)/sram_ports
+SRAM_PORTS_TIMEOUT ?= 1200
 SRAM_PORTS_BINARY = $(SRAM_PORTS_DIR)/obj/Vec_top_tb
 SRAM_PORTS_UNITS = 16
 
@@ -289,14 +292,14 @@ plusargs=$$($(PYTHON) -c 'import json, sys; \
     print(json.load(open("design.json"))["bench"]["plusargs"][int(sys.argv[1]) - 1])' $$index)
 log=$(SRAM_PORTS_DIR)/run_$$index.log
 start=$$(date +%s%N)
-timeout $(CHECKERS_TIMEOUT) $(SRAM_PORTS_BINARY) +verilator+seed+1 $$plusargs +period_ns=$(CHECKERS_PERIOD) > $$log 2>&1
+timeout $(SRAM_PORTS_TIMEOUT) $(SRAM_PORTS_BINARY) +verilator+seed+1 $$plusargs +period_ns=$(CHECKERS_PERIOD) > $$log 2>&1
 status=$$?
 tenths=$$(( ($$(date +%s%N) - start) / 100000000 ))
 units=$$(grep -c '^sram: .* judged ' $$log)
 both=$$(grep '^sram: .* judged ' $$log | awk '{ sum += $$4 } END { print sum + 0 }')
 flagged=$$(grep '^sram: .* judged ' $$log | awk '{ sum += $$10 } END { print sum + 0 }')
 verdict=pass
-if [ $$status -eq 124 ]; then verdict="fail, timed out after $(CHECKERS_TIMEOUT) s"
+if [ $$status -eq 124 ]; then verdict="fail, timed out after $(SRAM_PORTS_TIMEOUT) s"
 elif [ $$status -ne 0 ]; then verdict="fail, exit $$status"
 elif [ "$$(grep '^BENCH ' $$log | tail -1)" != "BENCH PASS" ]; then verdict="fail, the bench did not pass"
 elif grep -q '^%Error' $$log; then verdict="fail, simulator error"
