@@ -113,6 +113,23 @@ The fault is a ``[[fault]]`` of ec_top's sign-off configuration and of its
 extra-rules configuration, with the command ``make bench-rtl
 BENCH_RUN='+test=pair_updown'`` and the text "with history incomplete".
 
+CI
+--
+
+CI on a clean clone of commit ``43e3654`` failed one step of 23,
+``make sram-ports``: its train run was stopped at the 400 s time-out of the
+checkers, beside the two mutant lanes at a load of about 28 on 15 cores.
+The same run then took 206 s alone. Commit ``8538cbc`` gives the runs of
+``make sram-ports`` a time-out of their own, 1,200 s, and with it set to
+10 s the train run fails with "timed out after 10 s".
+
+CI on a clean clone of commit ``8538cbc``, with an empty HOME and nothing
+else running, passed 23 of 23 steps in 2,768 s. Its longest steps were the
+mutant lanes, 2,081 s for ec_top and 2,760 s for ec_top_160, and ``make
+sram-ports`` took 432 s, of which 425 s were its train run. The mutant
+steps gave the survivors of release 1.7: 8, 14, 17, 90 and 92 at ec_top,
+and 14, 17, 33, 90 and 92 at ec_top_160.
+
 What was not run
 ----------------
 
