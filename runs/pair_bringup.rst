@@ -133,8 +133,13 @@ and 14, 17, 33, 90 and 92 at ec_top_160.
 What was not run
 ----------------
 
-* No netlist of this change was simulated: the sign-off's gate-level runs
-  of ``pair_updown`` and the plain and release runs of the six
+* One netlist run was made, by hand and not by a make target:
+  ``pair_updown`` at 7.142 ns on the synthesized netlists of ec_top and
+  ec_pair from the build of the CI run above, with the kit's cell and SRAM
+  models and no delays. It passed in about a minute, with the same offsets
+  as at RTL (latest frame held back 1, earliest broadcast 2 cycles after
+  the up write). The sign-off's gate-level runs, from random starts and on
+  the final netlists, and the plain and release runs of the six
   configurations were not made again. Release 1.7's records come from the
   testbench before this change.
 * ``pair_updown`` runs only at pair shift 0, so the sweep brings up pair 2
